@@ -1,0 +1,171 @@
+.. ===========================================================================
+.. units.rst : units and their internal interfaces
+.. ===========================================================================
+
+===============================
+Siaya-COT units and interfaces
+===============================
+
+1 Hierarchy
+===========
+
+The top module ``siaya_cot`` (parameter ``LIST_SIZE``, 2 to 4, default 4)
+holds the units below, one module per file under ``rtl/``. Every unit is
+clocked by ``clk_core`` or by a gated copy of it, and takes the
+synchronized reset ``rst`` (active high, synchronous).
+
+.. table:: Units
+
+   ======================  ========  ===================================================
+   Module                  Clock     Function
+   ======================  ========  ===================================================
+   cot_reset_sync          clk_core  Two-stage reset synchronizer, asynchronous assert
+   cot_clock_gate          clk_core  Clock gate wrapper, test enable from scan_en
+   cot_ingress             clk_core  West slice, beat classification, buffer writes, DRS and strobe capture
+   cot_timebase            clk_core  Symbol index, slot count and slot number history
+   cot_config              clk_core  Configuration tables in flip-flops, SFC table writes
+   cot_softbit_store       clk_core  Soft-bit buffers A and B and their port multiplexers
+   cot_dmrs_search         gated     Gold sequence, correlation, CCE energy, pass flags
+   cot_rate_recovery       gated     De-interleaving and repetition combining into the channel bank
+   cot_polar_decoder       gated     Candidate loop, list SC decoder, CRC, channel and path banks
+   cot_map_engine          own gate  Occasion table, report timers, map and SFC table, records
+   cot_egress              clk_core  Record FIFO, overflow flag, east slice
+   cot_sram_256x64         wrapper   fakeram_256x64
+   cot_regfile_64x64       wrapper   fakeregfile_64x64 with write-through
+   cot_sram_256x32         wrapper   fakeram7_256x32
+   cot_sram_128x64         wrapper   fakeram7_128x64
+   ======================  ========  ===================================================
+
+The top gates the clocks of DMRS search, rate recovery and the decoder
+with enables ``rst | start inputs | busy``, where ``busy`` is a register
+of the unit. The map engine gates its own datapath, and its report timers
+run on the free clock. Every gate is open during reset and while
+``scan_en`` is high.
+
+2 Internal signals
+==================
+
+Widths in brackets. A pulse is high for one cycle. Flat arrays pack entry
+i in bits ``[W*i+W-1:W*i]``.
+
+2.1 Ingress
+-----------
+
+.. table:: cot_ingress outputs and inputs
+
+   ==================  =====  ======  ================================================
+   Signal              Dir    Width   Meaning
+   ==================  =====  ======  ================================================
+   tim_sym_q           out    1       Registered tim_sym_stb
+   tim_slot_q          out    1       Registered tim_slot_stb
+   tim_num_q           out    5       Registered tim_slot_num
+   cfg_wr_valid        out    1       Configuration beat accepted
+   cfg_wr_first        out    1       The beat is a packet header
+   cfg_wr_data         out    64      Beat data
+   dmrs_valid          out    1       DMRS beat offered to DMRS search
+   dmrs_ready          in     1       DMRS search takes it
+   dmrs_data           out    64      Two REs
+   dmrs_symbol         out    4       OFDM symbol l
+   dmrs_first          out    1       First DMRS beat of the occasion
+   occ_slot_num        out    5       Slot number of the occasion's slot, stable from its first DMRS beat
+   sb_wr_en            out    1       Soft-bit buffer write
+   sb_wr_buf           out    1       Buffer written (0 = A)
+   sb_wr_addr          out    8       Beat index in the occasion
+   sb_wr_data          out    60      Twelve soft bits
+   occ_end             out    1       Pulse: tlast handshake of an occasion
+   occ_buf             out    1       Buffer of that occasion
+   occ_slot_count      out    8       Slot count of the occasion's slot
+   occ_abort           out    1       Pulse: partial occasion discarded
+   buf_release         in     1       Pulse: report issued, buffer freed
+   buf_release_id      in     1       Buffer freed
+   drs_req_valid       out    1       DRS report waiting
+   drs_req_data        out    4       drs_tdata[3:0]
+   drs_req_ready       in     1       Map engine takes it
+   occ_pending         in     1       An occasion awaits decoding or map update
+   clear_done          in     1       Occupancy map clear finished after reset
+   slot_count          in     8       From timebase
+   slot_num_hist       in     20      From timebase
+   ==================  =====  ======  ================================================
+
+2.2 Timebase
+------------
+
+``cot_timebase`` takes ``tim_sym_q``, ``tim_slot_q`` and ``tim_num_q`` and
+gives ``slot_count[7:0]`` (free-running count of slot strobes),
+``sym_index[3:0]``, the pulses ``slot_stb`` and ``sym_stb`` one cycle after
+the captured strobes, and ``slot_num_hist[19:0]``, the slot numbers of the
+current slot (entry 0) and the three before it.
+
+2.3 Configuration
+-----------------
+
+``cot_config`` takes ``cfg_wr_valid``, ``cfg_wr_first`` and
+``cfg_wr_data`` and gives every field of the control table by its name in
+the interface specification (``sfi_rnti``, ``n_id``, ``num_subbands``,
+``coreset_symbols``, ``num_cce``, ``rb_start``, ``num_candidates``,
+``energy_threshold``, ``sfi_pos``, ``sfi_width``, ``rb_pos``,
+``rb_present``, ``cot_pos``, ``cot_width``), ``cce_subband[71:0]``,
+``cot_duration[175:0]`` (sixteen 11-bit entries), ``cand_list[335:0]``
+(sixteen 21-bit candidate words), ``frozen_masks[2047:0]`` (mask m in
+``[512m+511:512m]``) and the SFC write port ``sfc_wr_en``,
+``sfc_wr_addr[6:0]``, ``sfc_wr_data[63:0]``.
+
+2.4 Soft-bit store
+------------------
+
+``cot_softbit_store`` takes the write port of ingress and a read port
+``sb_rd_en``, ``sb_rd_buf``, ``sb_rd_addr[7:0]`` from rate recovery, and
+returns ``sb_rd_data[59:0]`` one cycle after the read.
+
+2.5 DMRS search
+---------------
+
+Inputs: the DMRS beat stream of ingress, ``occ_slot_num``, ``occ_end``,
+``occ_abort``, and the configuration fields it uses. Outputs:
+``dmrs_ready``, ``dmrs_busy``, and the pulse ``dmrs_result_valid`` with
+``dmrs_pass[23:0]`` (CCE c passed) and ``dmrs_present[4:0]`` (subband
+present), given within 64 cycles of ``occ_end`` for the occasion that it
+ends. Accumulators restart at the next ``dmrs_first``.
+
+2.6 Rate recovery
+-----------------
+
+Inputs: the pulse ``rr_start`` with ``rr_buf``, ``rr_cce_start[4:0]``,
+``rr_al_log2[2:0]``, ``rr_n_code[2:0]`` and ``rr_k[7:0]``, and the soft-bit
+read data. Outputs: the soft-bit read port, the channel bank write port
+``chan_wr_en``, ``chan_wr_addr[5:0]``, ``chan_wr_data[63:0]`` (layout of the
+function specification, section 2.1), ``rr_busy`` and the pulse
+``rr_done`` after the last write.
+
+2.7 Polar decoder
+-----------------
+
+Inputs: the pulse ``occ_start`` with ``occ_pass[23:0]`` and
+``occ_base[15:0]`` (section 6 of the interface specification), the
+candidate list, ``num_candidates``, ``num_cce``, ``frozen_masks``,
+``sfi_rnti``, ``rr_done`` and the channel bank write port, which it passes
+to the channel bank wrapper that it holds. Outputs: the rate recovery
+command, ``dec_busy``, and for each candidate in list order a pulse
+``cand_valid`` with ``cand_status[1:0]`` (0 failed, 1 passed, 2 pruned,
+3 abandoned), ``cand_cycles[11:0]`` and ``cand_payload[127:0]`` (bit i is
+payload bit a(i), zero above A), followed by the pulse ``occ_done``.
+
+2.8 Map engine
+--------------
+
+Inputs: ``occ_end``, ``occ_buf``, ``occ_slot_count``, ``occ_abort``, the
+DMRS result, the decoder results, the timebase, the DRS request and the
+configuration. Outputs: ``occ_start``, ``occ_pass``, ``occ_base`` to the
+decoder, ``buf_release`` and ``buf_release_id``, ``occ_pending``,
+``clear_done``, ``drs_req_ready``, and the record port to egress:
+the pulse ``rep_start`` with ``rep_count[3:0]`` one cycle ahead of a
+report's first ``rec_valid``, then ``rec_valid``, ``rec_data[63:0]`` and
+``rec_last``, one record a cycle.
+
+2.9 Egress
+----------
+
+``cot_egress`` admits or drops each whole report at ``rep_start`` by the
+free entries of its 12-record FIFO, sets the overflow flag as the
+interface specification states, and drives the east port through a
+two-entry skid slice whose load enables ``m_axis_tready`` drives.
