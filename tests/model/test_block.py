@@ -1,0 +1,143 @@
+# =============================================================================
+# test_block.py : timeline model rules on small event lists
+# =============================================================================
+
+import unittest
+
+import context  # noqa: F401
+from siaya_model import block
+from siaya_model.block import Event
+
+CONFIG = 0x80
+SOFT   = 0x00
+
+
+def packet(table, words):
+    events = [Event(block.OP_BEAT, tuser=CONFIG, data=table)]
+    for i, word in enumerate(words):
+        events.append(Event(block.OP_BEAT, tuser=CONFIG, data=word, tlast=int(i == len(words) - 1)))
+    return events
+
+
+def control(num_subbands=2, num_cce=4, candidates=2, threshold=0):
+    word0 = 0x1234 | num_subbands << 32 | 1 << 35 | num_cce << 37 | candidates << 51
+    return [word0, threshold, 0, 0, 0, 0, 0, 0, 0]
+
+
+def setup(num_subbands=2, candidates=2, threshold=0):
+    # AL1 candidates on CCEs 0 to 3, N = 64 with K = 40; the mask freezes the first 24
+    words = [block.candidate_word(c % 4, 0, 1, 0, 40) for c in range(candidates)]
+    mask = [(1 << 24) - 1] + [0] * 7 + [0] * 24
+    events = [Event(block.OP_RESET, data=16)]
+    events += packet(0, control(num_subbands, 4, candidates, threshold))
+    events += packet(1, words)
+    events += packet(2, mask)
+    events += packet(3, [0xFFFFFFFFFFFFFFFF] * 128)
+    events.append(Event(block.OP_SLOT, delay=100, slot=3))
+    return events
+
+
+def occasion(delay=200):
+    beats = [Event(block.OP_BEAT, tuser=SOFT, data=0x0842108421084210) for _ in range(36)]
+    beats[0].delay = delay
+    beats[-1].tlast = 1
+    return beats
+
+
+def summaries(records):
+    return [r.data for r in records if r.data >> 60 == block.RECORD_SUMMARY]
+
+
+class TimelineTest(unittest.TestCase):
+
+    def test_report_contents(self):
+        events = setup() + occasion() + [Event(block.OP_END)]
+        records, model = block.expected_records(events)
+        kinds = [r.data >> 60 for r in records]
+        self.assertEqual(kinds, [2, 2, 1, 1, 3])
+        self.assertEqual(records[2].ordinal, 4)
+        self.assertEqual([r.last for r in records], [0, 1, 0, 0, 1])
+        summary = summaries(records)[0]
+        self.assertEqual(summary & 31, 2)
+        self.assertEqual((summary >> 52) & 15, 0)
+
+    def test_pruning_by_threshold(self):
+        events = setup(threshold=1) + occasion() + [Event(block.OP_END)]
+        records, model = block.run(events)
+        summary = summaries(records)[0]
+        self.assertEqual(summary & 31, 0)
+        self.assertEqual((summary >> 10) & 31, 2)
+
+    def test_decoder_deadline(self):
+        # The second occasion ends 20,000 cycles after the first: base = 28,000,
+        # so 46,000 - 28,000 leaves room for seven decodes
+        events = setup(candidates=16) + occasion() + occasion(delay=20000 - 36) + [Event(block.OP_END)]
+        records, model = block.run(events)
+        second = summaries(records)[1]
+        self.assertEqual(second & 31, 7)
+        self.assertEqual((second >> 15) & 31, 9)
+        self.assertEqual((second >> 21) & 1, 1)
+
+    def test_fifo_drop_and_overflow_flag(self):
+        events = setup(num_subbands=5) + [Event(block.OP_READY, delay=100, data=2)]
+        for _ in range(3):
+            events += occasion(delay=25000)
+        events.append(Event(block.OP_READY, delay=60000, data=0))
+        events += occasion(delay=100)
+        events.append(Event(block.OP_END))
+        records, model = block.run(events)
+        sequences = [(s >> 52) & 15 for s in summaries(records)]
+        self.assertEqual(sequences, [0, 1, 3])
+        flagged = [i for i, r in enumerate(records) if (r.data >> 51) & 1]
+        self.assertEqual(flagged, [len(records) - 6])
+
+    def test_reset_discards_pending_report(self):
+        events = setup() + occasion() + [Event(block.OP_RESET, delay=1000, data=16), Event(block.OP_END)]
+        records, model = block.run(events)
+        self.assertEqual([r.data >> 60 for r in records], [2, 2])
+
+    def test_abort_flag(self):
+        events = setup() + occasion()[:10] + packet(0, control()) + occasion() + [Event(block.OP_END)]
+        records, model = block.run(events)
+        self.assertEqual([(s >> 22) & 1 for s in summaries(records)], [1])
+
+    def test_short_reset_is_refused(self):
+        with self.assertRaises(block.ModelError):
+            block.run([Event(block.OP_RESET, data=15)])
+
+
+class HazardTest(unittest.TestCase):
+
+    def test_slot_strobe_at_map_update(self):
+        events = setup() + occasion()
+        events.append(Event(block.OP_SLOT, delay=block.UPDATE_CYCLE - 10, slot=4))
+        events.append(Event(block.OP_END))
+        with self.assertRaises(block.Hazard):
+            block.run(events)
+
+    def test_drs_at_report_read(self):
+        events = setup() + occasion()
+        events.append(Event(block.OP_DRS, delay=block.REPORT_CYCLE - 30, data=8))
+        events.append(Event(block.OP_END))
+        with self.assertRaises(block.Hazard):
+            block.run(events)
+
+    def test_drs_clear_of_report_read(self):
+        events = setup() + occasion()
+        events.append(Event(block.OP_DRS, delay=block.REPORT_CYCLE - 200, data=9))
+        events.append(Event(block.OP_END))
+        records, model = block.expected_records(events)
+        self.assertEqual((records[3].data >> 29) & 1, 1)
+
+    def test_stall_dependence_is_found(self):
+        # The second occasion's DMRS stall moves its tlast across a deadline step
+        dmrs = [Event(block.OP_BEAT, tuser=0x40 | 3, data=0) for _ in range(6)]
+        second = dmrs + occasion(delay=0)
+        second[0].delay = 21300 - 42 - 1000
+        events = setup(candidates=16) + occasion() + second + [Event(block.OP_END)]
+        with self.assertRaises(block.Hazard):
+            block.expected_records(events)
+
+
+if __name__ == "__main__":
+    unittest.main()
