@@ -1,0 +1,81 @@
+# =============================================================================
+# siaya_cot.toml : sign-off configuration of the implementation
+# =============================================================================
+
+include = "signoff/siaya_cot.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/siaya_cot.v"
+def   = "build/flow/final/siaya_cot.def"
+gds   = "build/flow/final/siaya_cot.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/siaya_cot_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/siaya_cot_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The platform's own simulation models OR each write into the stored word, and two of
+# them are missing or have other ports, so the project's overwrite models stand in.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped in and stitched into eight chains after the first placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, which reaches only the two stages of the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "the same pin and synchronizer while the chains shift; its stages are on no chain"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["drs_tdata[4]",  "drs_tdata[5]",  "drs_tdata[6]",  "drs_tdata[7]",
+          "drs_tdata[8]",  "drs_tdata[9]",  "drs_tdata[10]", "drs_tdata[11]",
+          "drs_tdata[12]", "drs_tdata[13]", "drs_tdata[14]", "drs_tdata[15]",
+          "drs_tdata[16]", "drs_tdata[17]", "drs_tdata[18]", "drs_tdata[19]",
+          "drs_tdata[20]", "drs_tdata[21]", "drs_tdata[22]", "drs_tdata[23]",
+          "drs_tdata[24]", "drs_tdata[25]", "drs_tdata[26]", "drs_tdata[27]",
+          "drs_tdata[28]", "drs_tdata[29]", "drs_tdata[30]", "drs_tdata[31]"]
+reason = "reserved bits of the DRS report, which the interface specification ignores"
