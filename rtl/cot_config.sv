@@ -126,8 +126,12 @@ module cot_config
           cce_subband[71:48] <= cfg_wr_data[23:0];
         end
         default: begin
-          cot_duration[44*duration_word +: 44] <= {cfg_wr_data[58:48], cfg_wr_data[42:32],
-                                                    cfg_wr_data[26:16], cfg_wr_data[10:0]};
+          for (int w = 0; w < 4; w++) begin
+            if (duration_word == 2'(w)) begin
+              cot_duration[44*w +: 44] <= {cfg_wr_data[58:48], cfg_wr_data[42:32],
+                                           cfg_wr_data[26:16], cfg_wr_data[10:0]};
+            end
+          end
         end
       endcase
     end
@@ -140,17 +144,26 @@ module cot_config
     if (rst) begin
       cand_list <= '0;
     end else if (cand_we) begin
-      cand_list[21*word_addr[3:0] +: 21] <= cfg_wr_data[20:0];
+      for (int c = 0; c < 16; c++) begin
+        if (word_addr[3:0] == 4'(c)) begin
+          cand_list[21*c +: 21] <= cfg_wr_data[20:0];
+        end
+      end
     end
   end
 
   // Word 8m + w of the table is bits 64w + 63 to 64w of mask m, which is simply word
-  // 8m + w of the flat vector.
+  // 8m + w of the flat vector. Writes use constant slices, because a variable part-select
+  // on the left-hand side is read differently by some front ends.
   always_ff @(posedge clk) begin
     if (rst) begin
       frozen_masks <= '0;
     end else if (frozen_we) begin
-      frozen_masks[64*word_addr[4:0] +: 64] <= cfg_wr_data;
+      for (int w = 0; w < 32; w++) begin
+        if (word_addr[4:0] == 5'(w)) begin
+          frozen_masks[64*w +: 64] <= cfg_wr_data;
+        end
+      end
     end
   end
 
