@@ -22,6 +22,7 @@
     "rtl/cot_dec_pe.sv",
     "rtl/cot_dec_bank.sv",
     "rtl/cot_dec_leaf.sv",
+    "rtl/cot_dec_state.sv",
     "rtl/cot_dec_psum.sv",
     "rtl/cot_dec_select.sv",
     "rtl/cot_dec_crc.sv",

@@ -169,3 +169,38 @@ report's first ``rec_valid``, then ``rec_valid``, ``rec_data[63:0]`` and
 free entries of its 12-record FIFO, sets the overflow flag as the
 interface specification states, and drives the east port through a
 two-entry skid slice whose load enables ``m_axis_tready`` drives.
+
+3 Report depth
+==============
+
+The report latency of the interface specification is made up of fixed
+register stages. The table counts them in rising edges from the edge at
+which the tlast beat transfers on the west stream (edge 0), for a report
+that finds the record FIFO and the east slice empty.
+
+.. table:: Report latency stages
+
+   ======  ==========================================================
+   Edge    Stage
+   ======  ==========================================================
+   0       Ingress input flops capture the tlast beat
+   1       Ingress registers the ``occ_end`` pulse
+   2       The map engine samples ``occ_end`` and loads the report timer with 2
+   47,995  The report starts after the timer has reached 47,994. The slot is
+           latched and the read of subband 0 is presented to the map RAM
+   47,996  The map RAM samples the read, and ``rep_start`` is registered
+   47,997  The record register (``rec_valid``, ``rec_data``) loads the word
+   47,998  Egress writes the record into its FIFO
+   47,999  The east slice output register loads it, so ``m_axis_tvalid`` rises
+   48,000  First edge that samples ``m_axis_tvalid`` high
+   ======  ==========================================================
+
+The depth D from the start of the report to the first edge that samples
+``m_axis_tvalid`` high is therefore 5, and the report starts at cycle
+48,000 - D = 47,995 of the occasion. A report with no subband has the
+summary record in the place of the first map record, with the same depth.
+
+Because the report read must find the map port free, no other map
+operation starts while a report of a pending occasion is due within 64
+cycles. Every other operation takes at most 11 cycles, and the update
+sequence pauses between its read-modify-writes.

@@ -10,14 +10,16 @@ module cot_dec_bank #(
 
   input  logic                              fetch_valid,
   input  logic                              fetch_root,
+  input  logic [3:0]                        fetch_stage,
   input  logic [63:0]                       chan_rd_data,
   input  logic [64*LIST_SIZE-1:0]           path_rd_data,
 
   input  logic                              exec_bank,
   input  logic                              exec_g,
-  input  logic                              exec_root,
   input  logic [3:0]                        exec_stage,
-  input  logic [5:0]                        exec_word,
+  input  logic                              exec_write,
+  input  logic [5:0]                        exec_write_addr,
+  input  logic                              exec_write_high,
   input  logic [4*LIST_SIZE-1:0]            beta,
 
   input  logic                              exec_select,
@@ -58,34 +60,74 @@ module cot_dec_bank #(
   // --------------------------------------------------------------------------
   // Stage pointers
   // --------------------------------------------------------------------------
-  logic [SLOT_BITS-1:0] stage_ptr [LIST_SIZE][3:8];
+  // Stage 3 + i of path p is held in the bank that stage_ptr[p][i] names.
+  logic [SLOT_BITS-1:0] stage_ptr [LIST_SIZE][6];
   logic [2:0]           child_index;
-  logic [2:0]           read_index;
 
   assign child_index = 3'(exec_stage - 4'd4);
-  assign read_index  = exec_root ? 3'd0 : 3'(exec_stage - 4'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < LIST_SIZE; p++) begin
-        for (int s = 3; s <= 8; s++) begin
-          stage_ptr[p][s] <= '0;
+        for (int i = 0; i < 6; i++) begin
+          stage_ptr[p][i] <= '0;
         end
       end
     end else if (exec_select) begin
       for (int r = 0; r < LIST_SIZE; r++) begin
-        for (int s = 3; s <= 8; s++) begin
-          stage_ptr[r][s] <= '0;
+        for (int i = 0; i < 6; i++) begin
+          stage_ptr[r][i] <= '0;
           for (int p = 0; p < LIST_SIZE; p++) begin
             if (sel_parent[LIST_SIZE*r + p]) begin
-              stage_ptr[r][s] <= stage_ptr[p][s];
+              stage_ptr[r][i] <= stage_ptr[p][i];
             end
           end
         end
       end
-    end else if (path_wr_en) begin
+    end else if (exec_write) begin
       for (int p = 0; p < LIST_SIZE; p++) begin
-        stage_ptr[p][3 + 32'(child_index)] <= SLOT_BITS'(p);
+        stage_ptr[p][child_index] <= SLOT_BITS'(p);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossbar sources
+  // --------------------------------------------------------------------------
+  // The source of each path is registered a cycle ahead, and follows the
+  // survivor copy of that cycle as the stage pointers do. A bank write in
+  // that cycle never targets the stage being fetched.
+  logic [2:0]           fetch_index;
+  logic [SLOT_BITS-1:0] fetch_source [LIST_SIZE];
+  logic [SLOT_BITS-1:0] source       [LIST_SIZE];
+
+  assign fetch_index = (fetch_stage >= 4'd3 && fetch_stage <= 4'd8) ? 3'(fetch_stage - 4'd3) : 3'd0;
+
+  always_comb begin
+    for (int r = 0; r < LIST_SIZE; r++) begin
+      fetch_source[r] = stage_ptr[r][fetch_index];
+      if (exec_select) begin
+        fetch_source[r] = '0;
+        for (int p = 0; p < LIST_SIZE; p++) begin
+          if (sel_parent[LIST_SIZE*r + p]) begin
+            fetch_source[r] = stage_ptr[p][fetch_index];
+          end
+        end
+      end
+      if (fetch_root) begin
+        fetch_source[r] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int p = 0; p < LIST_SIZE; p++) begin
+        source[p] <= '0;
+      end
+    end else if (fetch_valid) begin
+      for (int p = 0; p < LIST_SIZE; p++) begin
+        source[p] <= fetch_source[p];
       end
     end
   end
@@ -96,11 +138,9 @@ module cot_dec_bank #(
   logic [31:0] result [LIST_SIZE];
 
   for (genvar p = 0; p < LIST_SIZE; p++) begin : gen_path
-    logic [SLOT_BITS-1:0] source;
-    logic [63:0]          operand;
+    logic [63:0] operand;
 
-    assign source  = exec_root ? '0 : stage_ptr[p][3 + 32'(read_index)];
-    assign operand = bank_data[source];
+    assign operand = bank_data[source[p]];
 
     cot_dec_pe #(
       .LANES (4)
@@ -119,17 +159,9 @@ module cot_dec_bank #(
   // --------------------------------------------------------------------------
   // Half-word write to the child stage
   // --------------------------------------------------------------------------
-  logic [5:0] child_base;
-  logic [5:0] child_offset;
-  logic       child_high;
-
-  assign child_base   = 6'd0 - 6'(7'd1 << (exec_stage - 4'd3));
-  assign child_offset = exec_word & 6'((7'd1 << child_index) - 7'd1);
-  assign child_high   = |(exec_word & (6'd1 << child_index));
-
-  assign path_wr_en   = exec_bank && (exec_stage >= 4'd4);
-  assign path_wr_addr = child_base + child_offset;
-  assign path_wr_mask = child_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign path_wr_en   = exec_write;
+  assign path_wr_addr = exec_write_addr;
+  assign path_wr_mask = exec_write_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
   assign stage2_write = exec_bank && (exec_stage == 4'd3);
 
 endmodule

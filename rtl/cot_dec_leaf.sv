@@ -29,23 +29,28 @@ module cot_dec_leaf #(
   // --------------------------------------------------------------------------
   // Leaf loop registers
   // --------------------------------------------------------------------------
+  // LLRs are held here as sign and magnitude, so that the leaf needs no
+  // negation between the registers and the path costs.
   logic [15:0] leaf_llr     [LIST_SIZE];
   logic [11:0] leaf_rank    [CHILDREN];
   logic [11:0] leaf_keep    [CHILDREN];
   logic [7:0]  leaf_child_g [CHILDREN];
 
+  // A zero magnitude costs nothing whatever its sign, so sign(0) needs no care.
   function automatic logic [6:0] cost(input logic [7:0] llr, input logic bit_value);
-    logic [6:0] magnitude;
-    magnitude = llr[7] ? 7'(-llr) : llr[6:0];
-    cost      = (bit_value != llr[7]) ? magnitude : 7'd0;
+    cost = (bit_value != llr[7]) ? llr[6:0] : 7'd0;
   endfunction
 
   function automatic logic [11:0] add_costs(input logic [11:0] metric,
                                             input logic [6:0]  first,
                                             input logic [6:0]  second);
     logic [12:0] sum;
-    sum       = 13'(metric) + 13'(first) + 13'(second);
+    sum       = 13'(metric) + 13'({1'b0, first} + {1'b0, second});
     add_costs = sum[12] ? 12'd4095 : sum[11:0];
+  endfunction
+
+  function automatic logic [7:0] sign_magnitude(input logic [7:0] llr);
+    sign_magnitude = {llr[7], llr[7] ? 7'(-llr) : llr[6:0]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -59,9 +64,12 @@ module cot_dec_leaf #(
   logic [7:0]  child_g_next [CHILDREN];
 
   for (genvar p = 0; p < LIST_SIZE; p++) begin : gen_path
+    logic [15:0] stage1_value;
     logic [7:0]  lambda_first;
-    logic [15:0] g_pair;
     logic [7:0]  lambda_second;
+    logic [7:0]  g_pair [2];
+    logic [7:0]  magnitude_sum;
+    logic [7:0]  magnitude_difference;
     logic [11:0] metric;
 
     assign metric = path_metric[12*p +: 12];
@@ -73,28 +81,26 @@ module cot_dec_leaf #(
       .alpha_low  (stage2_llr[32*p +: 16]),
       .alpha_high (stage2_llr[32*p + 16 +: 16]),
       .beta       (beta[2*p +: 2]),
-      .alpha_out  (stage1_next[p])
+      .alpha_out  (stage1_value)
     );
 
-    cot_dec_pe #(
-      .LANES (1)
-    ) u_f_pe (
-      .g_phase    (1'b0),
-      .alpha_low  (leaf_llr[p][7:0]),
-      .alpha_high (leaf_llr[p][15:8]),
-      .beta       (1'b0),
-      .alpha_out  (lambda_first)
-    );
+    assign stage1_next[p] = {sign_magnitude(stage1_value[15:8]), sign_magnitude(stage1_value[7:0])};
 
-    cot_dec_pe #(
-      .LANES (2)
-    ) u_g_pe (
-      .g_phase    (1'b1),
-      .alpha_low  ({2{leaf_llr[p][7:0]}}),
-      .alpha_high ({2{leaf_llr[p][15:8]}}),
-      .beta       (2'b10),
-      .alpha_out  (g_pair)
-    );
+    // f
+    assign lambda_first = {leaf_llr[p][7] ^ leaf_llr[p][15],
+                           (leaf_llr[p][6:0] < leaf_llr[p][14:8]) ? leaf_llr[p][6:0] : leaf_llr[p][14:8]};
+
+    // g for both values of the first bit, with saturation of the magnitude sum
+    assign magnitude_sum        = {1'b0, leaf_llr[p][6:0]} + {1'b0, leaf_llr[p][14:8]};
+    assign magnitude_difference = {1'b0, leaf_llr[p][14:8]} - {1'b0, leaf_llr[p][6:0]};
+
+    for (genvar u = 0; u < 2; u++) begin : gen_g
+      logic same_sign;
+      assign same_sign = (leaf_llr[p][7] ^ 1'(u)) == leaf_llr[p][15];
+      assign g_pair[u] = same_sign ? {leaf_llr[p][15], magnitude_sum[7] ? 7'd127 : magnitude_sum[6:0]} :
+                         !magnitude_difference[7] ? {leaf_llr[p][15], magnitude_difference[6:0]} :
+                         {leaf_llr[p][7] ^ 1'(u), 7'(-magnitude_difference)};
+    end
 
     // second leaf of an (information, information) pair, after the first select
     always_comb begin
@@ -106,15 +112,12 @@ module cot_dec_leaf #(
       end
     end
 
-    assign frozen_metric[12*p +: 12] = add_costs(metric, cost(lambda_first, 1'b0), cost(g_pair[7:0], 1'b0));
+    assign frozen_metric[12*p +: 12] = add_costs(metric, cost(lambda_first, 1'b0), cost(g_pair[0], 1'b0));
 
     for (genvar u = 0; u < 2; u++) begin : gen_child
-      logic [7:0] g_child;
       logic [6:0] first_cost;
       logic [6:0] rank_cost;
       logic [6:0] keep_cost;
-
-      assign g_child = g_pair[8*u +: 8];
 
       always_comb begin
         if (exec_second) begin
@@ -123,18 +126,18 @@ module cot_dec_leaf #(
           keep_cost  = 7'd0;
         end else if (exec_frozen[0]) begin
           first_cost = cost(lambda_first, 1'b0);
-          rank_cost  = cost(g_pair[7:0], 1'(u));
+          rank_cost  = cost(g_pair[0], 1'(u));
           keep_cost  = rank_cost;
         end else begin
           first_cost = cost(lambda_first, 1'(u));
           rank_cost  = 7'd0;
-          keep_cost  = exec_frozen[1] ? cost(g_child, 1'b0) : 7'd0;
+          keep_cost  = exec_frozen[1] ? cost(g_pair[u], 1'b0) : 7'd0;
         end
       end
 
       assign rank_next[2*p + u]    = add_costs(metric, first_cost, rank_cost);
       assign keep_next[2*p + u]    = add_costs(metric, first_cost, keep_cost);
-      assign child_g_next[2*p + u] = g_child;
+      assign child_g_next[2*p + u] = g_pair[u];
     end
   end
 

@@ -36,17 +36,18 @@ module cot_dec_psum #(
   // --------------------------------------------------------------------------
   // When a pair completes every node above it up to the given level, the
   // level receives the combined sums. The combination is linear in the pair
-  // sums, so they enter as a repeated (u0 xor u1, u1) pattern at the end.
-  function automatic logic [SUM_BITS-1:0] complete(input logic [SUM_BITS-1:0] sums,
-                                                   input logic [3:0]          level,
-                                                   input logic [1:0]          pair_sums);
+  // sums (u0 xor u1, u1), which enter as a repeated pattern after the survivor
+  // copy. The rest is formed from each path's own registers before the copy,
+  // which keeps the chain off the survivor select path.
+  function automatic logic [SUM_BITS-1:0] combine(input logic [SUM_BITS-1:0] sums,
+                                                  input logic [3:0]          level);
     logic [255:0] chain;
-    complete = sums;
-    chain    = '0;
+    combine = sums;
+    chain   = '0;
     for (int t = 1; t <= 8; t++) begin
       if (level == 4'(t)) begin
         for (int k = 0; k < (1 << t); k++) begin
-          complete[(1 << t) - 2 + k] = chain[k] ^ pair_sums[k % 2];
+          combine[(1 << t) - 2 + k] = chain[k];
         end
       end
       if (t < 8) begin
@@ -58,6 +59,24 @@ module cot_dec_psum #(
     end
   endfunction
 
+  logic [SUM_BITS-1:0] level_mask;
+  logic [SUM_BITS-1:0] combined [LIST_SIZE];
+
+  always_comb begin
+    level_mask = '0;
+    for (int t = 1; t <= 8; t++) begin
+      if (exec_level == 4'(t)) begin
+        for (int k = 0; k < (1 << t); k++) begin
+          level_mask[(1 << t) - 2 + k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < LIST_SIZE; p++) begin : gen_combine
+    assign combined[p] = exec_pair_done ? combine(psum[p], exec_level) : psum[p];
+  end
+
   // --------------------------------------------------------------------------
   // Survivor copy
   // --------------------------------------------------------------------------
@@ -66,13 +85,14 @@ module cot_dec_psum #(
   always_comb begin
     for (int r = 0; r < LIST_SIZE; r++) begin
       logic [SUM_BITS-1:0] copy;
+      logic [SUM_BITS-1:0] pattern;
       logic                parent_first;
       logic [1:0]          pair_sums;
       copy         = '0;
       parent_first = 1'b0;
       for (int p = 0; p < LIST_SIZE; p++) begin
         if (sel_parent[LIST_SIZE*r + p]) begin
-          copy         = copy | psum[p];
+          copy         = copy | combined[p];
           parent_first = parent_first | first_bit[p];
         end
       end
@@ -81,7 +101,11 @@ module cot_dec_psum #(
       end else begin
         pair_sums = {sel_bit[r], parent_first ^ sel_bit[r]};
       end
-      sums_next[r] = exec_pair_done ? complete(copy, exec_level, pair_sums) : copy;
+      pattern = '0;
+      if (exec_pair_done) begin
+        pattern = level_mask & {255{pair_sums}};
+      end
+      sums_next[r] = copy ^ pattern;
     end
   end
 
@@ -96,7 +120,7 @@ module cot_dec_psum #(
       end
     end else if (exec_pair && (&exec_frozen)) begin
       for (int p = 0; p < LIST_SIZE; p++) begin
-        psum[p] <= complete(psum[p], exec_level, 2'b00);
+        psum[p] <= combined[p];
       end
     end
   end

@@ -14,12 +14,15 @@ module cot_dec_schedule (
   output logic [5:0]   read_addr,
   output logic         fetch_valid,
   output logic         fetch_root,
+  output logic [3:0]   fetch_stage,
 
   output logic         exec_bank,
   output logic         exec_g,
-  output logic         exec_root,
   output logic [3:0]   exec_stage,
   output logic [5:0]   exec_word,
+  output logic         exec_write,
+  output logic [5:0]   exec_write_addr,
+  output logic         exec_write_high,
   output logic         exec_stage2,
   output logic         exec_pair,
   output logic         exec_second,
@@ -186,20 +189,66 @@ module cot_dec_schedule (
   end
 
   // --------------------------------------------------------------------------
-  // Bank read
+  // Operation pipeline: issue, read, fetch, execute
   // --------------------------------------------------------------------------
-  logic [5:0] stage_base;
+  // The bank read port is driven from registers, so the read is one cycle
+  // after issue and the PEs see the registered bank data two cycles later.
+  logic [5:0]   stage_base;
+  logic         issue_root;
 
   assign stage_base = 6'd0 - 6'(7'd1 << (stage - 4'd2));
-  assign read_en    = (issue == ISSUE_BANK);
-  assign read_root  = (stage == code_log2);
-  assign read_addr  = read_root ? word : (stage_base + word);
+  assign issue_root = (stage == code_log2);
 
-  // --------------------------------------------------------------------------
-  // Operation pipeline, issue to fetch to execute
-  // --------------------------------------------------------------------------
+  logic         read_g;
+  logic [3:0]   read_stage;
+  logic [5:0]   read_word;
+  logic         read_stage2;
+  logic         read_pair;
+  logic         read_second;
+  logic         read_select;
+  logic         read_first;
+  logic [1:0]   read_frozen;
+  logic         read_pair_done;
+  logic [3:0]   read_level;
+  logic         read_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_en        <= 1'b0;
+      read_root      <= 1'b0;
+      read_addr      <= 6'd0;
+      read_g         <= 1'b0;
+      read_stage     <= 4'd0;
+      read_word      <= 6'd0;
+      read_stage2    <= 1'b0;
+      read_pair      <= 1'b0;
+      read_second    <= 1'b0;
+      read_select    <= 1'b0;
+      read_first     <= 1'b0;
+      read_frozen    <= 2'b00;
+      read_pair_done <= 1'b0;
+      read_level     <= 4'd0;
+      read_last      <= 1'b0;
+    end else begin
+      read_en        <= (issue == ISSUE_BANK);
+      read_root      <= issue_root;
+      read_addr      <= issue_root ? word : (stage_base + word);
+      read_g         <= g_phase;
+      read_stage     <= stage;
+      read_word      <= word;
+      read_stage2    <= (issue == ISSUE_STAGE2);
+      read_pair      <= (issue == ISSUE_PAIR);
+      read_second    <= (issue == ISSUE_SECOND);
+      read_select    <= (issue == ISSUE_SELECT_FIRST) || (issue == ISSUE_SELECT_SECOND);
+      read_first     <= (issue == ISSUE_SELECT_FIRST);
+      read_frozen    <= pair_frozen;
+      read_pair_done <= pair_done;
+      read_level     <= pair_level;
+      read_last      <= last_done;
+    end
+  end
+
   logic         fetch_g;
-  logic [3:0]   fetch_stage;
   logic [5:0]   fetch_word;
   logic         fetch_stage2;
   logic         fetch_pair;
@@ -210,7 +259,6 @@ module cot_dec_schedule (
   logic         fetch_pair_done;
   logic [3:0]   fetch_level;
   logic         fetch_last;
-  logic         exec_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,7 +269,7 @@ module cot_dec_schedule (
       fetch_word      <= 6'd0;
       fetch_stage2    <= 1'b0;
       fetch_pair      <= 1'b0;
-      fetch_second     <= 1'b0;
+      fetch_second    <= 1'b0;
       fetch_select    <= 1'b0;
       fetch_first     <= 1'b0;
       fetch_frozen    <= 2'b00;
@@ -231,54 +279,69 @@ module cot_dec_schedule (
     end else begin
       fetch_valid     <= read_en;
       fetch_root      <= read_root;
-      fetch_g         <= g_phase;
-      fetch_stage     <= stage;
-      fetch_word      <= word;
-      fetch_stage2    <= (issue == ISSUE_STAGE2);
-      fetch_pair      <= (issue == ISSUE_PAIR);
-      fetch_second     <= (issue == ISSUE_SECOND);
-      fetch_select    <= (issue == ISSUE_SELECT_FIRST) || (issue == ISSUE_SELECT_SECOND);
-      fetch_first     <= (issue == ISSUE_SELECT_FIRST);
-      fetch_frozen    <= pair_frozen;
-      fetch_pair_done <= pair_done;
-      fetch_level     <= pair_level;
-      fetch_last      <= last_done;
+      fetch_g         <= read_g;
+      fetch_stage     <= read_stage;
+      fetch_word      <= read_word;
+      fetch_stage2    <= read_stage2;
+      fetch_pair      <= read_pair;
+      fetch_second    <= read_second;
+      fetch_select    <= read_select;
+      fetch_first     <= read_first;
+      fetch_frozen    <= read_frozen;
+      fetch_pair_done <= read_pair_done;
+      fetch_level     <= read_level;
+      fetch_last      <= read_last;
     end
   end
 
+  // Half-word write of the child stage
+  logic [2:0]   child_index;
+  logic [5:0]   child_base;
+  logic [5:0]   child_offset;
+
+  assign child_index  = 3'(fetch_stage - 4'd4);
+  assign child_base   = 6'd0 - 6'(7'd1 << (fetch_stage - 4'd3));
+  assign child_offset = fetch_word & 6'((7'd1 << child_index) - 7'd1);
+
+  logic         exec_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      exec_bank      <= 1'b0;
-      exec_root      <= 1'b0;
-      exec_g         <= 1'b0;
-      exec_stage     <= 4'd0;
-      exec_word      <= 6'd0;
-      exec_stage2    <= 1'b0;
-      exec_pair      <= 1'b0;
+      exec_bank       <= 1'b0;
+      exec_g          <= 1'b0;
+      exec_stage      <= 4'd0;
+      exec_word       <= 6'd0;
+      exec_write      <= 1'b0;
+      exec_write_addr <= 6'd0;
+      exec_write_high <= 1'b0;
+      exec_stage2     <= 1'b0;
+      exec_pair       <= 1'b0;
       exec_second     <= 1'b0;
-      exec_select    <= 1'b0;
-      exec_first     <= 1'b0;
-      exec_frozen    <= 2'b00;
-      exec_pair_done <= 1'b0;
-      exec_level     <= 4'd0;
-      exec_last      <= 1'b0;
-      done           <= 1'b0;
+      exec_select     <= 1'b0;
+      exec_first      <= 1'b0;
+      exec_frozen     <= 2'b00;
+      exec_pair_done  <= 1'b0;
+      exec_level      <= 4'd0;
+      exec_last       <= 1'b0;
+      done            <= 1'b0;
     end else begin
-      exec_bank      <= fetch_valid;
-      exec_root      <= fetch_root;
-      exec_g         <= fetch_g;
-      exec_stage     <= fetch_stage;
-      exec_word      <= fetch_word;
-      exec_stage2    <= fetch_stage2;
-      exec_pair      <= fetch_pair;
+      exec_bank       <= fetch_valid;
+      exec_g          <= fetch_g;
+      exec_stage      <= fetch_stage;
+      exec_word       <= fetch_word;
+      exec_write      <= fetch_valid && (fetch_stage >= 4'd4);
+      exec_write_addr <= child_base + child_offset;
+      exec_write_high <= |(fetch_word & (6'd1 << child_index));
+      exec_stage2     <= fetch_stage2;
+      exec_pair       <= fetch_pair;
       exec_second     <= fetch_second;
-      exec_select    <= fetch_select;
-      exec_first     <= fetch_first;
-      exec_frozen    <= fetch_frozen;
-      exec_pair_done <= fetch_pair_done;
-      exec_level     <= fetch_level;
-      exec_last      <= fetch_last;
-      done           <= exec_last;
+      exec_select     <= fetch_select;
+      exec_first      <= fetch_first;
+      exec_frozen     <= fetch_frozen;
+      exec_pair_done  <= fetch_pair_done;
+      exec_level      <= fetch_level;
+      exec_last       <= fetch_last;
+      done            <= exec_last;
     end
   end
 

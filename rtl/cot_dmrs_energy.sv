@@ -98,26 +98,25 @@ module cot_dmrs_energy (
   end
 
   // ---------------------------------------------------------------------------
-  // Energy and compare
+  // Compare
   // ---------------------------------------------------------------------------
-  logic [31:0] square_re;
-  logic [31:0] energy;
-
-  assign energy = square_re + square;
+  // E >= threshold is taken as im^2 >= threshold - re^2, with the difference
+  // formed while the imaginary square is still in the pipeline.
+  logic [32:0] remainder;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      square_re  <= '0;
+      remainder  <= '0;
       pass_valid <= 1'b0;
       pass_index <= '0;
       pass_bit   <= 1'b0;
     end else begin
       if (square_valid && !square_im) begin
-        square_re <= square;
+        remainder <= {1'b0, threshold} - {1'b0, square};
       end
       pass_valid <= square_valid && square_im;
       pass_index <= square_index;
-      pass_bit   <= energy >= threshold;
+      pass_bit   <= remainder[32] || square >= remainder[31:0];
     end
   end
 

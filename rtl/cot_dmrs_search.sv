@@ -45,6 +45,7 @@ module cot_dmrs_search (
   logic [3:0]  seed_symbol;
   logic        seed_first;
   logic        symbol_fresh;
+  logic        stale_beat;
   logic        symbol_done;
   logic [4:0]  position;
   logic [4:0]  head_cce;
@@ -78,10 +79,14 @@ module cot_dmrs_search (
   // Seeding takes at least 110 cycles. The energies of the previous occasion
   // and the realignment of the ring end within 80 cycles of its occ_end, so a
   // seeded beat never waits for the ring.
+  //
+  // Ingress can abort an occasion while one of its beats still waits here for
+  // seeding. That beat is marked stale at occ_abort and taken unused.
   assign beat_in_symbol = symbol_valid && dmrs_symbol == seed_symbol && dmrs_first == seed_first;
-  assign dmrs_ready     = beat_in_symbol;
-  assign accept         = dmrs_valid && dmrs_ready;
-  assign seed_start     = dmrs_valid && !beat_in_symbol && seed_state == SEED_IDLE && !occ_abort;
+  assign dmrs_ready     = beat_in_symbol || stale_beat;
+  assign accept         = dmrs_valid && beat_in_symbol && !stale_beat;
+  assign seed_start     = dmrs_valid && !beat_in_symbol && !stale_beat && seed_state == SEED_IDLE
+                          && !occ_abort;
 
   cot_dmrs_cinit u_cinit (
     .clk      (clk),
@@ -123,14 +128,15 @@ module cot_dmrs_search (
   // ---------------------------------------------------------------------------
   // Correlation
   // ---------------------------------------------------------------------------
-  // a s(chip_a) + b s(chip_b) with s(c) = 1 - 2c
+  // a s(chip_a) + b s(chip_b) with s(c) = 1 - 2c. Each negation is an
+  // inversion and a carry in, so that both fold into one adder.
   function automatic logic [17:0] despread(input logic [15:0] a, input logic chip_a,
                                            input logic [15:0] b, input logic chip_b);
     logic [17:0] term_a;
     logic [17:0] term_b;
-    term_a = {{2{a[15]}}, a};
-    term_b = {{2{b[15]}}, b};
-    return (chip_a ? -term_a : term_a) + (chip_b ? -term_b : term_b);
+    term_a = {{2{a[15]}}, a} ^ {18{chip_a}};
+    term_b = {{2{b[15]}}, b} ^ {18{chip_b}};
+    return term_a + term_b + 18'(chip_a) + 18'(chip_b);
   endfunction
 
   logic [15:0] re0_i;
@@ -252,6 +258,7 @@ module cot_dmrs_search (
   // Next state of the flags that keep the clock running
   // ---------------------------------------------------------------------------
   logic symbol_fresh_next;
+  logic stale_beat_next;
   logic occasion_open_next;
   logic energy_active_next;
   logic zero_wait_next;
@@ -262,6 +269,13 @@ module cot_dmrs_search (
       symbol_fresh_next = 1'b1;
     end else if (accept || occ_abort) begin
       symbol_fresh_next = 1'b0;
+    end
+
+    stale_beat_next = stale_beat;
+    if (occ_abort) begin
+      stale_beat_next = dmrs_valid && !beat_in_symbol;
+    end else if (dmrs_valid) begin
+      stale_beat_next = 1'b0;
     end
 
     occasion_open_next = occasion_open;
@@ -285,6 +299,7 @@ module cot_dmrs_search (
       seed_symbol       <= '0;
       seed_first        <= 1'b0;
       symbol_fresh      <= 1'b0;
+      stale_beat        <= 1'b0;
       symbol_done       <= 1'b0;
       position          <= '0;
       head_cce          <= '0;
@@ -308,6 +323,7 @@ module cot_dmrs_search (
     end else begin
       seed_state    <= seed_state_next;
       symbol_fresh  <= symbol_fresh_next;
+      stale_beat    <= stale_beat_next;
       occasion_open <= occasion_open_next;
       energy_active <= energy_active_next;
       zero_wait     <= zero_wait_next;
@@ -363,7 +379,7 @@ module cot_dmrs_search (
       if (zero_go) begin
         dmrs_pass <= (energy_threshold == 32'd0) ? cce_mask : 24'd0;
       end else if (pass_valid) begin
-        dmrs_pass[pass_index] <= pass_bit && cce_mask[pass_index];
+        dmrs_pass[pass_index] <= pass_bit && pass_index < num_cce;
       end
 
       dmrs_result_valid <= result_finish;
@@ -371,7 +387,7 @@ module cot_dmrs_search (
         dmrs_present <= present;
       end
 
-      dmrs_busy <= seed_state_next != SEED_IDLE || symbol_fresh_next || occasion_open_next
+      dmrs_busy <= seed_state_next != SEED_IDLE || symbol_fresh_next || stale_beat_next || occasion_open_next
                    || (accept && !occ_abort) || energy_active_next
                    || zero_wait_next || zero_go || result_finish;
     end

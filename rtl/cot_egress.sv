@@ -63,7 +63,14 @@ module cot_egress (
 
   wire [63:0] marked_data = rec_data | (64'(overflow_pending) << OVERFLOW_BIT);
 
-  assign head = entry[read_index];
+  always_comb begin
+    head = 65'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_index == 4'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -181,15 +181,20 @@ module cot_map_sequencer (
     .symbols      (format_symbols)
   );
 
+  // Subbands 5 to 7 read as zero, so a count above five cannot index past the
+  // stored flags.
+  wire [7:0] burst_flags = {3'd0, update_burst};
+  wire [7:0] rb_flags    = {3'd0, rb_bits};
+
   assign dci_here   = update_dci && {4'd0, slot_step} >= update_lag;
-  assign burst_here = slot_step == 4'd0 && update_burst[subband_step];
+  assign burst_here = slot_step == 4'd0 && burst_flags[subband_step];
 
   assign step_mask  = {dci_here,
                        burst_here,
                        1'b0,
                        dci_here && rb_present,
                        {28{dci_here && format_known}}};
-  assign step_value = {2'b11, 1'b0, rb_bits[subband_step], format_symbols};
+  assign step_value = {2'b11, 1'b0, rb_flags[subband_step], format_symbols};
 
   wire scan_done    = slot_step > {1'b0, span_last} || update_subbands_q == 3'd0;
   wire scan_need    = dci_here || burst_here;
@@ -490,26 +495,39 @@ module cot_map_sequencer (
   // =========================================================================
   // Records
   // =========================================================================
+  logic [1:0]  record_kind;
+  logic [3:0]  record_sequence;
+  logic [50:0] record_body;
+
+  wire report_first = (state == REPORT || state == SLOT_READ) && index == 3'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rep_start <= 1'b0;
-      rep_count <= 4'd0;
-      rec_valid <= 1'b0;
-      rec_data  <= 64'd0;
-      rec_last  <= 1'b0;
+      rep_start       <= 1'b0;
+      rep_count       <= 4'd0;
+      rec_valid       <= 1'b0;
+      rec_last        <= 1'b0;
+      record_kind     <= 2'd0;
+      record_sequence <= 4'd0;
+      record_body     <= 51'd0;
     end else begin
-      rep_start <= (state == REPORT || state == SLOT_READ) && index == 3'd0;
-      rep_count <= (state == REPORT) ? {1'b0, rep_subbands} + 4'd1 : {1'b0, rep_subbands};
+      rep_start <= report_first;
+      if (report_first) begin
+        rep_count <= {1'b0, rep_subbands} + 4'(state == REPORT);
+      end
 
       rec_valid <= stage_valid;
       rec_last  <= stage_last;
-      if (stage_valid && stage_kind == KIND_SUMMARY) begin
-        rec_data <= {4'd3, 4'd0, rep_sequence, 1'b0, 16'd0, rep_summary};
-      end else if (stage_valid) begin
-        rec_data <= {2'd0, stage_kind, 4'd0, rep_sequence, 1'b0, rep_slot_num, stage_subband, rep_cot, map_rdata};
+      if (stage_valid) begin
+        record_kind     <= stage_kind;
+        record_sequence <= rep_sequence;
+        record_body     <= (stage_kind == KIND_SUMMARY) ? {16'd0, rep_summary}
+                                                        : {rep_slot_num, stage_subband, rep_cot, map_rdata};
       end
     end
   end
+
+  assign rec_data = {2'd0, record_kind, 4'd0, record_sequence, 1'b0, record_body};
 
   assign busy = state != IDLE || update_active || end_pending || stage_valid || rec_valid || rep_start;
 

@@ -198,7 +198,7 @@ module cot_polar_decoder #(
             occ_done   <= 1'b1;
           end else begin
             loop_state <= LOOP_CHECK;
-            cand_word  <= cand_list[21*cand_index +: 21];
+            cand_word  <= cand_list[21*cand_index[3:0] +: 21];
           end
         end
 
@@ -304,11 +304,14 @@ module cot_polar_decoder #(
   // ==========================================================================
   logic                                fetch_valid;
   logic                                fetch_root;
+  logic [3:0]                          fetch_stage;
   logic                                exec_bank;
   logic                                exec_g;
-  logic                                exec_root;
   logic [3:0]                          exec_stage;
   logic [5:0]                          exec_word;
+  logic                                exec_write;
+  logic [5:0]                          exec_write_addr;
+  logic                                exec_write_high;
   logic                                exec_stage2;
   logic                                exec_pair;
   logic                                exec_second;
@@ -345,11 +348,14 @@ module cot_polar_decoder #(
     .read_addr      (read_addr),
     .fetch_valid    (fetch_valid),
     .fetch_root     (fetch_root),
+    .fetch_stage    (fetch_stage),
     .exec_bank      (exec_bank),
     .exec_g         (exec_g),
-    .exec_root      (exec_root),
     .exec_stage     (exec_stage),
     .exec_word      (exec_word),
+    .exec_write      (exec_write),
+    .exec_write_addr (exec_write_addr),
+    .exec_write_high (exec_write_high),
     .exec_stage2    (exec_stage2),
     .exec_pair      (exec_pair),
     .exec_second     (exec_second),
@@ -368,13 +374,15 @@ module cot_polar_decoder #(
     .rst          (rst),
     .fetch_valid  (fetch_valid),
     .fetch_root   (fetch_root),
+    .fetch_stage  (fetch_stage),
     .chan_rd_data (chan_rd_data),
     .path_rd_data (path_rd_data),
     .exec_bank    (exec_bank),
     .exec_g       (exec_g),
-    .exec_root    (exec_root),
     .exec_stage   (exec_stage),
-    .exec_word    (exec_word),
+    .exec_write      (exec_write),
+    .exec_write_addr (exec_write_addr),
+    .exec_write_high (exec_write_high),
     .beta         (beta_bank),
     .exec_select  (exec_select),
     .sel_parent   (sel_parent),

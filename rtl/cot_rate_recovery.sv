@@ -110,12 +110,48 @@ module cot_rate_recovery (
     end
   end
 
-  // Soft-bit lane (rotate + p) mod 12 feeds byte lane p.
+  // Soft-bit lane (rotate + p) mod 12 feeds byte lane p. The selection is
+  // registered because the read data arrives late from the macro.
   logic [119:0] lanes_twice;
-  logic [19:0]  window;
 
   assign lanes_twice = {sb_rd_data, sb_rd_data};
-  assign window      = lanes_twice[5*data_rotate +: 20];
+
+  logic        lane_valid;
+  logic [3:0]  lane_mask;
+  logic        lane_first;
+  logic        lane_fill;
+  logic        lane_fill_max;
+  logic        lane_half_end;
+  logic        lane_half;
+  logic [5:0]  lane_word;
+  logic        lane_final;
+  logic [19:0] window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid    <= 1'b0;
+      lane_mask     <= '0;
+      lane_first    <= 1'b0;
+      lane_fill     <= 1'b0;
+      lane_fill_max <= 1'b0;
+      lane_half_end <= 1'b0;
+      lane_half     <= 1'b0;
+      lane_word     <= '0;
+      lane_final    <= 1'b0;
+      window        <= '0;
+    end else begin
+      lane_valid    <= data_valid;
+      lane_mask     <= data_lanes;
+      lane_first    <= data_first;
+      lane_fill     <= data_fill;
+      lane_fill_max <= data_fill_max;
+      lane_half_end <= data_half_end;
+      lane_half     <= data_half;
+      lane_word     <= data_word;
+      lane_final    <= data_final;
+      window        <= lanes_twice[5*data_rotate +: 20];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Accumulation
@@ -128,13 +164,13 @@ module cot_rate_recovery (
       for (int p = 0; p < 4; p++) begin
         sum[p] <= '0;
       end
-    end else if (data_valid) begin
+    end else if (lane_valid) begin
       for (int p = 0; p < 4; p++) begin
-        if (data_lanes[p]) begin
-          if (data_fill) begin
-            sum[p] <= data_fill_max ? 11'sd127 : 11'sd0;
+        if (lane_mask[p]) begin
+          if (lane_fill) begin
+            sum[p] <= lane_fill_max ? 11'sd127 : 11'sd0;
           end else begin
-            sum[p] <= (data_first ? 11'sd0 : sum[p]) + {{6{window[5*p+4]}}, window[5*p +: 5]};
+            sum[p] <= (lane_first ? 11'sd0 : sum[p]) + {{6{window[5*p+4]}}, window[5*p +: 5]};
           end
         end
       end
@@ -182,10 +218,10 @@ module cot_rate_recovery (
       rr_done      <= 1'b0;
       rr_busy      <= 1'b0;
     end else begin
-      close_valid <= data_valid && data_half_end;
-      close_half  <= data_half;
-      close_word  <= data_word;
-      close_final <= data_final;
+      close_valid <= lane_valid && lane_half_end;
+      close_half  <= lane_half;
+      close_word  <= lane_word;
+      close_final <= lane_final;
 
       if (close_valid && !close_half) begin
         low_half <= half_llrs;

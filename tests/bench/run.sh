@@ -50,12 +50,17 @@ else
   [[ -f design.json ]] || { echo "run.sh: design.json not found, give -f FILELIST" >&2; exit 1; }
   mapfile -t sources < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
   mapfile -t includes < <(python3 -c 'import json; [print("-I" + d) for d in json.load(open("design.json")).get("inc") or []]')
-  # The memory wrappers instantiate macros, whose simulation models are kept apart.
-  for model in models/*.v; do
-    [[ -f $model ]] && sources+=("$model")
-  done
 fi
 [[ ${#sources[@]} -gt 0 ]] || { echo "run.sh: no design source" >&2; exit 1; }
+
+# The memory wrappers hold macros, whose models are kept apart, and the clock
+# gate wrapper holds a kit cell, whose model is read as a library.
+for model in models/*.v; do
+  [[ -f $model ]] && sources+=("$model")
+done
+cell_library=$(ls "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v \
+  2> /dev/null | head -1 || true)
+[[ -f $cell_library ]] || { echo "run.sh: the kit's sequential cell models were not found" >&2; exit 1; }
 
 # ============================================================================
 # Build
@@ -63,7 +68,7 @@ fi
 
 verilator --binary --timing -Wno-fatal -j 2 --timescale 1ns/1ps \
   --top-module siaya_cot_tb -Mdir "$build_dir" \
-  "${includes[@]}" tb/siaya_cot_tb.sv "${sources[@]}" > "$build_dir/build.log" 2>&1 \
+  "${includes[@]}" tb/siaya_cot_tb.sv "${sources[@]}" -v "$cell_library" > "$build_dir/build.log" 2>&1 \
   || { tail -20 "$build_dir/build.log"; echo "run.sh: build failed" >&2; exit 1; }
 
 # ============================================================================
@@ -79,13 +84,13 @@ fi
 [[ ${#cases[@]} -gt 0 ]] || { echo "run.sh: no case to run" >&2; exit 1; }
 
 failed=0
-printf '%-24s %-8s %8s\n' case verdict seconds
+printf '%-24s %-8s %9s\n' case verdict seconds
 for name in "${cases[@]}"; do
   log=$log_dir/$name.log
   start=$(date +%s%N)
   status=0
-  "$build_dir/Vsiaya_cot_tb" +test="$name" +case_dir="$case_root/$name" $plusargs +period_ns=1.111 \
-    > "$log" 2>&1 || status=$?
+  timeout 300 "$build_dir/Vsiaya_cot_tb" +test="$name" +case_dir="$case_root/$name" $plusargs \
+    +period_ns=1.111 > "$log" 2>&1 || status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
 
   # Lines that begin with "- " are the simulator's own closing report.
@@ -98,7 +103,7 @@ for name in "${cases[@]}"; do
   fi
   printf '%-24s %-8s %5d.%03d\n' "$name" "$verdict" $((milliseconds / 1000)) $((milliseconds % 1000))
   if [[ $verdict == FAIL ]]; then
-    grep -v '^- ' "$log" | grep -m 3 -A 2 'BENCH FAIL' | sed 's/^/    /' || tail -3 "$log" | sed 's/^/    /'
+    grep -v '^- ' "$log" | grep -m 3 -A 2 --no-group-separator 'BENCH FAIL' | sed 's/^/    /' || tail -3 "$log" | sed 's/^/    /'
   fi
 done
 exit $failed

@@ -40,12 +40,12 @@ two-state: $(BUILD)/l4/run.log $(BUILD)/l2/run.log $(BUILD)/l3/run.log
 # -----------------------------------------------------------------------------
 $(BUILD)/vectors_l%.hex: $(GENERATOR) $(MODEL)
 	mkdir -p $(BUILD)
-	python3 $(GENERATOR) --list-size $* --seed $(SEED) --out $@.tmp
+	PYTHONDONTWRITEBYTECODE=1 python3 $(GENERATOR) --list-size $* --seed $(SEED) --out $@.tmp
 	mv $@.tmp $@
 
 $(BUILD)/vectors_short.hex: $(GENERATOR) $(MODEL)
 	mkdir -p $(BUILD)
-	python3 $(GENERATOR) --list-size 4 --seed $(SEED) --set short --out $@.tmp
+	PYTHONDONTWRITEBYTECODE=1 python3 $(GENERATOR) --list-size 4 --seed $(SEED) --set short --out $@.tmp
 	mv $@.tmp $@
 
 # -----------------------------------------------------------------------------

@@ -45,10 +45,12 @@ module cot_dmrs_search_tb;
   logic [23:0] dmrs_pass;
   logic [4:0]  dmrs_present;
 
-  // Enables change just after a rising edge, so a falling-edge sample acts as
-  // the cell's latch. occ_abort is left out on purpose: the unit must not need it.
-  always @(negedge clk) begin
-    gate_open <= rst || dmrs_valid || occ_end || dmrs_busy;
+  // The gate follows its enable while the clock is low, as the kit's cell does.
+  // occ_abort is left out of the enable on purpose: the unit must not need it.
+  always_latch begin
+    if (!clk) begin
+      gate_open = rst || dmrs_valid || occ_end || dmrs_busy;
+    end
   end
 
   assign gated_clk = clk && gate_open;
@@ -243,6 +245,35 @@ module cot_dmrs_search_tb;
           occ_abort = 1'b1;
           tick();
           occ_abort = 1'b0;
+        end
+
+        // a beat that is still offered when its occasion is aborted, as the
+        // ingress outlet holds it
+        8'h06: begin
+          dmrs_valid  = 1'b1;
+          dmrs_data   = command[63:0];
+          dmrs_symbol = command[67:64];
+          dmrs_first  = command[68];
+          idle(int'(command[95:88]));
+          occ_abort = 1'b1;
+          tick();
+          occ_abort = 1'b0;
+          hold      = 0;
+          while (!dmrs_ready && hold <= HOLD_LIMIT) begin
+            tick();
+            hold++;
+          end
+          if (hold > HOLD_LIMIT) begin
+            $display("ERROR beat %0d of an aborted occasion never taken", beats);
+            failed++;
+            break;
+          end
+          tick();
+          dmrs_valid  = 1'b0;
+          dmrs_data   = 'x;
+          dmrs_symbol = 'x;
+          dmrs_first  = 1'bx;
+          beats++;
         end
 
         8'hFF: begin

@@ -20,6 +20,7 @@ OP_SUBBANDS = 0x02
 OP_BEAT     = 0x03
 OP_END      = 0x04
 OP_ABORT    = 0x05
+OP_HELD     = 0x06
 OP_GOLD     = 0x01
 OP_CHIPS    = 0x02
 OP_FINISH   = 0xFF
@@ -198,6 +199,20 @@ def search_lines(rng):
         for j, (symbol, data) in enumerate(beats[:len(beats) // 2 + 3]):
             lines.append(line(OP_BEAT, data | symbol << 64 | (1 if j == 0 else 0) << 68))
         lines.append(line(OP_ABORT, 1 << 80))
+        lines += occasion_lines(config, beats, rng)
+
+    # an abort while the first or a later DMRS beat is still held for seeding,
+    # then a whole occasion
+    config = random_config(rng, 3, 4)
+    beats = build_beats(config, (3, 4, 5), [5000] * 4, 1000, 0, rng)
+    energies, _, _ = expected(config, beats)
+    for held, wait in ((0, 0), (0, 40), (len(beats) // 3, 5), (len(beats) // 3, 200)):
+        config.threshold = energies[1] + (wait & 1)
+        lines += config.lines()
+        for j, (symbol, data) in enumerate(beats[:held]):
+            lines.append(line(OP_BEAT, data | symbol << 64 | (1 if j == 0 else 0) << 68))
+        symbol, data = beats[held]
+        lines.append(line(OP_HELD, data | symbol << 64 | (1 if held == 0 else 0) << 68 | wait << 88))
         lines += occasion_lines(config, beats, rng)
 
     # enough REs beyond 3 NRB to wrap the ring if they were counted

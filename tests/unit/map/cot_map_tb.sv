@@ -936,6 +936,7 @@ module cot_map_tb;
       if (s % 7 == 0) drs_report({1'b1, 3'(s % 2)});
       step(SLOT_GAP - 200);
     end
+    drs_report(4'b1011);
     num_subbands = 3'd5;
 
     // Back-pressure and overflow

@@ -47,11 +47,11 @@ module cot_rate_recovery_tb;
   logic        rr_busy;
   logic        rr_done;
 
-  // Every enable changes just after a rising edge, so sampling it on the
-  // falling edge acts as the cell's latch. A latch here was evaluated a cycle
-  // late by the two-state simulator.
-  always @(negedge clk) begin
-    gate_open <= rst || rr_start || rr_busy;
+  // The gate follows its enable while the clock is low, as the kit's cell does.
+  always_latch begin
+    if (!clk) begin
+      gate_open = rst || rr_start || rr_busy;
+    end
   end
 
   assign gated_clk = clk && gate_open;
@@ -113,14 +113,17 @@ module cot_rate_recovery_tb;
     if (!rst) begin
       if (sb_rd_en && !running) begin
         $display("ERROR case %0d: buffer read outside a run", case_index);
-        errors++;
+        failed++;
       end
       if (sb_rd_en && running && (int'(sb_rd_addr) < read_first || int'(sb_rd_addr) > read_last)) begin
         $display("ERROR case %0d: read of word %0d outside %0d..%0d", case_index, sb_rd_addr, read_first, read_last);
         errors++;
       end
       if (chan_wr_en) begin
-        if (!running || int'(chan_wr_addr) >= words) begin
+        if (!running) begin
+          $display("ERROR case %0d: write of word %0d outside a run", case_index, chan_wr_addr);
+          failed++;
+        end else if (int'(chan_wr_addr) >= words) begin
           $display("ERROR case %0d: write of word %0d outside the run", case_index, chan_wr_addr);
           errors++;
         end else begin
