@@ -1,0 +1,71 @@
+# =============================================================================
+# siaya_cot_shift.sdc : mode shift, clk_core at 100 MHz
+# =============================================================================
+# Times are in ps and loads in fF, the units of the ASAP7 Liberty files.
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 33 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+# Mode shift selects the scan input of every flip-flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM and register file views are typical only, so they get twice the cell derate.
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Scan chains
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max 2000 $scan_inputs
+set_input_delay  {*}$outside -min 0    $scan_inputs
+set_output_delay {*}$outside -max 2000 $scan_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs
+
+# -----------------------------------------------------------------------------
+# Ports without a budget
+# -----------------------------------------------------------------------------
+# Functional ports
+set functional_inputs  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid
+                                   drs_tdata[*] drs_tvalid tim_sym_stb tim_slot_stb tim_slot_num[*]
+                                   m_axis_tready}]
+set functional_outputs [get_ports {s_axis_tready drs_tready m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+
+# The functional ports carry no data in mode shift, which gives them no budget. They are
+# bounded to one shift period so that they stay timed, and their hold is not checked.
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+set_max_delay 10000 -ignore_clock_latency -to   $functional_outputs
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to   $functional_outputs
+
+# Reset
+# rst_core_n is asynchronous at the pin and only reaches the two-flop synchronizer, so its
+# assertion is bounded to one functional period and its release needs no removal check.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]

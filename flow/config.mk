@@ -1,0 +1,102 @@
+# =============================================================================
+# config.mk : design and flow settings by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_TOP        := siaya_cot
+export RTL_FILES         ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FUNC          := constraints/siaya_cot_func.sdc
+export SDC_SHIFT         := constraints/siaya_cot_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+FLOW_HOME                ?= /opt/orfs/flow
+export PLATFORM_DIR      := $(FLOW_HOME)/platforms/asap7
+LIB_DIR                  := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR                  := $(PLATFORM_DIR)/lef
+VT_TAGS                  := L R SL
+MACROS                   := fakeram_256x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64
+
+export TECH_LEF          := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS           := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS        := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+export SLOW_LIB_FILES    := $(foreach vt,LVT RVT SLVT, \
+                              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+export MACRO_LIB_FILES   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export SITE              := asap7sc7p5t
+export TAP_CELL          := TAPCELL_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export SYNTH_UNITS       ?= cot_ingress cot_timebase cot_config cot_softbit_store cot_dmrs_search \
+                            cot_rate_recovery cot_polar_decoder cot_map_engine cot_egress
+# Flip-flops are LVT only, and DFFHQx4 is kept out because it has no scan twin.
+export SYNTH_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL* \
+                            DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+export CLOCK_GATE_CELL   := ICGx1_ASAP7_75t_L
+export SYNTH_GATE_MIN_BITS := 4
+export SYNTH_EFFORT      := medium
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Core sized from the synthesized cells, flip-flops counted at their scan twins, plus the macros
+export CORE_UTILIZATION  := 53
+export CORE_ASPECT       := 1.4
+export CORE_MARGIN       := 1.08
+
+# Band edges as shares of the core width, from the plan's 52 and 135 um of 162
+export WEST_BAND_END     := 0.321
+export DECODER_BAND_END  := 0.833
+
+# Macro columns as shares of the core width (x of the column's west side)
+export BUFFER_COLUMN_X   := 0.123
+export DECODER_WEST_X    := 0.340
+export DECODER_EAST_X    := 0.772
+
+# The channel bank is the one register file whose name fits this pattern.
+export CHANNEL_BANK      ?= *u_chan_bank*
+
+export MACRO_HALO        := 2.0
+export TAP_DISTANCE      := 25
+
+# Row pieces narrower than this between macros stay empty, as routing channels.
+export ROW_MIN_WIDTH     := 5.0
+
+# Pins
+export PIN_LAYER_H       := M4
+export PIN_LAYER_V       := M5
+
+# Power grid
+# The M9 pitch puts both supplies over every row piece between macros; the 2% drop
+# budget alone would allow three times that pitch. An M8 strap runs between two rails
+# every PDN_M8_ROWS rows.
+export PDN_M9_WIDTH      := 1.2
+export PDN_M9_PITCH      := 10.0
+export PDN_M9_OFFSET     := 2.5
+export PDN_M8_WIDTH      := 0.12
+export PDN_M8_ROWS       := 5
+export PDN_MACRO_PITCH   := 4.32
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+export SCAN_CHAINS       := 8
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY     := 0.62
+# Repair may resize the scan flip-flops but keeps them LVT, and adds no flip-flop or gate.
+export PLACE_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
+                            DHL* DLL* ICG*
+export ROUTING_LAYERS    := M2-M7
+export CLOCK_LAYERS      := M4-M7

@@ -1,0 +1,172 @@
+# =============================================================================
+# floorplan.tcl : outline, macros, pins, taps and power grid
+# =============================================================================
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+source $::env(FLOW_SCRIPTS)/common.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+# Flip-flops count at the area of their scan twins, which replace them after the floorplan.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width  [expr {[$site getWidth] / $dbu}]
+set row_height  [expr {[$site getHeight] / $dbu}]
+set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
+set rows        [expr {int(ceil(sqrt($core_target / $::env(CORE_ASPECT)) / $row_height))}]
+set sites       [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
+set margin      $::env(CORE_MARGIN)
+set core_x0     $margin
+set core_y0     $margin
+set core_x1     [expr {$margin + $sites * $site_width}]
+set core_y1     [expr {$margin + $rows * $row_height}]
+set die_x1      [expr {$core_x1 + $margin}]
+set die_y1      [expr {$core_y1 + $margin}]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+puts [format "Floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
+          $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# A column spreads its macros from the core's north edge to its south edge, with equal gaps.
+# The x given is the column's west side, or its east side where the column is flush east.
+proc place_column {insts x side orientation} {
+    set dbu    [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set height 0.0
+    foreach inst $insts {
+        set height [expr {$height + [[$inst getMaster] getHeight] / $dbu}]
+    }
+    set gap [expr {($::core_y1 - $::core_y0 - $height) / max(1, [llength $insts] - 1)}]
+    set top $::core_y1
+    foreach inst $insts {
+        set width  [expr {[[$inst getMaster] getWidth] / $dbu}]
+        set y      [expr {$top - [[$inst getMaster] getHeight] / $dbu}]
+        set west   [expr {$side eq "east" ? $x - $width : $x}]
+        set rows   [expr {int(floor(($y - $::core_y0) / $::row_height + 1e-6))}]
+        set y      [expr {$::core_y0 + max(0, $rows) * $::row_height}]
+        place_macro -macro_name [$inst getName] -location [list $west $y] -orientation $orientation
+        set top    [expr {$y - $gap}]
+    }
+}
+
+set core_width [expr {$core_x1 - $core_x0}]
+
+# Register file banks: the channel bank goes between path banks 0 and 1.
+set channel_bank {}
+set path_banks   {}
+foreach inst [macros_of fakeregfile_64x64] {
+    if {[string match $::env(CHANNEL_BANK) [$inst getName]]} {
+        lappend channel_bank $inst
+    } else {
+        lappend path_banks $inst
+    }
+}
+if {[llength $channel_bank] != 1 || [llength $path_banks] != 4} {
+    error "Floorplan: expected one channel bank ($::env(CHANNEL_BANK)) and four path banks"
+}
+
+set buffer_column  [macros_of fakeram_256x64]
+set decoder_west   [list [lindex $path_banks 0] [lindex $channel_bank 0] [lindex $path_banks 1]]
+set decoder_east   [lrange $path_banks 2 3]
+set east_column    [concat [macros_of fakeram7_256x32] [macros_of fakeram7_128x64]]
+
+place_column $buffer_column [expr {$core_x0 + $::env(BUFFER_COLUMN_X) * $core_width}] west MY
+place_column $decoder_west  [expr {$core_x0 + $::env(DECODER_WEST_X)  * $core_width}] west MY
+place_column $decoder_east  [expr {$core_x0 + $::env(DECODER_EAST_X)  * $core_width}] west R0
+place_column $east_column   $core_x1 east R0
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_full_name $port }
+}
+
+set_io_pin_constraint -region left:*  -pin_names [port_names {s_axis_* drs_* tim_*}]
+set_io_pin_constraint -region right:* -pin_names [port_names {m_axis_*}]
+
+# Clock and reset sit in the middle of the north edge.
+set layer  $::env(PIN_LAYER_V)
+set middle [expr {$die_x1 / 2}]
+place_pin -pin_name clk_core   -layer $layer -location [list [expr {$middle - 0.5}] $die_y1] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $layer -location [list [expr {$middle + 0.5}] $die_y1] -force_to_die_boundary
+
+# Scan pins go south, each chain's pair under the strip of flip-flops that it will stitch.
+set chains $::env(SCAN_CHAINS)
+set strip  [expr {$core_width / $chains}]
+for {set i 0} {$i < $chains} {incr i} {
+    set x [expr {$core_x0 + ($i + 0.5) * $strip}]
+    place_pin -pin_name "scan_in\[$i\]"  -layer $layer -location [list [expr {$x - 1.0}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$i\]" -layer $layer -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+}
+place_pin -pin_name scan_en -layer $layer -location [list $middle 0] -force_to_die_boundary
+
+place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
+    -row_min_width $::env(ROW_MIN_WIDTH)
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+source $::env(FLOW_SCRIPTS)/power_grid.tcl
+
+# -----------------------------------------------------------------------------
+# Scan flip-flops
+# -----------------------------------------------------------------------------
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
+
+write_db  $::env(STAGE_DIR)/floorplan.odb
+write_def $::env(STAGE_DIR)/floorplan.def

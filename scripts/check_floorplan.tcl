@@ -1,0 +1,402 @@
+# =============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+set target_aspect        1.4
+set aspect_tolerance     0.1
+set utilization_range    {50.0 65.0}
+set band_density_max     60.0
+set macro_halo           2.0
+set macro_channel        5.0
+set macro_count          9
+set scan_chains          8
+set top_signal_layer     M7
+set tap_distance_max     30.0
+set supply_layers        {M1 M2 M8 M9}
+set macro_grid_layers    {M4 M5 M6 M7}
+set pin_sides {
+    west  {s_axis_* drs_* tim_*}
+    east  {m_axis_*}
+    south {scan_*}
+    north {clk_core rst_core_n}
+}
+
+read_db $::env(CHECK_DB)
+
+set block    [ord::get_db_block]
+set dbu      [expr {double([$block getDbUnitsPerMicron])}]
+set die      [$block getDieArea]
+set core     [$block getCoreArea]
+set failures 0
+
+proc report {ok text} {
+    puts [format "%-4s %s" [expr {$ok ? "PASS" : "FAIL"}] $text]
+    if {!$ok} {
+        incr ::failures
+    }
+}
+
+proc um {value} {
+    expr {$value / $::dbu}
+}
+
+# Gap between two boxes in um, 0 where they touch or overlap
+proc gap {a b} {
+    set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+    set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+    um [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+report [expr {$::env(SCAN_CHAINS) == $scan_chains}] "setting SCAN_CHAINS $::env(SCAN_CHAINS), target $scan_chains"
+report [expr {$::env(MACRO_HALO) >= $macro_halo}] "setting MACRO_HALO $::env(MACRO_HALO) um, target $macro_halo"
+report [expr {$::env(TAP_DISTANCE) <= $tap_distance_max}] \
+    "setting TAP_DISTANCE $::env(TAP_DISTANCE) um, at most $tap_distance_max"
+report [expr {abs($::env(CORE_ASPECT) - $target_aspect) < 1e-6}] "setting CORE_ASPECT $::env(CORE_ASPECT), target $target_aspect"
+set top_layer [lindex [split $::env(ROUTING_LAYERS) -] end]
+report [expr {$top_layer eq $top_signal_layer}] "setting ROUTING_LAYERS $::env(ROUTING_LAYERS), top $top_signal_layer"
+
+# -----------------------------------------------------------------------------
+# Outline and utilization
+# -----------------------------------------------------------------------------
+set aspect [expr {double([$core dx]) / [$core dy]}]
+report [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
+    [format "core %.2f x %.2f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
+
+set macros     {}
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+lassign $utilization_range low high
+report [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "utilization %.1f %% (cells, taps and macros over the core), range %s to %s" $utilization $low $high]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+report [expr {[llength $macros] == $macro_count}] "[llength $macros] macros, target $macro_count"
+
+set core_width [um [$core dx]]
+set core_x0    [um [$core xMin]]
+set west_end   [expr {$core_x0 + $::env(WEST_BAND_END) * $core_width}]
+set east_start [expr {$core_x0 + $::env(DECODER_BAND_END) * $core_width}]
+
+# Pins of every fakeram view lie on its west edge, so R0 faces them west and MY east.
+foreach inst $macros {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    set x0     [um [$box xMin]]
+    set x1     [um [$box xMax]]
+    set orient [$inst getOrient]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
+                      [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    report $inside "$name inside the core"
+    report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name fixed ([$inst getPlacementStatus])"
+
+    switch -glob -- $master {
+        fakeram_256x64 {
+            set band west
+            set ok_band [expr {$x1 <= $west_end}]
+            set facing  MY
+        }
+        fakeregfile_64x64 {
+            set band decoder
+            set ok_band [expr {$x0 >= $west_end && $x1 <= $east_start}]
+            set middle  [expr {($x0 + $x1) / 2.0 < ($west_end + $east_start) / 2.0}]
+            set facing  [expr {$middle ? "MY" : "R0"}]
+        }
+        default {
+            set band east
+            set ok_band [expr {$x0 >= $east_start}]
+            set facing  R0
+        }
+    }
+    report $ok_band [format "%s in the %s band (x %.1f to %.1f um)" $name $band $x0 $x1]
+    report [expr {$orient eq $facing}] "$name orientation $orient, pins toward its logic need $facing"
+}
+
+# Channels between macros, and between a macro and the core edge unless it is flush (the
+# rows leave up to half a micron)
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set b [[lindex $macros $j] getBBox]
+        set space [gap $a $b]
+        report [expr {$space >= $macro_channel}] [format "channel %.1f um between %s and %s" $space \
+            [[lindex $macros $i] getName] [[lindex $macros $j] getName]]
+    }
+    foreach edge {xMin yMin xMax yMax} sign {1 1 -1 -1} {
+        set space [expr {$sign * [um [expr {[$a $edge] - [$core $edge]}]]}]
+        if {$space > 0.5 && $space < $macro_channel} {
+            report 0 [format "%s stands %.1f um from the core edge (%s)" [[lindex $macros $i] getName] $space $edge]
+        }
+    }
+}
+
+# Halos: no standard cell within the halo of a macro
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        if {[gap $box [$macro getBBox]] < $macro_halo - 0.001} {
+            incr intruders
+        }
+    }
+}
+report [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+# -----------------------------------------------------------------------------
+# Band density
+# -----------------------------------------------------------------------------
+set bands [list west $core_x0 $west_end decoder $west_end $east_start east $east_start [um [$core xMax]]]
+foreach {band x0 x1} $bands {
+    dict set used $band 0.0
+    dict set room $band 0.0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set box    [$inst getBBox]
+    set centre [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    foreach {band x0 x1} $bands {
+        if {$centre >= $x0 && $centre < $x1} {
+            dict set used $band [expr {[dict get $used $band] + $area}]
+        }
+    }
+}
+foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set height [um [$box dy]]
+    foreach {band x0 x1} $bands {
+        set overlap [expr {min([um [$box xMax]], $x1) - max([um [$box xMin]], $x0)}]
+        if {$overlap > 0} {
+            dict set room $band [expr {[dict get $room $band] + $overlap * $height}]
+        }
+    }
+}
+foreach {band x0 x1} $bands {
+    set room_area [dict get $room $band]
+    set density   [expr {$room_area > 0 ? 100.0 * [dict get $used $band] / $room_area : 100.0}]
+    report [expr {$room_area > 0 && $density <= $band_density_max}] \
+        [format "%s band density %.1f %%, at most %.0f %%" $band $density $band_density_max]
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set die_width [um [$die dx]]
+set top_level [[[[ord::get_db] getTech] findLayer $top_signal_layer] getRoutingLevel]
+foreach {side patterns} $pin_sides {
+    set count 0
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set hit 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set hit 1
+            }
+        }
+        if {!$hit || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr count
+        set box [$bterm getBBox]
+        switch $side {
+            west  { set ok [expr {[$box xMin] == [$die xMin]}] }
+            east  { set ok [expr {[$box xMax] == [$die xMax]}] }
+            south { set ok [expr {[$box yMin] == [$die yMin]}] }
+            north {
+                set centre [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+                set ok [expr {[$box yMax] == [$die yMax] && abs($centre - $die_width / 2) < 0.1 * $die_width}]
+            }
+        }
+        if {!$ok} {
+            lappend wrong $name
+        }
+        foreach pin [$bterm getBPins] {
+            foreach pin_box [$pin getBoxes] {
+                set layer [$pin_box getTechLayer]
+                if {[$layer getRoutingLevel] > $top_level} {
+                    lappend wrong "$name on [$layer getName]"
+                }
+            }
+        }
+    }
+    report [expr {$count > 0 && [llength $wrong] == 0}] \
+        "$count pins on the $side edge ([join $patterns {, }])[expr {[llength $wrong] ? ", off: [lrange $wrong 0 4]" : ""}]"
+}
+
+# -----------------------------------------------------------------------------
+# Power grid layers
+# -----------------------------------------------------------------------------
+# Straps on M4 to M7 belong only to the SRAM grids, within a macro and its halo. Shapes
+# under 1 um both ways are the landing pads of via stacks.
+set stray 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || max([$wire getDX], [$wire getDY]) < $dbu} {
+                continue
+            }
+            set layer [[$wire getTechLayer] getName]
+            if {$layer in $supply_layers} {
+                continue
+            }
+            set held 0
+            if {$layer in $macro_grid_layers} {
+                foreach macro $macros {
+                    set box [$macro getBBox]
+                    set margin [expr {$macro_halo * $dbu}]
+                    if {[$wire xMin] >= [$box xMin] - $margin && [$wire xMax] <= [$box xMax] + $margin &&
+                        [$wire yMin] >= [$box yMin] - $margin && [$wire yMax] <= [$box yMax] + $margin} {
+                        set held 1
+                    }
+                }
+            }
+            if {!$held} {
+                incr stray
+            }
+        }
+    }
+}
+report [expr {$stray == 0}] "$stray supply straps outside M1, M2, M8, M9 and the SRAM grids"
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+# A chain runs from scan_in to SI, from each QN to the next SI, and from the last QN to
+# scan_out. Repair may have put the SI behind buffers or inverter pairs of the functional
+# fanout, so each step searches the whole tree of both.
+proc is_buffer {inst} {
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+# Returns {scan-in pins} {ports} reached from net through buffers and inverters
+proc chain_step {net} {
+    set pins  {}
+    set ports {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend pins $iterm
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $pins $ports
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+set lengths {}
+set broken  {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        lappend broken "chain $chain has no ports"
+        continue
+    }
+    set net    [$scan_in getNet]
+    set length 0
+    set ended  0
+    while {1} {
+        lassign [chain_step $net] pins ports
+        if {$scan_out in $ports && [llength $pins] == 0} {
+            set ended 1
+            break
+        }
+        if {[llength $pins] != 1} {
+            lappend broken "chain $chain reaches [llength $pins] scan inputs after $length flip-flops"
+            break
+        }
+        set inst [[lindex $pins 0] getInst]
+        if {[dict get $scan_flops [$inst getName]]} {
+            lappend broken "chain $chain meets [$inst getName] twice"
+            break
+        }
+        dict set scan_flops [$inst getName] 1
+        incr length
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend broken "chain $chain ends in an open QN after $length flip-flops"
+            break
+        }
+    }
+    if {$ended} {
+        lappend lengths $length
+    }
+}
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+report [expr {[llength $broken] == 0}] "scan chains traced[expr {[llength $broken] ? ": [join $broken {; }]" : ""}]"
+report [expr {[llength $lengths] == $scan_chains}] "[llength $lengths] chains from scan_in to scan_out, target $scan_chains"
+report [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
+    "chain lengths [join $lengths {, }], balanced within one"
+report [expr {$unchained == 0 && [dict size $scan_flops] > 0}] \
+    "[dict size $scan_flops] scan flip-flops, $unchained outside the chains"
+
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]] &&
+        ![string match SDFH* [$master getName]] && ![string match DFFASR* [$master getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+report [expr {[llength $plain] == 0}] "[llength $plain] flip-flops without scan, the synchronizer's aside"
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if {$failures} {
+    puts "Floorplan check: $failures failed"
+    exit 1
+}
+puts "Floorplan check: all passed"

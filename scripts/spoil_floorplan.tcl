@@ -1,0 +1,45 @@
+# =============================================================================
+# spoil_floorplan.tcl : bad copy of the placement for the floorplan check
+# =============================================================================
+# Turns one SRAM away from its logic, moves a west pin to the north edge and cuts one
+# scan chain, so that the check must fail on exactly these items.
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# SRAM turned away from its logic
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+        puts "Spoiled: [$inst getName] turned to R0"
+        break
+    }
+}
+
+# West pin on the north edge
+set die   [$block getDieArea]
+set bterm [$block findBTerm s_axis_tvalid]
+foreach pin [$bterm getBPins] {
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    odb::dbBPin_destroy $pin
+}
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin $layer [expr {[$die xMax] / 4}] [expr {[$die yMax] - 100}] \
+    [expr {[$die xMax] / 4 + 100}] [$die yMax]
+$pin setPlacementStatus FIRM
+puts "Spoiled: s_axis_tvalid moved to the north edge"
+
+# Scan chain 0 cut at its first flip-flop
+set net [[$block findBTerm "scan_in\[0\]"] getNet]
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        puts "Spoiled: scan_in\[0\] cut from [[$iterm getInst] getName]"
+        break
+    }
+}
+
+write_db $::env(SPOILED_DB)
