@@ -168,5 +168,8 @@ source $::env(FLOW_SCRIPTS)/power_grid.tcl
 # -----------------------------------------------------------------------------
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
+# A swapped master comes without supply connections, so they are made again.
+global_connect
+
 write_db  $::env(STAGE_DIR)/floorplan.odb
 write_def $::env(STAGE_DIR)/floorplan.def

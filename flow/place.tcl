@@ -39,6 +39,9 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Buffers from repair have no supply connections until this.
+global_connect
+
 write_db      $::env(STAGE_DIR)/placed.odb
 write_def     $::env(STAGE_DIR)/placed.def
 write_verilog -remove_cells $::env(TAP_CELL) $::env(STAGE_DIR)/placed.v

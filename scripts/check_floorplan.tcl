@@ -393,6 +393,58 @@ foreach inst [$block getInsts] {
 report [expr {[llength $plain] == 0}] "[llength $plain] flip-flops without scan, the synchronizer's aside"
 
 # -----------------------------------------------------------------------------
+# Macro legality
+# -----------------------------------------------------------------------------
+# Origins on the manufacturing grid, and no two macros overlapping
+set tech      [ord::get_db_tech]
+set grid_step [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+foreach inst $macros {
+    lassign [$inst getLocation] x y
+    report [expr {$x % $grid_step == 0 && $y % $grid_step == 0}] \
+        [format "%s origin (%.3f, %.3f) um on the %d nm grid" [$inst getName] [um $x] [um $y] $grid_step]
+}
+
+set overlaps 0
+foreach a $macros {
+    foreach b $macros {
+        set box_a [$a getBBox]
+        set box_b [$b getBBox]
+        if {[$a getId] < [$b getId] &&
+            [$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax] &&
+            [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+            incr overlaps
+        }
+    }
+}
+report [expr {$overlaps == 0}] "$overlaps pairs of overlapping macros"
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+# Every supply pin of every instance, macros and taps included, sits on a supply net.
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [$net getSigType] ne [$mterm getSigType]} {
+            lappend unconnected "[$inst getName]/[$mterm getName]"
+        }
+    }
+}
+report [expr {[llength $unconnected] == 0}] \
+    "[llength $unconnected] supply pins off their supply net[expr {[llength $unconnected] ? ": [lrange $unconnected 0 4]" : ""}]"
+
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set wired [expr {$net ne "NULL" && $net ne "" && [llength [$net getSWires]] > 0 && [llength [$net getBTerms]] > 0}]
+    report $wired "$supply has straps and block pins"
+}
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 if {$failures} {

@@ -1,8 +1,9 @@
 # =============================================================================
 # spoil_floorplan.tcl : bad copy of the placement for the floorplan check
 # =============================================================================
-# Turns one SRAM away from its logic, moves a west pin to the north edge and cuts one
-# scan chain, so that the check must fail on exactly these items.
+# Turns one SRAM away from its logic, moves a west pin to the north edge, cuts one scan
+# chain, shifts one macro off the grid and takes one cell off its supply, so that the
+# check must fail on exactly these items.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -38,6 +39,31 @@ foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
         $iterm disconnect
         puts "Spoiled: scan_in\[0\] cut from [[$iterm getInst] getName]"
+        break
+    }
+}
+
+# Macro off the manufacturing grid
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + 1}] $y
+        $inst setPlacementStatus FIRM
+        puts "Spoiled: [$inst getName] moved 1 nm off the grid"
+        break
+    }
+}
+
+# One standard cell off its ground
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match INV* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+                $iterm disconnect
+                puts "Spoiled: [$inst getName] taken off its ground"
+            }
+        }
         break
     }
 }
