@@ -114,7 +114,7 @@ occasion with no DMRS beat takes the slot that is current at its first
 beat.
 
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
-owns its soft-bit buffer until its report is issued.
+owns its soft-bit buffer until its report is sent.
 
 3.3 Configuration packets
 -------------------------
@@ -165,7 +165,7 @@ The control table is held in flip-flops and reads as zero after reset.
    2     [30:28]    cot_width            COT field width, 0 (absent) to 4
    3     [47:0]     cce_subband 0-15     Subband of CCE c in bits ``3c+2:3c``
    4     [23:0]     cce_subband 16-23    Subband of CCE c in bits ``3(c-16)+2:3(c-16)``
-   5-8  [63:0]     cot_duration 0-15    Entry i in word ``5 + i/4``, bits ``16(i mod 4)+10:16(i mod 4)``, in symbols
+   5-8   [63:0]     cot_duration 0-15    Entry i in word ``5 + i/4``, bits ``16(i mod 4)+10:16(i mod 4)``, in symbols
    ====  =========  ===================  =======================================
 
 3.5 Candidate list
@@ -323,7 +323,7 @@ the map port. Reporting frees the occasion's soft-bit buffer.
 
 When a slot ends, its words are cleared. If no occasion report read that
 slot, a slot report of one record per subband below ``num_subbands`` is
-issued from the words first, with tlast on its last record. A slot end that
+sent from the words first, with tlast on its last record. A slot end that
 falls within 64 cycles before an occasion's report read waits until that
 report's records are written.
 

@@ -175,3 +175,143 @@ No combinational path crosses the block.
 
 The leaf loop is single-cycle with no exception and is reported as the
 path group ``leaf_loop`` at the slow and the fast corner.
+
+9 Verification
+==============
+
+The reference model (``model/siaya_model``) is written from this
+specification and the function document, and every case of the
+top-level testbench is generated from it: the stimulus events and the
+expected east records, bit-exact except the measured ``decode_cycles``
+field. The testbench is written from the interface specification alone,
+plays a case on the ports and checks every record in order, the stream
+rules, the reset behaviour and the latency. The cases are listed in the
+table below, each with the fault that it covers.
+
+.. table:: Testbench runs
+
+   ================  ==========================================================
+   Run               Covers
+   ================  ==========================================================
+   workload          Two occasions of 16 candidates, 48,000 cycles apart; latency
+                     exactly 48,000, longest decode, counts for power
+   basic             Repetition, puncturing and shortening, N = 64 to 512
+   close_occasions   Occasions closer than the minimum spacing, abandoned candidates
+   backpressure      Random east ready, a dropped report and the overflow flag
+   reset             Random start, resets of 16 cycles in mid-occasion and
+                     mid-report, first access after each reset
+   map_ring          More than 32 slots, a COT of 1,120 symbols, slot reports, a
+                     slot strobe during a report
+   config_order      Configuration against pending occasions, abort of a partial
+                     occasion
+   list_clones       Codewords that only the list of four decodes, clones across
+                     path slots
+   late_occasion     Slot tags of earlier slots, first slot format discarded
+   dmrs_handover     DMRS of the next occasion during decoding
+   drs_burst         DRS reports around report reads, burst edges
+   ================  ==========================================================
+
+The workload run prints the figures that the limits read.
+
+.. table:: Workload figures
+
+   ==================================  =====================================  ==========
+   Figure                              Meaning                                Bound
+   ==================================  =====================================  ==========
+   report_latency_min_cycles           Shortest tlast to first record         48,000
+   report_latency_max_cycles           Longest tlast to first record          48,000
+   decode_max_cycles                   Longest candidate, rate recovery to    2,400
+                                       CRC verdict                            at most
+   occasions                           Occasions reported                     at least 2
+   candidates                          Candidates decoded                     at least 32
+   ==================================  =====================================  ==========
+
+Unit testbenches under ``tests/unit`` check each unit against the model
+(decoder at L = 2, 3 and 4, rate recovery, DMRS search, map engine and
+egress) and the macro wrappers against the overwrite behaviour.
+
+10 Floorplan
+============
+
+The outline is a rectangle of 1.4:1 with its long axis from west to east,
+sized from the synthesized netlist at a starting utilization of 53%. The
+standard cells of the netlist at ``LIST_SIZE`` = 4 take 8,837 um2 with
+every flip-flop counted as its scan twin, and the nine macros take
+3,287 um2. Together they give a core of 22,882 um2.
+
+.. table:: Outline
+
+   ==================  ======================  ====================
+   Item                Value                   Derivation
+   ==================  ======================  ====================
+   Core                178.79 x 127.98 um      (8,837 + 3,287) / 0.53 at 1.4:1
+   Die                 180.95 x 130.14 um      Core plus 1.08 um on each side
+   Rows                0.27 um                 ASAP7 site height
+   Utilization         54.8% after placement   Cells, taps and macros over the core
+   ==================  ======================  ====================
+
+The core is cut into three bands along the data flow. The band edges are
+fixed shares of the core width (0.321 and 0.833), so that each band's
+cell density stays near 50% once the macros and their halos are taken
+out.
+
+.. table:: Bands
+
+   ========  ===============  ==================================================
+   Band      x (um)           Contents
+   ========  ===============  ==================================================
+   West      0 to 57.4        Ingress, DMRS search, timebase, configuration,
+                              soft-bit buffers A and B in one column against the
+                              north and south edges with pins east, rate recovery
+   Decoder   57.4 to 148.9    Channel bank and path banks 0 and 1 in a column
+                              with pins east, path banks 2 and 3 in a column with
+                              pins west, processing elements, leaf units,
+                              survivor selection, partial sums
+   East      148.9 to 178.8   Map engine, occupancy map and SFC table against the
+                              east edge with pins west, egress
+   ========  ===============  ==================================================
+
+The fakeram pins lie on one vertical edge on M4, so every macro is placed
+R0 or MY with its pins toward the logic that it serves. Macros keep a halo
+of 2 um and channels of at least 5 um, and row pieces narrower than 5 um
+between macros are left empty as routing channels. Taps stand at most
+25 um apart. The west stream, DRS report and timing strobe pins lie on the
+west edge, the east stream on the east edge, the scan ports on the south
+edge, and ``clk_core`` and ``rst_core_n`` at the middle of the north edge.
+Signals route on M1 to M7.
+
+11 Power grid
+=============
+
+M1 and M2 carry follow-pin rails. Vertical straps on M9 are the block's
+supply pins, and horizontal straps on M8 join them. No strap uses M3 to M7
+outside the SRAM grids, where straps on M5 to M7 carry the macros' M4
+supply pins up to the M8 mesh.
+
+The static drop is limited to 2% of 0.7 V, 14 mV per rail. The grid was
+sized for 40 mW of cell power, about 2.3 times a first estimate of 17 mW
+at the typical corner, plus 10.5 mW for the macros (1.5 mW for each
+256-word macro and 1.0 mW for each smaller one). That is about 3.0 uA/um2
+of core, or 1.6 uA per um of each VDD rail.
+
+.. table:: Grid and drop estimate
+
+   ======================  ================  ===========================================
+   Element                 Size              Drop
+   ======================  ================  ===========================================
+   M1 and M2 rails         0.018 um, every   i r P^2 / 8 with r = 27.9 ohm/um and
+                           row               P = 10 um: 0.6 mV
+   Via stacks M2 to M9     Two cuts a level  About 40 ohm at 16 uA: 0.6 mV
+   M9 straps               1.2 um, 10 um     Fed along their length as block pins
+                           pitch each
+   M8 straps               0.12 um, every    1.5 mW macro, 2.1 mA lumped: 2.3 mV
+                           ten rows
+   SRAM grids              M5 to M7 at       Under 1 mV
+                           4.32 um
+   Worst estimate                            About 3.5 mV, 0.5%
+   ======================  ================  ===========================================
+
+The drop budget alone would allow an M9 pitch of about 30 um. The pitch of
+10 um is set so that both supplies reach every row piece between the
+macros. The M8 straps are narrow and run midway between two rails,
+because a wider strap would cover the via stacks of the other supply.

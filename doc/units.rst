@@ -76,7 +76,7 @@ i in bits ``[W*i+W-1:W*i]``.
    occ_buf             out    1       Buffer of that occasion
    occ_slot_count      out    8       Slot count of the occasion's slot
    occ_abort           out    1       Pulse: partial occasion discarded
-   buf_release         in     1       Pulse: report issued, buffer freed
+   buf_release         in     1       Pulse: report sent, buffer freed  
    buf_release_id      in     1       Buffer freed
    drs_req_valid       out    1       DRS report waiting
    drs_req_data        out    4       drs_tdata[3:0]
