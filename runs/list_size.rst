@@ -2,9 +2,9 @@
 .. list_size.rst : trial synthesis and the choice of LIST_SIZE
 .. ===========================================================================
 
-==========================================
+============================================
 Run list_size: trial synthesis of L = 2 to 4
-==========================================
+============================================
 
 The full RTL at commit 362ec26 was synthesized at the slow corner with the
 flow's synthesis script (scan-ready flip-flops, clock gating, registers

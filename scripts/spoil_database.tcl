@@ -1,0 +1,32 @@
+# =============================================================================
+# spoil_database.tcl : copy of a database with its cells turned SLVT
+# =============================================================================
+
+source [file join [file dirname [info script]] check_common.tcl]
+
+read_design
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set swapped 0
+
+# Every cell with an SLVT twin takes it, which is far over the SLVT limit.
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $name -> base]} {
+        continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL" && ![string match TAPCELL* $base]} {
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+puts "Spoiled: $swapped cells turned SLVT"
+
+set spoiled [required_env SPOILED_DB]
+file mkdir [file dirname $spoiled]
+if {[file extension $spoiled] eq ".def"} {
+    write_def $spoiled
+} else {
+    write_db $spoiled
+}
