@@ -70,7 +70,8 @@
       "+test=list_clones",
       "+test=late_occasion",
       "+test=dmrs_handover",
-      "+test=drs_burst"
+      "+test=drs_burst",
+      "+test=edge_values"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,6 +116,12 @@ beat.
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
 owns its soft-bit buffer until its report is sent.
 
+The tlast beats of two occasions must be at least 64 cycles apart, which
+an occasion with DMRS beats always meets because seeding the Gold
+sequence takes longer. An occasion that ends sooner after the previous one
+keeps its report time and buffer handling, but its candidate counts and
+map update are not defined.
+
 3.3 Configuration packets
 -------------------------
 

@@ -192,16 +192,52 @@ def pack_res(res, rng):
 
 
 def dmrs_symbol(setup, slot_num, symbol, lit_cces, phases, rng, amplitude=DMRS_AMPLITUDE):
+    gains = {cce: amplitude * phases[cce] for cce in lit_cces}
+    return dmrs_gains_symbol(setup, slot_num, symbol, gains, rng)
+
+
+def dmrs_gains_symbol(setup, slot_num, symbol, gains, rng):
+    """One DMRS symbol in which CCE c carries the reference times gains[c]."""
     count = 3 * 6 * setup.num_cce // setup.coreset_symbols
     reference = dmrs.reference(setup.n_id, slot_num, symbol, setup.rb_start, count)
     res = []
     for p, (s0, s1) in enumerate(reference):
         cce = dmrs.cce_of_position(p, setup.coreset_symbols)
         value = complex(rng.gauss(0, DMRS_NOISE), rng.gauss(0, DMRS_NOISE))
-        if cce in lit_cces:
-            value += amplitude * complex(s0, s1) * phases[cce]
+        if cce in gains:
+            value += complex(s0, s1) * gains[cce]
         res.append((max(-32768, min(32767, round(value.real))), max(-32768, min(32767, round(value.imag)))))
     return pack_res(res, rng)
+
+
+def dmrs_beats(setup, slot_num, tag, first_symbol, gains, rng):
+    """DMRS beats of a whole occasion with a gain for each lit CCE."""
+    beats = []
+    for s in range(setup.coreset_symbols):
+        symbol = first_symbol + s
+        tuser = KIND_DMRS | symbol << 2 | tag
+        beats += [(tuser, word, 0) for word in dmrs_gains_symbol(setup, slot_num, symbol, gains, rng)]
+    return beats
+
+
+def correlation_sums(setup, slot_num, beats):
+    """Per-CCE sums acc_re and acc_im of DMRS beats, as the energy test forms them."""
+    acc_re = [0] * setup.num_cce
+    acc_im = [0] * setup.num_cce
+    limit = 3 * 6 * setup.num_cce // setup.coreset_symbols
+    runs = dmrs.split_symbols([((tuser >> 2) & 0xF, word) for tuser, word, last in beats])
+    for symbol, res in runs:
+        res = res[:limit]
+        reference = dmrs.reference(setup.n_id, slot_num, symbol, setup.rb_start, len(res))
+        for p, ((i, q), (s0, s1)) in enumerate(zip(res, reference)):
+            cce = dmrs.cce_of_position(p, setup.coreset_symbols)
+            acc_re[cce] += i * s0 + q * s1
+            acc_im[cce] += q * s0 - i * s1
+    return acc_re, acc_im
+
+
+def energy(acc_re, acc_im):
+    return (acc_re >> dmrs.ENERGY_SHIFT) ** 2 + (acc_im >> dmrs.ENERGY_SHIFT) ** 2
 
 
 # =============================================================================
@@ -353,7 +389,9 @@ class Stimulus:
         lit = covered if lit_cces is None else set(lit_cces)
         phases = {cce: cmath.exp(1j * rng.uniform(0, 2 * math.pi)) for cce in range(setup.num_cce)}
         beats = []
-        for s in range(setup.coreset_symbols if dmrs else 0):
+        if isinstance(dmrs, list):
+            beats += dmrs
+        for s in range(setup.coreset_symbols if dmrs is True else 0):
             symbol = first_symbol + s
             tuser = KIND_DMRS | symbol << 2 | tag
             beats += [(tuser, word, 0) for word in dmrs_symbol(setup, slot_num, symbol, lit, phases, rng)]

@@ -10,7 +10,7 @@ import sys
 
 CASES = [
     "workload", "basic", "close_occasions", "backpressure", "reset", "map_ring",
-    "config_order", "list_clones", "late_occasion", "dmrs_handover", "drs_burst",
+    "config_order", "list_clones", "late_occasion", "dmrs_handover", "drs_burst", "edge_values",
 ]
 
 parser = argparse.ArgumentParser()

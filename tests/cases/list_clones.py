@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 # =============================================================================
-# list_clones.py : codewords that only the list decoder recovers
+# list_clones.py : list-only codewords and codewords a decoder slip flips
 # =============================================================================
 
+import copy
+import random
+
 import casegen
+import slips
 from casegen import Candidate, Setup, require, summary_fields
 from siaya_model import polar, ratematch
 
@@ -22,6 +26,27 @@ setup.candidates = [
 setup.design_masks()
 setup.sfc = [casegen.sfc_word([(j * 7) % 56, (j * 7 + 1) % 56]) for j in range(128)]
 SNR_DB = {40: -3.0, 64: -4.0, 100: -6.0, 152: -7.0}
+
+# Sixteen one-CCE candidates for C and D, which take mask 0 unchanged
+slip_setup = copy.deepcopy(setup)
+slip_setup.candidates = [Candidate(cce_start=c, al_log2=0, n=7, mask=0, k=40) for c in range(16)]
+slip_setup.design_masks()
+require(slip_setup.masks[0] == setup.masks[0], "C and D reuse mask 0")
+
+# Each seed draws a codeword at -5 dB whose verdict or payload changes under
+# the slip of slips.py that it is listed with. Each is the first seed from 1
+# up that qualifies, and some seeds serve two slips.
+SLIP_SNR_DB = -5.0
+SLIP_SEEDS = {
+    ("f", 0, 0): 35,      ("f", 0, 1): 92,      ("f", 0, 2): 61,      ("f", 0, 3): 67,
+    ("f", 1, 0): 251,     ("f", 1, 1): 67,      ("f", 1, 2): 58,      ("f", 1, 3): 208,
+    ("f", 2, 0): 146,     ("f", 2, 1): 179,     ("f", 2, 2): 67,      ("f", 2, 3): 202,
+    ("f", 3, 0): 939,     ("f", 3, 1): 240,     ("f", 3, 2): 1056,    ("f", 3, 3): 805,
+    ("copy", 0, 0): 8,    ("copy", 0, 1): 722,  ("copy", 0, 2): 2130, ("copy", 0, 3): 4294,
+    ("copy", 1, 0): 61,   ("copy", 1, 1): 58,   ("copy", 1, 2): 589,  ("copy", 1, 3): 1292,
+    ("copy", 2, 0): 106,  ("copy", 2, 1): 173,  ("copy", 2, 2): 123,  ("copy", 2, 3): 710,
+    ("copy", 3, 0): 240,  ("copy", 3, 1): 339,  ("copy", 3, 2): 386,  ("copy", 3, 3): 30,
+}
 
 
 def needs_list(index, **fields):
@@ -42,6 +67,24 @@ def needs_list(index, **fields):
     raise SystemExit("no list-only codeword for candidate %d" % index)
 
 
+def slip_draw(seed, index):
+    """The codeword of a slip seed, placed on candidate index of slip_setup."""
+    cand = slip_setup.candidates[index]
+    draw = random.Random(seed)
+    tx = stim.transmit(slip_setup, index, rng=draw, snr_db=SLIP_SNR_DB)
+    tx.soft = casegen.soft_bits(casegen.codeword(slip_setup, cand, tx.bits, tx.rnti), SLIP_SNR_DB, draw)
+    return tx
+
+
+def check_slips(tx, seed):
+    cand = slip_setup.candidates[tx.candidate]
+    llrs = ratematch.recover(tx.soft, cand.n, cand.k)
+    for slip, listed in SLIP_SEEDS.items():
+        if listed == seed:
+            require(slips.turns_on(llrs, slip_setup.frozen(cand), cand.n, casegen.LIST_SIZE, slip_setup.sfi_rnti,
+                                   slip), "seed %d turns on slip %r" % (seed, slip))
+
+
 stim.reset(16, at=1)
 stim.configure(setup)
 slot_start = 1000
@@ -54,11 +97,26 @@ a = stim.occasion(setup, 16, 0, first_txs, lit_cces=range(24), at=slot_start + 2
 second_txs = [needs_list(4, sfi=6, available=[0, 1, 1, 0, 1], cot=4), needs_list(5), needs_list(6), needs_list(3)]
 stim.flush(until=a + 45000)
 b = stim.occasion(setup, 16, 0, second_txs, lit_cces=range(24), at=a + 45001)
+
+# C and D carry the slip codewords, sixteen and then the rest
+taken = stim.configure(slip_setup, tables=(0, 1), at=b + 1)
+seeds = sorted(set(SLIP_SEEDS.values()))
+groups = [seeds[:16], seeds[16:]]
+ends = []
+start = taken + 1000
+for group in groups:
+    txs = [slip_draw(seed, i) for i, seed in enumerate(group)]
+    for tx, seed in zip(txs, group):
+        check_slips(tx, seed)
+    stim.flush(until=start)
+    ends.append(stim.occasion(slip_setup, 16, 0, txs, lit_cces=range(len(group)), at=start + 1))
+    start = ends[-1] + 45000
 stim.end()
 
 records, model = stim.write()
 summaries = [summary_fields(r) for r in records if casegen.kind(r) == 3]
-require([s["passed"] for s in summaries] == [4, 4], "every list-only codeword passes")
+require([s["passed"] for s in summaries[:2]] == [4, 4], "every list-only codeword passes")
+require([s["decoded"] for s in summaries[2:]] == [len(group) for group in groups], "every slip codeword decoded")
 for end in (a, b):
     occasion = next(o for t, o in model.log["update"] if o.end_time == end)
     passed = [o for o in occasion.outcomes if o.status == "passed"]
