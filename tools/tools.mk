@@ -28,5 +28,20 @@ VIEWER_TOOL    := openroad
 VIEWER_VERSION = $(VIEWER_TOOL) -version
 VIEWER_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The GDS is streamed by KLayout's Python module.
+GDS_TOOL       := $(or $(PYTHON_EXE),python3)
+GDS_VERSION    = $(GDS_TOOL) -c 'import klayout; print("klayout", klayout.__version__)'
+GDS_RUN        = $(GDS_TOOL) flow/gds.py
+
 SIGNOFF_TOOL   := signoff
 export SIGNOFF_DIR := /opt/signoff
+
+# -----------------------------------------------------------------------------
+# Router options beyond OpenROAD's
+# -----------------------------------------------------------------------------
+# The tree builder spends skew on timing unless a bound is given.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SLEW)
+
+# The router ends each pass of detailed routing with this message and the count of
+# markers left.
+ROUTE_DONE_MESSAGE := DRT-0199
