@@ -15,6 +15,13 @@ SYNTH_DIR     := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR     := $(FLOW_DIR)/place
 CHECK_DIR     := $(FLOW_DIR)/check
+CTS_DIR       := $(FLOW_DIR)/cts
+GROUTE_DIR    := $(FLOW_DIR)/groute
+ROUTE_DIR     := $(FLOW_DIR)/route
+ECO_DIR       := $(FLOW_DIR)/eco
+FINAL_DIR     := $(FLOW_DIR)/final
+VIEWS_DIR     := $(FLOW_DIR)/views
+SIGNOFF_OUT   := build/signoff
 
 export THREADS
 export FLOW_SCRIPTS  := flow
@@ -23,11 +30,22 @@ export SYNTH_OUT     := $(SYNTH_DIR)
 export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export FLOORPLAN_DB  := $(FLOORPLAN_DIR)/floorplan.odb
 export PLACED_DB     := $(PLACE_DIR)/placed.odb
+export CTS_DB        := $(CTS_DIR)/cts.odb
+export GROUTE_DB     := $(GROUTE_DIR)/groute.odb
+export ROUTED_DB     := $(ROUTE_DIR)/routed.odb
+export ECO_DB        := $(ECO_DIR)/eco.odb
+export FINAL_DIR
+export FINAL_DB      := $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_DEF            := $(FINAL_DIR)/$(DESIGN_TOP).def
+FINAL_GDS            := $(FINAL_DIR)/$(DESIGN_TOP).gds
+VIEW_FILES           := $(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+                        $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc .slow.spef .fast.spef)
 
-.PHONY: all synth floorplan place reports image check equivalence early clean FORCE
+.PHONY: all synth floorplan place reports image check equivalence early cts groute route eco \
+        final gds views images signoff signoff-timing clean FORCE
 .DELETE_ON_ERROR:
 
-all: place reports image check equivalence
+all: place reports image check equivalence gds views images
 
 synth:       $(SYNTH_NETLIST)
 floorplan:   $(FLOORPLAN_DB)
@@ -36,6 +54,14 @@ reports:     $(PLACE_DIR)/timing.rpt
 image:       $(FLOW_DIR)/placed.png
 check:       $(CHECK_DIR)/placed.pass $(CHECK_DIR)/spoiled.fail
 equivalence: $(FLOW_DIR)/equivalence/placed.pass
+cts:         $(CTS_DB)
+groute:      $(GROUTE_DB)
+route:       $(ROUTED_DB)
+eco:         $(ECO_DB)
+final:       $(FINAL_DB)
+gds:         $(FINAL_GDS)
+views:       $(VIEW_FILES)
+images:      $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
 
 # -----------------------------------------------------------------------------
 # Signatures
@@ -75,6 +101,49 @@ equivalence_INPUTS   = $(PLACE_DIR)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools
 equivalence_SETTINGS = DESIGN_TOP RTL_FILES SLOW_LIB_FILES MACRO_LIB_FILES THREADS
 equivalence_VERSION  = $(EQUIV_VERSION)
 
+cts_INPUTS           = $(PLACED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/cts.tcl flow/scan_reorder.tcl \
+                       flow/report_timing.tcl
+cts_SETTINGS         = FAST_LIB_FILES CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
+                       CTS_ARGS CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTING_LAYERS \
+                       CLOCK_LAYERS PLACE_DONT_USE SCAN_CHAINS
+cts_VERSION          = $(PNR_VERSION)
+
+groute_INPUTS        = $(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/groute.tcl flow/report_timing.tcl
+groute_SETTINGS      = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
+                       GRT_SETUP_MARGIN GRT_HOLD_MARGIN HOLD_BUFFER_PERCENT ANTENNA_MARGIN
+groute_VERSION       = $(PNR_VERSION)
+
+route_INPUTS         = $(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/droute.tcl
+route_SETTINGS       = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE
+route_VERSION        = $(PNR_VERSION)
+
+eco_INPUTS           = $(ROUTED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/eco.tcl flow/report_timing.tcl
+eco_SETTINGS         = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
+                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT
+eco_VERSION          = $(PNR_VERSION)
+
+final_INPUTS         = $(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/final.tcl flow/report_timing.tcl
+final_SETTINGS       = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
+                       FILL_CELLS TAP_CELL
+final_VERSION        = $(PNR_VERSION)
+
+gds_INPUTS           = $(FINAL_DEF) flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+                       $(CELL_GDS_FILES)
+gds_SETTINGS         = GDS_ALLOW_EMPTY
+gds_VERSION          = $(GDS_VERSION)
+
+views_INPUTS         = $(FINAL_DB) $(SDC_FUNC) flow/views.tcl
+views_SETTINGS       = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+views_VERSION        = $(PNR_VERSION)
+
+cts_image_INPUTS     = $(CTS_DIR)/cts.def flow/image.tcl
+cts_image_SETTINGS   = TECH_LEF SC_LEFS MACRO_LEFS
+cts_image_VERSION    = $(VIEWER_VERSION)
+
+final_image_INPUTS   = $(FINAL_DEF) flow/image.tcl
+final_image_SETTINGS = TECH_LEF SC_LEFS MACRO_LEFS
+final_image_VERSION  = $(VIEWER_VERSION)
+
 $(FLOW_DIR)/%.sig: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $($*_INPUTS); $(foreach v,$($*_SETTINGS),echo '$(v)=$($(v))';) \
@@ -87,6 +156,15 @@ $(FLOW_DIR)/reports.sig:     $(PLACED_DB)
 $(FLOW_DIR)/image.sig:       $(PLACED_DB)
 $(FLOW_DIR)/check.sig:       $(PLACED_DB)
 $(FLOW_DIR)/equivalence.sig: $(PLACED_DB) $(SYNTH_NETLIST)
+$(FLOW_DIR)/cts.sig:         $(PLACED_DB)
+$(FLOW_DIR)/groute.sig:      $(CTS_DB)
+$(FLOW_DIR)/route.sig:       $(GROUTE_DB)
+$(FLOW_DIR)/eco.sig:         $(ROUTED_DB)
+$(FLOW_DIR)/final.sig:       $(ECO_DB)
+$(FLOW_DIR)/gds.sig:         $(FINAL_DB)
+$(FLOW_DIR)/views.sig:       $(FINAL_DB)
+$(FLOW_DIR)/cts_image.sig:   $(CTS_DB)
+$(FLOW_DIR)/final_image.sig: $(FINAL_DB)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -115,6 +193,72 @@ $(PLACED_DB): $(FLOW_DIR)/place.sig
 $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v: $(PLACED_DB)
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+$(CTS_DB): $(FLOW_DIR)/cts.sig
+	@rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) STAGE_INPUT=$(PLACED_DB) STAGE_PARASITICS=placement \
+	    $(PNR_RUN) -log $(CTS_DIR)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -h "^Clock:\|^Scan:" $(CTS_DIR)/cts.log
+	@cat $(CTS_DIR)/timing.rpt
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+$(GROUTE_DB): $(FLOW_DIR)/groute.sig
+	@rm -rf $(GROUTE_DIR) && mkdir -p $(GROUTE_DIR)
+	STAGE_DIR=$(GROUTE_DIR) STAGE_INPUT=$(CTS_DB) STAGE_PARASITICS=global-route \
+	    $(PNR_RUN) -log $(GROUTE_DIR)/groute.log flow/groute.tcl > /dev/null \
+	    || { tail -20 $(GROUTE_DIR)/groute.log; exit 1; }
+	@grep -h "GRT-9038\|GRT-9011" $(GROUTE_DIR)/groute.log
+	@cat $(GROUTE_DIR)/timing.rpt
+
+$(ROUTED_DB): $(FLOW_DIR)/route.sig
+	@rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) STAGE_INPUT=$(GROUTE_DB) \
+	    $(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/droute.tcl > /dev/null \
+	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -h "$(ROUTE_DONE_MESSAGE)" $(ROUTE_DIR)/route.log | tail -1
+
+# The ECO stage repairs what the extracted wires leave and routes the touched nets again.
+$(ECO_DB): $(FLOW_DIR)/eco.sig
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	STAGE_DIR=$(ECO_DIR) STAGE_INPUT=$(ROUTED_DB) STAGE_PARASITICS=extracted \
+	    $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -h "^ECO:" $(ECO_DIR)/eco.log
+	@cat $(ECO_DIR)/timing.rpt
+
+# -----------------------------------------------------------------------------
+# Final database, GDS and views
+# -----------------------------------------------------------------------------
+$(FINAL_DB): $(FLOW_DIR)/final.sig
+	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(ECO_DB) STAGE_PARASITICS=extracted \
+	    $(PNR_RUN) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null \
+	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	@cat $(FINAL_DIR)/timing.rpt
+
+$(FINAL_DEF) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).lef: $(FINAL_DB)
+$(FINAL_DIR)/$(DESIGN_TOP).slow.spef $(FINAL_DIR)/$(DESIGN_TOP).fast.spef: $(FINAL_DB)
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.sig
+	$(GDS_RUN) $(FINAL_DEF) $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -h "^GDS:" $(FINAL_DIR)/gds.log
+
+# Each timing view is written in a session with one corner loaded, from the SDC without
+# its driving cells, which would add the port driver's delay to every arc.
+$(VIEWS_DIR)/$(DESIGN_TOP).sdc: $(FLOW_DIR)/views.sig
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" $(SDC_FUNC) > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).sdc
+	VIEW_CORNER=$* VIEW_SDC=$< STAGE_DIR=$(VIEWS_DIR) $(PNR_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl \
+	    > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%: $(VIEWS_DIR)/$(DESIGN_TOP).sdc
+	cp $(FINAL_DIR)/$(DESIGN_TOP).$* $@
+
+# -----------------------------------------------------------------------------
 # Reports and picture
 # -----------------------------------------------------------------------------
 $(PLACE_DIR)/timing.rpt: $(FLOW_DIR)/reports.sig
@@ -125,6 +269,14 @@ $(PLACE_DIR)/timing.rpt: $(FLOW_DIR)/reports.sig
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/image.sig
 	IMAGE_DEF=$(PLACE_DIR)/placed.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.12 $(VIEWER_RUN) flow/image.tcl \
 	    > $(FLOW_DIR)/image.log 2>&1 || { tail -5 $(FLOW_DIR)/image.log; exit 1; }
+
+$(FLOW_DIR)/cts.png: $(FLOW_DIR)/cts_image.sig
+	IMAGE_DEF=$(CTS_DIR)/cts.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.12 $(VIEWER_RUN) flow/image.tcl \
+	    > $(FLOW_DIR)/cts_image.log 2>&1 || { tail -5 $(FLOW_DIR)/cts_image.log; exit 1; }
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final_image.sig
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_RESOLUTION=0.12 $(VIEWER_RUN) flow/image.tcl \
+	    > $(FLOW_DIR)/final_image.log 2>&1 || { tail -5 $(FLOW_DIR)/final_image.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -142,7 +294,7 @@ $(CHECK_DIR)/spoiled.fail: $(FLOW_DIR)/check.sig
 	CHECK_DB=$(PLACED_DB) SPOILED_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/spoil_floorplan.tcl \
 	    > $(CHECK_DIR)/spoil.log 2>&1
 	! CHECK_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/spoiled.log 2>&1
-	@for item in "orientation R0" "s_axis_tvalid" "chain 0"; do \
+	@for item in "orientation R0" "s_axis_tvalid" "chain 0" "nm grid" "supply pins off"; do \
 	    grep -q "^FAIL.*$$item" $(CHECK_DIR)/spoiled.log || { echo "spoiled copy passed: $$item"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/spoiled.log
@@ -155,5 +307,36 @@ $(FLOW_DIR)/equivalence/placed.pass: $(FLOW_DIR)/equivalence.sig
 early: $(PLACE_DIR)/placed.def
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $< --out $(FLOW_DIR)/early
 
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# A run empties its folder, so the timing run between layouts has a folder of its own.
+signoff-timing: $(FINAL_GDS)
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only slack,electrical \
+	    --out $(SIGNOFF_OUT)/timing
+
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)/full
+
 clean:
 	rm -rf $(FLOW_DIR)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The sign-off command's function checks, the model's own tests, the flow through
+# placement with the floorplan and scan check, equivalence of the placed netlist with
+# the RTL, and the early sign-off of the placed layout.
+CI_THREADS ?= 12
+
+.PHONY: ci ci-model ci-function
+
+ci: ci-model ci-function place check equivalence early
+
+ci-model:
+	python3 tests/model/run.py
+	python3 tests/cases/generate.py --check
+
+ci-function:
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \
+	    --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -250,6 +250,10 @@ every flip-flop counted as its scan twin, and the nine macros take
    Utilization         54.8% after placement   Cells, taps and macros over the core
    ==================  ======================  ====================
 
+The outline above is frozen with the RTL at commit 362ec26. A change to
+it, or to the RTL, needs a reason from a report, a review or a failing
+test.
+
 The core is cut into three bands along the data flow. The band edges are
 fixed shares of the core width (0.321 and 0.833), so that each band's
 cell density stays near 50% once the macros and their halos are taken

@@ -100,3 +100,46 @@ export PLACE_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDF*_ASAP7_75t_R
                             DHL* DLL* ICG*
 export ROUTING_LAYERS    := M2-M7
 export CLOCK_LAYERS      := M4-M7
+
+# -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+# Repair and reports time both modes at the slow and the fast corner, macros in both.
+export FAST_LIB_FILES    := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CLOCK_WIRE_LAYER  := M5
+export CTS_BUFFERS       := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW      := 30
+# Sign-off holds clock pins to 60 ps at the typical corner. The tree is built to that
+# limit at the slow one.
+export CTS_MAX_SLEW      := 60
+export CTS_SETUP_MARGIN  := 10
+export CTS_HOLD_MARGIN   := 15
+export HOLD_BUFFER_PERCENT := 40
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+export GRT_SETUP_MARGIN  := 10
+export GRT_HOLD_MARGIN   := 10
+export ANTENNA_MARGIN    := 10
+
+# -----------------------------------------------------------------------------
+# Routed database
+# -----------------------------------------------------------------------------
+export ECO_SETUP_MARGIN  := 5
+export ECO_HOLD_MARGIN   := 5
+
+# -----------------------------------------------------------------------------
+# Final database and GDS
+# -----------------------------------------------------------------------------
+# The filler placer matches each gap's threshold implant, so every flavour is offered.
+export FILL_CELLS        := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export KLAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS_FILES    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The SRAM views have no layout. Their cells stay empty in the GDS, as black boxes.
+export GDS_ALLOW_EMPTY   := fake.*

@@ -33,8 +33,9 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -pitch $::env(PD
 
 add_pdn_connect -grid core -layers {M1 M2}
 
-# Two cuts a stack keep its landing pads on M3 to M8 to one or two tracks.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# Two cuts a stack keep its landing pads on M3 to M8 to one or two tracks. At the default
+# pitch of 66 nm the two V6 cuts stand 34 nm apart, and the deck wants 45.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.08
 
 # Default V8 arrays break the GDS check of the upper vias, so the cuts are spread.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,80 @@
+# =============================================================================
+# report_timing.tcl : slack by scene, area and clock tree of a stage
+# =============================================================================
+
+set out   $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# -----------------------------------------------------------------------------
+# Slack by scene
+# -----------------------------------------------------------------------------
+set summary [open $out/timing.rpt w]
+puts $summary "Slack by scene, $::env(STAGE_PARASITICS) parasitics (ps)"
+puts $summary ""
+puts $summary [format "%-12s %10s %12s %8s %10s %12s %8s" scene "setup wns" "setup tns" failing \
+                   "hold wns" "hold tns" failing]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set row [list $scene]
+    foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0]
+        lappend row [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene] \
+            [llength $ends]
+    }
+    puts $summary [format "%-12s %10.1f %12.1f %8d %10.1f %12.1f %8d" {*}$row]
+}
+
+set leaf [find_timing_paths -path_delay max -path_group leaf_loop -scenes func_slow -group_path_count 1]
+if {[llength $leaf]} {
+    puts $summary [format "\nleaf_loop setup at func_slow %.1f" [get_property [lindex $leaf 0] slack]]
+}
+
+# -----------------------------------------------------------------------------
+# Cells and area
+# -----------------------------------------------------------------------------
+set cells      0
+set area       0.0
+set macro_area 0.0
+set kinds      {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    set size   [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $size}]
+        continue
+    }
+    if {[string match FILLER* $name]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match BUF* $name] || [string match HB* $name]} {
+        dict incr kinds [regsub {_ASAP7_75t_} $name " "]
+    }
+}
+set core      [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+puts $summary ""
+puts $summary [format "Cells             %d (fillers left out)" $cells]
+puts $summary [format "Cell area         %.0f um2" $area]
+puts $summary [format "Utilization       %.1f %% (macros included)" \
+                   [expr {100.0 * ($area + $macro_area) / $core_area}]]
+puts $summary ""
+puts $summary "Buffers by cell"
+foreach kind [lsort [dict keys $kinds]] {
+    puts $summary [format "  %-24s %6d" $kind [dict get $kinds $kind]]
+}
+close $summary
+
+# -----------------------------------------------------------------------------
+# Clock tree and worst paths
+# -----------------------------------------------------------------------------
+report_clock_skew -digits 1 > $out/skew.rpt
+report_clock_latency -digits 1 >> $out/skew.rpt
+report_checks -path_delay max -scenes func_slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 10 \
+    -endpoint_path_count 1 -fields {fanout slew} -digits 1 > $out/hold.rpt

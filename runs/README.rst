@@ -1,0 +1,48 @@
+.. ===========================================================================
+.. README.rst : layout runs of siaya_cot and their figures
+.. ===========================================================================
+
+===========
+Layout runs
+===========
+
+Each run was made with the top-level Makefile on the machine's eight
+pinned threads. Setup and hold are the worst slack in ps over modes
+``func`` and ``shift`` at the slow and the fast corner, from the sign-off
+command where it ran and from the flow's own reports otherwise. Overflow
+is the global route's after its extra rounds, in gcell edges, and DRC is
+the router's marker count after detailed routing. Area is the standard
+cell area with taps and without fillers, and the utilization counts the
+macros against the core of 22,882 um2.
+
+.. table:: Runs
+
+   ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
+   Run       State                    Stage reached    WNS      TNS    Hold     Overflow  DRC  Area
+   ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
+   place-1   f94abc8                  placement        +21.7    0      n/a      n/a       n/a  9,257 um2, 54.8%
+   cts-1     f94abc8, layout stages   clock tree       stopped  n/a    n/a      n/a       n/a  n/a
+   route-1   f94abc8, layout stages   whole sign-off   +43.8    0      +11.6    0         0    10,507 um2, 60.3%
+   route-2   route-1 with three       sign-off,        +37.5    0      +12.3    0         0    9,936 um2, 57.8%
+             fixes                    stopped
+   route-3   route-2, scan order      whole sign-off   RESULT   0      RESULT   0         0    9,948 um2, 57.8%
+             mended
+   ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
+
+place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
+stopped after the tree, when its report showed the SRAMs clocked 200 ps
+ahead of their registers, and is described in route-1.rst. route-2 was
+stopped in its whole sign-off on a broken scan chain, and its figures
+are the flow's own. It is described in route-3.rst. The layout stages
+were not yet committed when these runs were made.
+
+Each deciding run has a record (``NAME.rst``) and a picture of its
+layout (``NAME.png``), drawn by the flow's image target from the run's
+DEF, scaled to 1,200 pixels and titled with ImageMagick::
+
+   convert IMAGE -resize 1200x -background white -gravity North -splice 0x36 \
+       -font DejaVu-Sans -pointsize 20 -fill black -annotate +0+6 "Run NAME: ..." runs/NAME.png
+
+The trial synthesis that chose ``LIST_SIZE`` is recorded in
+list_size.rst, and ``signoff.csv`` holds the figures of the last whole
+sign-off, for its check ``record``.
