@@ -218,7 +218,8 @@ $(ROUTED_DB): $(FLOW_DIR)/route.sig
 	STAGE_DIR=$(ROUTE_DIR) STAGE_INPUT=$(GROUTE_DB) \
 	    $(PNR_RUN) -log $(ROUTE_DIR)/route.log flow/droute.tcl > /dev/null \
 	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
-	@grep -h "$(ROUTE_DONE_MESSAGE)" $(ROUTE_DIR)/route.log | tail -1
+	@grep -h "$(ROUTE_DONE_MESSAGE)" $(ROUTE_DIR)/route.log | tail -1 | tee $(ROUTE_DIR)/markers.txt
+	@grep -q "= 0\.$$" $(ROUTE_DIR)/markers.txt || { echo "markers left after detailed routing"; exit 1; }
 
 # The ECO stage repairs what the extracted wires leave and routes the touched nets again.
 $(ECO_DB): $(FLOW_DIR)/eco.sig
@@ -317,6 +318,22 @@ signoff-timing: $(FINAL_GDS)
 
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)/full
+	$(MAKE) checks
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+# Reset, scan shift and timing figures on the final layout, each beside a spoiled twin
+# that must fail.
+FINAL_CHECK_VARS = CHECK_SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_TOP).v \
+                   CHECK_DB=$(FLOW_DIR)/final/$(DESIGN_TOP).odb \
+                   CHECK_SPEF_slow=$(FLOW_DIR)/final/$(DESIGN_TOP).slow.spef \
+                   CHECK_SPEF_typical=$(FLOW_DIR)/final/$(DESIGN_TOP).typical.spef \
+                   CHECK_SPEF_fast=$(FLOW_DIR)/final/$(DESIGN_TOP).fast.spef
+
+.PHONY: checks
+checks: $(FINAL_GDS)
+	$(MAKE) -f tools/checks.mk $(FINAL_CHECK_VARS) checks checks-spoiled
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -25,8 +25,7 @@ macros against the core of 22,882 um2.
    route-1   f94abc8, layout stages   whole sign-off   +43.8    0      +11.6    0         0    10,507 um2, 60.3%
    route-2   route-1 with three       sign-off,        +37.5    0      +12.3    0         0    9,936 um2, 57.8%
              fixes                    stopped
-   route-3   route-2, scan order      whole sign-off   RESULT   0      RESULT   0         0    9,948 um2, 57.8%
-             mended
+   route-3   54e897d                  whole sign-off   +64.0    0      +11.1    0         0    9,948 um2, 57.8%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -34,7 +33,11 @@ stopped after the tree, when its report showed the SRAMs clocked 200 ps
 ahead of their registers, and is described in route-1.rst. route-2 was
 stopped in its whole sign-off on a broken scan chain, and its figures
 are the flow's own. It is described in route-3.rst. The layout stages
-were not yet committed when these runs were made.
+were not yet committed when the runs before route-3 were made.
+
+The whole sign-off of route-1 failed drc, clocks and mutants. That of
+route-3 failed mutants alone, a check of the testbench, and passed the
+other 27 checks that apply.
 
 Each deciding run has a record (``NAME.rst``) and a picture of its
 layout (``NAME.png``), drawn by the flow's image target from the run's

@@ -75,4 +75,34 @@ cells, rerouted 2,326 nets with no marker left, and raised the worst
 hold from 12.5 to 15.6 ps. That was not worth the cells, and the flow
 keeps a margin of 5 ps there.
 
-SIGNOFF_RESULT
+The whole sign-off of route-3 ran for 78 minutes and ended in SIGNOFF
+FAIL on the check ``mutants`` alone, which judges the testbench. Every
+layout, timing and logic check passed, among them the two that route-1
+had failed::
+
+   PASS  slack        42 of 42 items passed, 522 s
+   PASS  clocks       10 of 10 items passed, 2489 s
+   PASS  drc          3 of 3 items passed, 3454 s
+   FAIL  mutants      1 of 2 items passed, 4687 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   figures: ... cell_area_um2=9839.8 wire_length_um=4.3881e+05 power_mw=22.214 period_ns=1.111
+            setup_slack_ns=0.064042 hold_slack_ns=0.01114 ...
+
+.. table:: Sign-off of route-1 against route-3
+
+   ===========================  ===========  ===========
+   Figure                       route-1      route-3
+   ===========================  ===========  ===========
+   Setup slack (SS)             +43.8 ps     +64.0 ps
+   Hold slack (FF)              +11.6 ps     +11.1 ps
+   Worst clock pin slew (TT)    78.7 ps      35.4 ps
+   V6 spacing markers           1,603        0
+   Cell area (no taps)          10,399 um2   9,840 um2
+   Wire length                  443,858 um   438,810 um
+   Power                        22.18 mW     22.21 mW
+   ===========================  ===========  ===========
+
+The row for the mutants in the pending list was written while this run
+went on, and the run did not read it. The DRC deck ran on 54 of the
+die's 266 windows, so most of the die was not checked by it, and the
+25,583 markers in rules that stock blocks break too were not judged.
