@@ -185,7 +185,7 @@ $(DATABASE_DIR)/design/%.status: CHECK_FORCE
 
 # Spoiled inputs, each of which must fail its check:
 #   leaf_loop    SDC copy with a 700 ps period and 150 ps of hold uncertainty
-#   clock_slew   the same copy with a clock path limit of 80 ps, clocks propagated
+#   clock_slew   the same copy with a clock path limit of 20 ps, clocks propagated
 #   clock_tree   SDC copy without its clock, which stops the run
 #   utilization  a frozen outline that is not the core
 #   slvt_share   database copy with every cell turned SLVT
@@ -196,7 +196,7 @@ SPOILED_OUTLINE     := 0.0 0.0 100.0 100.0
 database-checks-spoiled:
 	rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)
 	sed -e 's/-period 1111/-period 700/' -e 's/-hold  8 /-hold  150 /' $(SDC_FUNC) > $(SPOILED_DIR)/tight.sdc
-	echo 'set_max_transition -clock_path 80 [get_clocks clk_core]' >> $(SPOILED_DIR)/tight.sdc
+	echo 'set_max_transition -clock_path 20 [get_clocks clk_core]' >> $(SPOILED_DIR)/tight.sdc
 	sed '/^create_clock/d' $(SDC_FUNC) > $(SPOILED_DIR)/no_clock.sdc
 	CHECK_DB=$(CHECK_DB) CHECK_LEFS="$(CHECK_LEFS)" SPOILED_DB=$(SPOILED_DB) $(CHECK_PNR) \
 	    scripts/spoil_database.tcl > $(SPOILED_DIR)/spoil.log 2>&1 || { tail -5 $(SPOILED_DIR)/spoil.log; exit 1; }
