@@ -325,7 +325,8 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 # -----------------------------------------------------------------------------
 # Reset, scan shift and timing figures on the final layout, each beside a spoiled twin
 # that must fail.
-FINAL_CHECK_VARS = CHECK_SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_TOP).v \
+FINAL_CHECK_VARS = LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+                   CHECK_SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_TOP).v \
                    CHECK_DB=$(FLOW_DIR)/final/$(DESIGN_TOP).odb \
                    CHECK_SPEF_slow=$(FLOW_DIR)/final/$(DESIGN_TOP).slow.spef \
                    CHECK_SPEF_typical=$(FLOW_DIR)/final/$(DESIGN_TOP).typical.spef \
