@@ -295,7 +295,7 @@ $(CHECK_DIR)/spoiled.fail: $(FLOW_DIR)/check.sig
 	CHECK_DB=$(PLACED_DB) SPOILED_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/spoil_floorplan.tcl \
 	    > $(CHECK_DIR)/spoil.log 2>&1
 	! CHECK_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/spoiled.log 2>&1
-	@for item in "orientation R0" "s_axis_tvalid" "chain 0" "nm grid" "supply pins off"; do \
+	@for item in "orientation R0" "s_axis_tvalid" "chain 0" "overlapping macros" "supply pins off"; do \
 	    grep -q "^FAIL.*$$item" $(CHECK_DIR)/spoiled.log || { echo "spoiled copy passed: $$item"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/spoiled.log

@@ -2,7 +2,7 @@
 # spoil_floorplan.tcl : bad copy of the placement for the floorplan check
 # =============================================================================
 # Turns one SRAM away from its logic, moves a west pin to the north edge, cuts one scan
-# chain, shifts one macro off the grid and takes one cell off its supply, so that the
+# chain, moves one macro onto another and takes one cell off its supply, so that the
 # check must fail on exactly these items.
 
 read_db $::env(CHECK_DB)
@@ -43,14 +43,19 @@ foreach iterm [$net getITerms] {
     }
 }
 
-# Macro off the manufacturing grid
+# Two macros overlapping
+set map_macro ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
-        lassign [$inst getLocation] x y
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        set map_macro $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64" && $map_macro ne ""} {
         $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + 1}] $y
+        $inst setLocation {*}[$map_macro getLocation]
         $inst setPlacementStatus FIRM
-        puts "Spoiled: [$inst getName] moved 1 nm off the grid"
+        puts "Spoiled: [$inst getName] moved onto [$map_macro getName]"
         break
     }
 }
