@@ -101,3 +101,9 @@ min = 2
 [[goal]]
 figure = "bench_candidates"
 min = 32
+
+# outline frozen with the RTL: die 180.95 x 130.14 um (1.4:1 at 53% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 23540
+max = 23560
