@@ -73,7 +73,7 @@ synth_VERSION        = $(SYNTH_VERSION)
 
 floorplan_INPUTS     = $(SYNTH_NETLIST) $(SDC_FUNC) flow/common.tcl flow/floorplan.tcl \
                        flow/power_grid.tcl flow/scan_swap.tcl
-floorplan_SETTINGS   = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BUFFER_COLUMN_X DECODER_WEST_X \
+floorplan_SETTINGS   = CORE_WIDTH CORE_HEIGHT CORE_MARGIN BUFFER_COLUMN_X DECODER_WEST_X \
                        DECODER_EAST_X CHANNEL_BANK MACRO_HALO TAP_DISTANCE ROW_MIN_WIDTH TAP_CELL \
                        PIN_LAYER_H PIN_LAYER_V PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_M8_WIDTH \
                        PDN_M8_ROWS PDN_MACRO_PITCH SCAN_CHAINS
@@ -89,8 +89,8 @@ reports_SETTINGS     = ROUTING_LAYERS CLOCK_LAYERS WEST_BAND_END DECODER_BAND_EN
 reports_VERSION      = $(PNR_VERSION)
 
 check_INPUTS         = $(PLACED_DB) scripts/check_floorplan.tcl scripts/spoil_floorplan.tcl
-check_SETTINGS       = SCAN_CHAINS MACRO_HALO TAP_DISTANCE CORE_ASPECT ROUTING_LAYERS WEST_BAND_END \
-                       DECODER_BAND_END
+check_SETTINGS       = SCAN_CHAINS MACRO_HALO TAP_DISTANCE CORE_WIDTH CORE_HEIGHT CORE_MARGIN ROUTING_LAYERS \
+                       WEST_BAND_END DECODER_BAND_END
 check_VERSION        = $(PNR_VERSION)
 
 image_INPUTS         = $(PLACE_DIR)/placed.def flow/image.tcl
@@ -295,7 +295,8 @@ $(CHECK_DIR)/spoiled.fail: $(FLOW_DIR)/check.sig
 	CHECK_DB=$(PLACED_DB) SPOILED_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/spoil_floorplan.tcl \
 	    > $(CHECK_DIR)/spoil.log 2>&1
 	! CHECK_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/spoiled.log 2>&1
-	@for item in "orientation R0" "s_axis_tvalid" "chain 0" "overlapping macros" "supply pins off"; do \
+	@for item in "orientation R0" "s_axis_tvalid" "chain 0" "overlapping macros" "supply pins off" "die at" \
+	    "core at"; do \
 	    grep -q "^FAIL.*$$item" $(CHECK_DIR)/spoiled.log || { echo "spoiled copy passed: $$item"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/spoiled.log

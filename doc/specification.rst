@@ -233,26 +233,30 @@ egress) and the macro wrappers against the overwrite behaviour.
 10 Floorplan
 ============
 
-The outline is a rectangle of 1.4:1 with its long axis from west to east,
-sized from the synthesized netlist at a starting utilization of 53%. The
-standard cells of the netlist at ``LIST_SIZE`` = 4 take 8,837 um2 with
-every flip-flop counted as its scan twin, and the nine macros take
-3,287 um2. Together they give a core of 22,882 um2.
+The outline is fixed and does not follow the netlist, so a change of the
+RTL moves neither the macros nor the power grid. The core lies on the
+site grid with its long axis from west to east. The floorplan stage stops
+on a setting that is off the site grid, and it prints the utilization
+that the current netlist gives on the fixed core.
 
 .. table:: Outline
 
-   ==================  ======================  ====================
-   Item                Value                   Derivation
-   ==================  ======================  ====================
-   Core                178.79 x 127.98 um      (8,837 + 3,287) / 0.53 at 1.4:1
-   Die                 180.95 x 130.14 um      Core plus 1.08 um on each side
-   Rows                0.27 um                 ASAP7 site height
-   Utilization         54.8% after placement   Cells, taps and macros over the core
-   ==================  ======================  ====================
+   ============  ======================  ==============================================
+   Item          Value                   Derivation
+   ============  ======================  ==============================================
+   Core          178.794 x 127.98 um     3,311 sites of 0.054 um, 474 rows of 0.27 um
+   Die           180.954 x 130.14 um     Core plus 1.08 um on each side
+   Utilization   54.8% after placement   Cells, taps and macros over the core, for
+                                         the netlist frozen with the RTL
+   ============  ======================  ==============================================
 
-The outline above is frozen with the RTL at commit 362ec26. A change to
-it, or to the RTL, needs a reason from a report, a review or a failing
-test.
+The outline was derived once, from the netlist frozen with the RTL at
+commit 362ec26. Its standard cells at ``LIST_SIZE`` = 4 take 8,837 um2
+with every flip-flop counted as its scan twin, and the nine macros take
+3,287 um2. At a starting utilization of 53% they need 22,875 um2, which
+at an aspect of 1.4:1 rounds up to whole rows and sites, a core of
+22,882 um2. A change to the outline, or to the RTL, needs a reason from a
+report or a failing test.
 
 The core is cut into three bands along the data flow. The band edges are
 fixed shares of the core width (0.321 and 0.833), so that each band's

@@ -48,9 +48,11 @@ export SYNTH_EFFORT      := medium
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core sized from the synthesized cells, flip-flops counted at their scan twins, plus the macros
-export CORE_UTILIZATION  := 53
-export CORE_ASPECT       := 1.4
+# Fixed outline on the site grid (0.054 x 0.27 um), 3311 sites by 474 rows with a margin
+# of 20 sites or 4 rows. It was sized once from the netlist frozen with the RTL, at a
+# utilization of 53% and aspect 1.4.
+export CORE_WIDTH        := 178.794
+export CORE_HEIGHT       := 127.98
 export CORE_MARGIN       := 1.08
 
 # Band edges as shares of the core width, from the plan's 52 and 135 um of 162

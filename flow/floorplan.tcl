@@ -19,6 +19,46 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set site_width [expr {[$site getWidth] / $dbu}]
+set row_height [expr {[$site getHeight] / $dbu}]
+
+# Fixed outline, every setting a whole number of sites and rows
+proc grid_units {name step} {
+    set value $::env($name)
+    if {![string is double -strict $value] || $value <= 0} {
+        error "Floorplan: $name = '$value' is not a length in um"
+    }
+    set units [expr {round($value / $step)}]
+    if {abs($units * $step - $value) > 1e-6} {
+        error [format "Floorplan: %s = %s um is off the grid of %s um (nearest %.3f or %.3f)" \
+                   $name $value $step [expr {floor($value / $step) * $step}] [expr {ceil($value / $step) * $step}]]
+    }
+    return $units
+}
+
+set sites         [grid_units CORE_WIDTH  $site_width]
+set rows          [grid_units CORE_HEIGHT $row_height]
+set margin_sites  [grid_units CORE_MARGIN $site_width]
+set margin_rows   [grid_units CORE_MARGIN $row_height]
+set core_x0       [expr {$margin_sites * $site_width}]
+set core_y0       [expr {$margin_rows * $row_height}]
+set core_x1       [expr {$core_x0 + $sites * $site_width}]
+set core_y1       [expr {$core_y0 + $rows * $row_height}]
+set die_x1        [expr {$core_x1 + $margin_sites * $site_width}]
+set die_y1        [expr {$core_y1 + $margin_rows * $row_height}]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Utilization of the fixed core
 # Flip-flops count at the area of their scan twins, which replace them after the floorplan.
 set cell_area  0.0
 set macro_area 0.0
@@ -34,33 +74,13 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(SITE)]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width  [expr {[$site getWidth] / $dbu}]
-set row_height  [expr {[$site getHeight] / $dbu}]
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set rows        [expr {int(ceil(sqrt($core_target / $::env(CORE_ASPECT)) / $row_height))}]
-set sites       [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
-set margin      $::env(CORE_MARGIN)
-set core_x0     $margin
-set core_y0     $margin
-set core_x1     [expr {$margin + $sites * $site_width}]
-set core_y1     [expr {$margin + $rows * $row_height}]
-set die_x1      [expr {$core_x1 + $margin}]
-set die_y1      [expr {$core_y1 + $margin}]
-
-initialize_floorplan -site $::env(SITE) \
-    -die_area  [list 0 0 $die_x1 $die_y1] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-
-puts [format "Floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um" \
-          $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "Floorplan: cells %.0f um2 with scan, macros %.0f um2" $cell_area $macro_area]
+puts [format "Floorplan: core %d sites x %d rows, %.3f x %.3f um, die %.3f x %.3f um" \
+          $sites $rows [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $die_x1 $die_y1]
+puts [format "Floorplan: utilization %.1f %% (cells and macros over the core)" $utilization]
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -5,8 +5,8 @@
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-set target_aspect        1.4
-set aspect_tolerance     0.1
+set core_outline         {1.08 1.08 179.874 129.06}
+set die_outline          {0 0 180.954 130.14}
 set utilization_range    {50.0 65.0}
 set band_density_max     60.0
 set macro_halo           2.0
@@ -43,6 +43,15 @@ proc um {value} {
     expr {$value / $::dbu}
 }
 
+# Box in um to a list of database units, and back to text
+proc dbu_box {box} {
+    lmap value $box { expr {round($value * $::dbu)} }
+}
+
+proc box_text {box} {
+    join [lmap value $box { format %.3f [um $value] }] " "
+}
+
 # Gap between two boxes in um, 0 where they touch or overlap
 proc gap {a b} {
     set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
@@ -57,16 +66,28 @@ report [expr {$::env(SCAN_CHAINS) == $scan_chains}] "setting SCAN_CHAINS $::env(
 report [expr {$::env(MACRO_HALO) >= $macro_halo}] "setting MACRO_HALO $::env(MACRO_HALO) um, target $macro_halo"
 report [expr {$::env(TAP_DISTANCE) <= $tap_distance_max}] \
     "setting TAP_DISTANCE $::env(TAP_DISTANCE) um, at most $tap_distance_max"
-report [expr {abs($::env(CORE_ASPECT) - $target_aspect) < 1e-6}] "setting CORE_ASPECT $::env(CORE_ASPECT), target $target_aspect"
+
+# The outline settings must give exactly the frozen core and die.
+set margin       $::env(CORE_MARGIN)
+set core_setting [list $margin $margin [expr {$margin + $::env(CORE_WIDTH)}] [expr {$margin + $::env(CORE_HEIGHT)}]]
+set die_setting  [list 0 0 [expr {2 * $margin + $::env(CORE_WIDTH)}] [expr {2 * $margin + $::env(CORE_HEIGHT)}]]
+set outline_text "setting CORE_WIDTH $::env(CORE_WIDTH), CORE_HEIGHT $::env(CORE_HEIGHT), CORE_MARGIN $margin um"
+report [expr {[dbu_box $core_setting] eq [dbu_box $core_outline]}] \
+    "$outline_text, core ([box_text [dbu_box $core_setting]]), target ([box_text [dbu_box $core_outline]])"
+report [expr {[dbu_box $die_setting] eq [dbu_box $die_outline]}] \
+    "$outline_text, die ([box_text [dbu_box $die_setting]]), target ([box_text [dbu_box $die_outline]])"
 set top_layer [lindex [split $::env(ROUTING_LAYERS) -] end]
 report [expr {$top_layer eq $top_signal_layer}] "setting ROUTING_LAYERS $::env(ROUTING_LAYERS), top $top_signal_layer"
 
 # -----------------------------------------------------------------------------
 # Outline and utilization
 # -----------------------------------------------------------------------------
-set aspect [expr {double([$core dx]) / [$core dy]}]
-report [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
-    [format "core %.2f x %.2f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
+foreach {name box setting} [list die $die $die_setting core $core $core_setting] {
+    set layout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    report [expr {$layout eq [dbu_box $setting]}] \
+        [format "%s at (%s), %.3f x %.3f um, setting (%s)" $name [box_text $layout] \
+             [um [$box dx]] [um [$box dy]] [box_text [dbu_box $setting]]]
+}
 
 set macros     {}
 set cell_area  0.0

@@ -2,8 +2,8 @@
 # spoil_floorplan.tcl : bad copy of the placement for the floorplan check
 # =============================================================================
 # Turns one SRAM away from its logic, moves a west pin to the north edge, cuts one scan
-# chain, moves one macro onto another and takes one cell off its supply, so that the
-# check must fail on exactly these items.
+# chain, moves one macro onto another, takes one cell off its supply, widens the die and
+# shifts the core, so that the check must fail on each of these items.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -72,5 +72,12 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Die one site wider, core one site east
+set step [[[lindex [$block getRows] 0] getSite] getWidth]
+set core [$block getCoreArea]
+$block setDieArea  [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $step}] [$die yMax]]
+$block setCoreArea [odb::new_Rect [expr {[$core xMin] + $step}] [$core yMin] [expr {[$core xMax] + $step}] [$core yMax]]
+puts "Spoiled: die widened and core shifted east by one site"
 
 write_db $::env(SPOILED_DB)
