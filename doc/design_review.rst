@@ -102,6 +102,11 @@ covers it. Bench cases are runs of the top-level testbench
      - serious
      - A slot report is sent at slot end for every slot that no occasion report read.
      - Bench ``map_ring``
+   * - S6
+     - Two occasions whose tlast beats come under about 40 cycles apart (tiny CORESETs without DMRS beats) give the later one wrong candidate counts and no map update, because its candidate walk waits for the earlier report time, a few cycles before its own report.
+     - serious
+     - The block holds s_axis_tready low after each occasion's tlast until edge 63, and an occasion has at least two beats, so tlast beats are at least 64 cycles apart; the model holds the stream the same way. This is an RTL change after the freeze, made for this failing case.
+     - Bench ``close_occasions`` (occasions E to H)
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per

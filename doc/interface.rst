@@ -116,11 +116,13 @@ beat.
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
 owns its soft-bit buffer until its report is sent.
 
-The tlast beats of two occasions must be at least 64 cycles apart, which
-an occasion with DMRS beats always meets because seeding the Gold
-sequence takes longer. An occasion that ends sooner after the previous one
-keeps its report time and buffer handling, but its candidate counts and
-map update are not defined.
+An occasion has at least two beats. After the tlast handshake of an
+occasion, ``s_axis_tready`` is sampled low at edges 2 to 63, so the next
+occasion's tlast transfers at edge 64 at the earliest. The beat offered
+at edge 1 can still transfer, because ``s_axis_tready`` is registered, and
+it cannot be a tlast beat. The hold gives the next occasion's candidate
+walk, which waits for the earlier report time (section 6), room before its
+own report.
 
 3.3 Configuration packets
 -------------------------
@@ -221,6 +223,8 @@ The rules below decide when a beat is taken.
   between occasions; the abort avoids a hang when it does not.
 - The beat that starts a new DMRS symbol may be held for up to 1,024
   cycles while the Gold sequence is seeded and advanced.
+- Every beat waits while the stream is held after an occasion's tlast
+  (section 3.2).
 
 4 DRS report
 ============

@@ -109,17 +109,33 @@ module cot_ingress
   assign head_valid      = (hold_count != 2'd0) | west_beat;
   assign hold_count_next = hold_count + {1'b0, west_beat} - {1'b0, head_take};
 
+  // Occasion spacing
+  // The stream is held until edge 63 after an occasion's tlast handshake. The beat at edge
+  // 1 still transfers, and an occasion has at least two beats, so the next tlast comes at
+  // edge 64 at the earliest, in time for its candidate walk before its report.
+  localparam logic [5:0] SPACING_HOLD = 6'd62;
+
+  logic       occasion_tlast;
+  logic [5:0] spacing_count;
+  logic [5:0] spacing_next;
+
+  assign occasion_tlast = west_beat & west_last_q & ~west_user_q[7];
+  assign spacing_next   = occasion_tlast ? SPACING_HOLD : spacing_count - {5'd0, spacing_count != 6'd0};
+
   // tready is registered, so a beat can still transfer at the edge that lowers it. It
   // stays high only while the entries have room for that beat and the next, even if
   // none is taken in between.
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_count    <= 2'd0;
+      spacing_count <= 6'd0;
       s_axis_tready <= 1'b0;
       west_ready_q  <= 1'b0;
     end else begin
       hold_count    <= hold_count_next;
-      s_axis_tready <= clear_done & ((hold_count_next == 2'd0) | ((hold_count_next == 2'd1) & ~s_axis_tready));
+      spacing_count <= spacing_next;
+      s_axis_tready <= clear_done & (spacing_next == 6'd0)
+                       & ((hold_count_next == 2'd0) | ((hold_count_next == 2'd1) & ~s_axis_tready));
       west_ready_q  <= s_axis_tready;
     end
   end

@@ -74,6 +74,7 @@ SUBBAND_CODES     = 8
 SLOT_STROBE_GAP   = 2048
 SYMBOL_STROBE_GAP = 64
 SYMBOL_INDEX_MAX  = 15
+TLAST_SPACING     = 64
 
 WORD_AVAILABLE = 1 << 28
 WORD_DRS       = 1 << 29
@@ -105,13 +106,14 @@ class Timing:
     clear_extra:   int = 0      # tready rise after the map clear
     update_span:   int = 0      # map update length, gates configuration
     ready_lag:     int = 0      # registered tready after a wait
+    tlast_pass:    int = 1      # cycles after a tlast in which a beat still transfers
     record_lag:    int = 1      # FIFO entry to east transfer, ready high
     random_gap:    int = 1      # cycles per record, random east ready
     capacity:      int = FIFO_DEPTH
 
     def slow(self):
         return replace(self, symbol_stall=1024, release_delay=64, clear_extra=16,
-                       update_span=200, ready_lag=2)
+                       update_span=200, ready_lag=2, tlast_pass=0)
 
     def late_drain(self):
         return replace(self, record_lag=8, random_gap=None)
@@ -376,6 +378,7 @@ class Block:
         self.partial = None
         self.pending = []
         self.previous_report = None
+        self.last_tlast = None
         self.packet = None
         self.last_symbol = None
         self.queue = []
@@ -600,6 +603,13 @@ class Block:
     def beat(self, event):
         kind = event.tuser >> 6
 
+        # The west stream is held after an occasion's tlast, but a beat offered at once
+        # still transfers.
+        if self.last_tlast is not None:
+            hold_end = self.last_tlast + TLAST_SPACING
+            if self.last_tlast + self.timing.tlast_pass < self.now < hold_end:
+                self.wait_until(hold_end)
+
         if kind == KIND_CONFIG:
             if self.partial is not None:
                 self.log["abort"].append(self.now)
@@ -652,6 +662,9 @@ class Block:
 
     def end_occasion(self, occasion):
         time = self.now
+        if self.last_tlast is not None and time - self.last_tlast < TLAST_SPACING:
+            raise ModelError("occasion of one beat at %d, right after the tlast at %d" % (time, self.last_tlast))
+        self.last_tlast = time
         self.partial = None
         occasion.end_time = time
         occasion.ordinal = self.tlast_count - 1

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# close_occasions.py : occasions closer than the minimum spacing
+# close_occasions.py : occasions close together, west stream hold
 # =============================================================================
 
 import casegen
@@ -49,10 +49,39 @@ require(c > a + 48000, "C waited for a buffer")
 # D ends 21,300 cycles after C: 46,000 - base = 19,300, eight candidates
 stim.flush(until=c + 21300 - beats)
 d = stim.occasion(setup, 11, 11 & 3, dci_on(0, 6, 4), lit_cces=range(20), at=c + 21300 - beats + 1)
+
+# Tiny CORESETs of two CCEs, whose next occasion is offered one or two cycles
+# after a tlast. The block holds the west stream, so each next tlast comes at
+# least 64 cycles later.
+tiny = Setup(num_cce=2, coreset_symbols=1, num_subbands=5)
+for i in range(12):
+    al_log2 = [0, 0, 1][i % 3]
+    n, k = (7, 40) if al_log2 == 0 else (8, 64)
+    tiny.candidates.append(Candidate(cce_start=(i % 3) % 2 if al_log2 == 0 else 0, al_log2=al_log2, n=n, mask=0, k=k))
+tiny.design_masks()
+tiny.sfc = setup.sfc
+stim.flush(until=d + 48000 + 200)
+stim.configure(tiny, tables=(0, 1, 2), at=d + 48000 + 201)
+
+# E decodes and F, with DMRS, is abandoned
+e = stim.occasion(tiny, 11, 11 & 3, [stim.transmit(tiny, 2, sfi=7, available=[1, 1, 0, 0, 1], cot=5)],
+                  lit_cces=range(2), at=stim.now + 3000)
+f = stim.occasion(tiny, 11, 11 & 3, [], lit_cces=range(2), at=e + 2)
+require(f - e >= 64, "F held")
+
+# G without DMRS, then H of two beats offered at the cycle after G's tlast
+stim.flush(until=e + 50000)
+g = stim.occasion(tiny, 11, 11 & 3, [], lit_cces=[], at=e + 50001, dmrs=False)
+stim.beat(casegen.KIND_SOFT, 0x5A5A5A5A5A5A5A5, 0, at=g + 1)
+h = stim.beat(casegen.KIND_SOFT, 0x0A5A5A5A5A5A5A5, 1)
+require(h - g == 64, "H held to 64 cycles")
 stim.end()
 
 records, model = stim.write()
 summaries = [summary_fields(r) for r in records if casegen.kind(r) == 3]
-require([s["decoded"] for s in summaries] == [16, 7, 12, 8], "decoded counts %r" % [s["decoded"] for s in summaries])
-require([s["incomplete"] for s in summaries] == [0, 1, 1, 1], "incomplete flags")
-require([s["applied"] for s in summaries] == [1, 0, 1, 1], "B's DCI abandoned")
+require([s["decoded"] for s in summaries] == [16, 7, 12, 8, 12, 0, 0, 0],
+        "decoded counts %r" % [s["decoded"] for s in summaries])
+require([s["incomplete"] for s in summaries] == [0, 1, 1, 1, 0, 1, 0, 0], "incomplete flags")
+require([s["applied"] for s in summaries] == [1, 0, 1, 1, 1, 0, 0, 0], "B's DCI abandoned, E's applied")
+require([s["abandoned"] for s in summaries][5] == 12, "F abandoned")
+require([s["pruned"] for s in summaries][6:] == [12, 12], "G and H pruned")

@@ -39,9 +39,9 @@ a = stim.occasion(setup, 8, 0, [tx], lit_cces=lit(0, 1, 2), at=slot_start + 2000
 
 # B's DMRS (subbands 2 to 4) follows A's tlast while A is decoding. Its soft
 # bits come later, so that 46,000 - base = 19,300 and eight candidates fit.
-gap = 21300 - 50 - beats
+gap = 21300 - 64 - beats
 tx = stim.transmit(setup, 10, sfi=2, available=[0, 0, 1, 1, 1], cot=4)
-b = stim.occasion(setup, 8, 0, [tx], lit_cces=lit(2, 3, 4), at=a + 50, soft_gap=gap)
+b = stim.occasion(setup, 8, 0, [tx], lit_cces=lit(2, 3, 4), at=a + 64, soft_gap=gap)
 require(b - a == 21300 - 1, "B spacing")
 
 # C in the next slot, after B's report, lights subband 0 only: a new edge

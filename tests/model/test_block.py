@@ -105,6 +105,21 @@ class TimelineTest(unittest.TestCase):
         with self.assertRaises(block.ModelError):
             block.run([Event(block.OP_RESET, data=15)])
 
+    def test_stream_held_after_tlast(self):
+        # A beat offered at once transfers, later ones wait for edge 64
+        second = occasion(delay=0)
+        second[1].delay = 5
+        events = setup() + occasion() + second + [Event(block.OP_END)]
+        records, model = block.run(events)
+        ends = [occasion.end_time for time, occasion in model.log["update"]]
+        self.assertEqual(ends[1] - ends[0], block.TLAST_SPACING + 34)
+
+    def test_one_beat_occasion_after_tlast_is_refused(self):
+        lone = Event(block.OP_BEAT, tuser=SOFT, data=0, tlast=1)
+        events = setup() + occasion() + [lone, Event(block.OP_END)]
+        with self.assertRaises(block.ModelError):
+            block.run(events)
+
 
 class HazardTest(unittest.TestCase):
 
