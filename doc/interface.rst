@@ -233,8 +233,9 @@ The rules below decide when a beat is taken.
 discovery reference signal was detected in it during the current slot.
 Other bits are reserved. A report with bit 3 set and a subband below
 ``num_subbands`` sets the DRS flag of the current slot's map word of that
-subband; any other report changes nothing. ``drs_tready`` is registered
-and falls while an accepted report has not yet been written.
+subband; any other report changes nothing. ``drs_tready`` is registered,
+is never high at two edges running, and stays low while an accepted
+report has not yet been written.
 
 5 Timing strobes
 ================

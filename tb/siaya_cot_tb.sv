@@ -16,6 +16,8 @@ module siaya_cot_tb;
   localparam int MIN_RESET_CYCLES = 16;
   localparam int X_FREE_CYCLES    = 4;
   localparam int REPORT_LATENCY   = 48000;
+  localparam int TLAST_HOLD_FIRST = 2;
+  localparam int TLAST_HOLD_LAST  = 63;
   localparam int DECODE_BUDGET    = 2400;
   localparam int STALL_LIMIT      = 1000000;
   localparam int END_LIMIT        = 200000;
@@ -31,9 +33,13 @@ module siaya_cot_tb;
   localparam logic [7:0] OP_RANDOM = 8'h08;
   localparam logic [7:0] OP_END    = 8'hFF;
 
-  localparam logic [7:0]  NO_ORDINAL     = 8'hFF;
-  localparam logic [3:0]  KIND_SUMMARY   = 4'd3;
-  localparam logic [64:0] DECODE_FIELD   = 65'h0_0000_0007_FF80_0000;
+  localparam logic [7:0]  NO_ORDINAL       = 8'hFF;
+  localparam logic [3:0]  KIND_SUMMARY     = 4'd3;
+  localparam logic [64:0] DECODE_FIELD     = 65'h0_0000_0007_FF80_0000;
+  localparam logic [63:0] RESERVED_BITS    = 64'h0F00_0000_0000_0000;
+  localparam logic [63:0] SUMMARY_SPARE    = 64'h0007_FFF8_0000_0000;
+  localparam logic [1:0]  KIND_CONFIG_IN   = 2'b10;
+  localparam logic [1:0]  KIND_RESERVED_IN = 2'b11;
 
   // $readmemh leaves entries past the end of its file untouched, and a
   // missing file is only a warning. Every expect entry is therefore preset to
@@ -475,6 +481,10 @@ module siaya_cot_tb;
   longint      tlast_edge [0:255];
   int          tlast_seen     = 0;
 
+  bit          drs_ready_before = 1'b0;
+  longint      hold_first       = -1;
+  longint      hold_last        = -1;
+
   // Every flop of the design resets synchronously, so at the first edge of a
   // reset the outputs still show their old values. The reset rules are
   // checked from the second edge on, and nothing is collected in reset.
@@ -543,7 +553,7 @@ module siaya_cot_tb;
     if (latency > latency_max)
       latency_max = latency;
     latency_count++;
-    if (workload && latency != REPORT_LATENCY)
+    if (latency != REPORT_LATENCY)
       fail($sformatf("record %0d: report latency %0d cycles from tlast %0d at cycle %0d, expected %0d",
                      received, latency, ordinal, start, REPORT_LATENCY));
   endtask
@@ -578,6 +588,49 @@ module siaya_cot_tb;
     if (((expected ^ actual) & mask) !== '0)
       fail($sformatf("record %0d differs in%s\n  expected %s\n  actual   %s", index,
                      changed_fields(expected, actual, mask), describe(expected), describe(actual)));
+  endtask
+
+  task automatic check_reserved_bits();
+    if (!armed || reset_edges > 0 || release_edges < X_FREE_CYCLES)
+      return;
+    if ((m_axis_tdata & RESERVED_BITS) !== '0)
+      fail($sformatf("reserved bits [59:56] of m_axis_tdata are %b", m_axis_tdata[59:56]));
+    if (m_axis_tdata[63:60] === KIND_SUMMARY && (m_axis_tdata & SUMMARY_SPARE) !== '0)
+      fail($sformatf("reserved bits [50:35] of a summary on m_axis_tdata are %h", m_axis_tdata[50:35]));
+  endtask
+
+  // Every input except m_axis_tready passes a capture flop, so the block sees
+  // a DRS transfer only a cycle after it. A report taken at one edge is not
+  // yet written at the next, so drs_tready can never be high at two edges
+  // running.
+  task automatic watch_drs();
+    if (!armed || reset_edges > 0) begin
+      drs_ready_before = 1'b0;
+      return;
+    end
+    if (drs_ready_before && drs_tready === 1'b1)
+      fail("drs_tready is high at two edges running");
+    drs_ready_before = drs_tready === 1'b1;
+  endtask
+
+  // After the tlast handshake of an occasion at edge 0, s_axis_tready is low
+  // at edges 2 to 63.
+  task automatic watch_west();
+    if (!armed || reset_edges > 0) begin
+      hold_first = -1;
+      hold_last  = -1;
+      return;
+    end
+
+    if (cycle >= hold_first && cycle <= hold_last && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready is %b at edge %0d after the tlast handshake at cycle %0d",
+                     s_axis_tready, cycle - hold_first + TLAST_HOLD_FIRST, hold_first - TLAST_HOLD_FIRST));
+
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && s_axis_tlast === 1'b1
+        && s_axis_tuser[7:6] != KIND_CONFIG_IN && s_axis_tuser[7:6] != KIND_RESERVED_IN) begin
+      hold_first = cycle + TLAST_HOLD_FIRST;
+      hold_last  = cycle + TLAST_HOLD_LAST;
+    end
   endtask
 
   task automatic watch_east();
@@ -810,6 +863,9 @@ module siaya_cot_tb;
       track_reset();
       check_reset_outputs();
       check_unknown_outputs();
+      check_reserved_bits();
+      watch_drs();
+      watch_west();
       if (!finished)
         watch_east();
       if (!finished)

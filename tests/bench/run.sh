@@ -7,11 +7,12 @@ set -euo pipefail
 
 usage() {
   cat <<'EOF'
-usage: tests/bench/run.sh [-f FILELIST] [-d CASEDIR] [-p PLUSARGS] [-o LOGDIR] [CASE ...]
+usage: tests/bench/run.sh [-f FILELIST] [-d CASEDIR] [-p PLUSARGS] [-o LOGDIR] [-b BUILDDIR] [CASE ...]
   -f FILELIST  design sources, one a line (default: "files" of design.json)
   -d CASEDIR   folder that holds the case folders (default: tests/cases)
   -p PLUSARGS  more plusargs for every run
   -o LOGDIR    where run logs go (default: build/bench/logs)
+  -b BUILDDIR  where the bench is built (default: build/bench/obj)
   CASE         case names (default: every case in CASEDIR)
 EOF
   exit 2
@@ -24,12 +25,14 @@ file_list=""
 case_root=tests/cases
 plusargs=""
 log_dir=build/bench/logs
-while getopts "f:d:p:o:h" option; do
+build_dir=build/bench/obj
+while getopts "f:d:p:o:b:h" option; do
   case $option in
     f) file_list=$OPTARG ;;
     d) case_root=$OPTARG ;;
     p) plusargs=$OPTARG ;;
     o) log_dir=$OPTARG ;;
+    b) build_dir=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -39,7 +42,6 @@ shift $((OPTIND - 1))
 # Design sources
 # ============================================================================
 
-build_dir=build/bench/obj
 mkdir -p "$build_dir" "$log_dir"
 
 sources=()

@@ -43,10 +43,15 @@ occasion(5, 1, 2, a + 3000, stop=40)
 slot = bring_up(9, "drs")
 stim.drs(0, at=slot + 500)
 
-# C's report is queued behind a held east ready when the reset comes
+# Four slot reports fill the record FIFO and the east slice behind a held
+# east ready, and C's report is dropped, so the reset comes with records
+# queued and the overflow flag pending
 c = occasion(9, 2, 3, slot + 2000)
-stim.ready(2, at=c + 47000)
+stim.ready(2, at=c + 40000)
+for i in range(4):
+    stim.slot(10 + i, at=c + 40500 + 2100 * i)
 stim.wait(c + 48003 - stim.now)
+require(stim.sim.overflow_pending, "overflow pending at the reset")
 stim.reset(16)
 stim.ready(0)
 stim.configure(setup)
