@@ -326,7 +326,10 @@ signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
 # -----------------------------------------------------------------------------
 # Reset, scan shift and timing figures on the final layout, each beside a spoiled twin
 # that must fail.
+CORE_OUTLINE     := $(shell awk 'BEGIN { m = $(CORE_MARGIN); \
+                        printf "%.3f %.3f %.3f %.3f", m, m, m + $(CORE_WIDTH), m + $(CORE_HEIGHT) }')
 FINAL_CHECK_VARS = LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+                   CHECK_OUTLINE="$(CORE_OUTLINE)" \
                    CHECK_SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_TOP).v \
                    CHECK_DB=$(FLOW_DIR)/final/$(DESIGN_TOP).odb \
                    CHECK_SPEF_slow=$(FLOW_DIR)/final/$(DESIGN_TOP).slow.spef \
