@@ -317,8 +317,10 @@ signoff-timing: $(FINAL_GDS)
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only slack,electrical \
 	    --out $(SIGNOFF_OUT)/timing
 
+# The whole sign-off writes its figures to runs/signoff.csv, against which the next one's
+# check 'record' compares.
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks
 
 # -----------------------------------------------------------------------------
