@@ -33,6 +33,13 @@ GDS_TOOL       := $(or $(PYTHON_EXE),python3)
 GDS_VERSION    = $(GDS_TOOL) -c 'import klayout; print("klayout", klayout.__version__)'
 GDS_RUN        = $(GDS_TOOL) flow/gds.py
 
+# The hand-off views are checked with the tools that the integration team reads them with:
+# OpenSTA for the timing views and OpenROAD for the abstract.
+TIMER_TOOL     := sta
+TIMER_VERSION  = $(TIMER_TOOL) -version
+TIMER_RUN      = timeout 1200 $(TIMER_TOOL) -no_splash -exit -threads $(THREADS)
+PLACER_RUN     = timeout 600 $(VIEWER_TOOL) -exit -no_splash -threads $(THREADS)
+
 SIGNOFF_TOOL   := signoff
 export SIGNOFF_DIR := /opt/signoff
 
