@@ -20,7 +20,6 @@ GROUTE_DIR    := $(FLOW_DIR)/groute
 ROUTE_DIR     := $(FLOW_DIR)/route
 ECO_DIR       := $(FLOW_DIR)/eco
 FINAL_DIR     := $(FLOW_DIR)/final
-VIEWS_DIR     := $(FLOW_DIR)/views
 SIGNOFF_OUT   := build/signoff
 
 export THREADS
@@ -38,8 +37,6 @@ export FINAL_DIR
 export FINAL_DB      := $(FINAL_DIR)/$(DESIGN_TOP).odb
 FINAL_DEF            := $(FINAL_DIR)/$(DESIGN_TOP).def
 FINAL_GDS            := $(FINAL_DIR)/$(DESIGN_TOP).gds
-VIEW_FILES           := $(foreach corner,slow fast,$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
-                        $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.lef .v .sdc .slow.spef .fast.spef)
 
 .PHONY: all synth floorplan place reports image check equivalence early cts groute route eco \
         final gds views images signoff signoff-timing clean FORCE
@@ -60,7 +57,6 @@ route:       $(ROUTED_DB)
 eco:         $(ECO_DB)
 final:       $(FINAL_DB)
 gds:         $(FINAL_GDS)
-views:       $(VIEW_FILES)
 images:      $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
 
 # -----------------------------------------------------------------------------
@@ -132,10 +128,6 @@ gds_INPUTS           = $(FINAL_DEF) flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC
 gds_SETTINGS         = GDS_ALLOW_EMPTY
 gds_VERSION          = $(GDS_VERSION)
 
-views_INPUTS         = $(FINAL_DB) $(SDC_FUNC) flow/views.tcl
-views_SETTINGS       = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
-views_VERSION        = $(PNR_VERSION)
-
 cts_image_INPUTS     = $(CTS_DIR)/cts.def flow/image.tcl
 cts_image_SETTINGS   = TECH_LEF SC_LEFS MACRO_LEFS
 cts_image_VERSION    = $(VIEWER_VERSION)
@@ -162,7 +154,6 @@ $(FLOW_DIR)/route.sig:       $(GROUTE_DB)
 $(FLOW_DIR)/eco.sig:         $(ROUTED_DB)
 $(FLOW_DIR)/final.sig:       $(ECO_DB)
 $(FLOW_DIR)/gds.sig:         $(FINAL_DB)
-$(FLOW_DIR)/views.sig:       $(FINAL_DB)
 $(FLOW_DIR)/cts_image.sig:   $(CTS_DB)
 $(FLOW_DIR)/final_image.sig: $(FINAL_DB)
 
@@ -230,7 +221,7 @@ $(ECO_DB): $(FLOW_DIR)/eco.sig
 	@cat $(ECO_DIR)/timing.rpt
 
 # -----------------------------------------------------------------------------
-# Final database, GDS and views
+# Final database and GDS
 # -----------------------------------------------------------------------------
 $(FINAL_DB): $(FLOW_DIR)/final.sig
 	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
@@ -245,19 +236,6 @@ $(FINAL_DIR)/$(DESIGN_TOP).slow.spef $(FINAL_DIR)/$(DESIGN_TOP).fast.spef: $(FIN
 $(FINAL_GDS): $(FLOW_DIR)/gds.sig
 	$(GDS_RUN) $(FINAL_DEF) $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
 	@grep -h "^GDS:" $(FINAL_DIR)/gds.log
-
-# Each timing view is written in a session with one corner loaded, from the SDC without
-# its driving cells, which would add the port driver's delay to every arc.
-$(VIEWS_DIR)/$(DESIGN_TOP).sdc: $(FLOW_DIR)/views.sig
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" $(SDC_FUNC) > $@
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DIR)/$(DESIGN_TOP).sdc
-	VIEW_CORNER=$* VIEW_SDC=$< STAGE_DIR=$(VIEWS_DIR) $(PNR_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl \
-	    > /dev/null || { tail -20 $(VIEWS_DIR)/$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN_TOP).%: $(VIEWS_DIR)/$(DESIGN_TOP).sdc
-	cp $(FINAL_DIR)/$(DESIGN_TOP).$* $@
 
 # -----------------------------------------------------------------------------
 # Reports and picture
@@ -364,3 +342,8 @@ ci-model:
 ci-function:
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+include flow/handoff.mk

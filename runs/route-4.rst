@@ -28,9 +28,9 @@ stage and did not move.
 The run was judged at placement and global route before detailed
 routing. Placement had +9.9 ps at SS with ideal clocks, the tree stage
 +42.0 ps, and the global route +31.0 ps setup and +13.3 ps hold with no
-failing end. Global routing left 2 tracks short after its extra rounds
-(3,279 after its first routes), and detailed routing ended with 0
-markers. The ECO stage found nothing to repair::
+failing end. Global routing had 3,279 tracks short after its first
+routes and 2 before its extra rounds, which ended with none, and
+detailed routing ended with 0 markers. The ECO stage found nothing to repair::
 
    ECO: routed worst setup 45.6 ps, worst hold 13.0 ps
 
@@ -54,22 +54,22 @@ each beside a spoiled twin that failed::
 
 .. table:: route-3 against route-4 (ps unless stated)
 
-   ===========================  ===========  ===========
-   Figure                       route-3      route-4
-   ===========================  ===========  ===========
-   Synthesized cells            54,392       54,243
-   Cells (no fillers)           66,763       66,526
-   Cell area                    9,948 um2    9,935 um2
-   Utilization with macros      57.8%        57.8%
-   Hold cells, routed           3,115        3,167
-   Setup, routed (flow)         +59.0        +45.6
-   Hold, routed (flow)          +11.6        +13.0
-   Setup at SS (sign-off)       +64.0        +51.8
-   Hold at FF (sign-off)        +11.1        +12.5
-   leaf_loop setup, SS / FF     +76.6 / +538.5  +45.6 / +526.3
-   leaf_loop hold, SS / FF      +38.8 / +14.3   +39.9 / +15.8
-   Router markers               0            0
-   ===========================  ===========  ===========
+   ===========================  ================  ================
+   Figure                       route-3           route-4
+   ===========================  ================  ================
+   Synthesized cells            54,392            54,243
+   Cells (no fillers)           66,763            66,526
+   Cell area                    9,948 um2         9,935 um2
+   Utilization with macros      57.8%             57.8%
+   Hold cells, routed           3,115             3,167
+   Setup, routed (flow)         +59.0             +45.6
+   Hold, routed (flow)          +11.6             +13.0
+   Setup at SS (sign-off)       +64.0             +51.8
+   Hold at FF (sign-off)        +11.1             +12.5
+   leaf_loop setup, SS / FF     +76.6 / +538.5    +45.6 / +526.3
+   leaf_loop hold, SS / FF      +38.8 / +14.3     +39.9 / +15.8
+   Router markers               0                 0
+   ===========================  ================  ================
 
 The worst setup paths at SS run in the decoder's leaf stage (from
 ``leaf_llr`` to ``leaf_rank`` and ``leaf_keep``), as in route-3, and the

@@ -1,0 +1,203 @@
+# =============================================================================
+# handoff.mk : views for the modem integration and their checks
+# =============================================================================
+# Included by the top-level Makefile after its stage rules.
+
+RUN_NAME         ?= unrecorded
+HANDOFF_DIR      := $(FLOW_DIR)/handoff
+HANDOFF_WORK     := $(FLOW_DIR)/handoff_work
+HANDOFF_CHECK    := $(FLOW_DIR)/handoff_check
+HANDOFF_MODES    := func shift
+HANDOFF_CORNERS  := ss ff
+CORNER_NAME_ss   := slow
+CORNER_NAME_ff   := fast
+DIE_SIZE         := 180.954 130.14
+
+# Ports bounded with set_max_delay -ignore_clock_latency in each mode's SDC
+LATENCY_FREE_func  := rst_core_n scan_in* scan_out*
+LATENCY_FREE_shift := rst_core_n s_axis_* drs_* tim_* m_axis_*
+
+# Largest gap allowed between a view's port slack and the layout's, in ps
+VIEW_TOLERANCE   := 2
+
+HANDOFF_VIEWS    := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_FILES    := $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP), .gds .lef .v _ss.spef _ff.spef) \
+                    $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(view).sdc \
+                                                    $(HANDOFF_DIR)/$(DESIGN_TOP)_$(view).lib)
+
+corner_libs       = $(if $(filter ss,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(MACRO_LIB_FILES)
+
+.PHONY: handoff handoff-check views
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+views:   handoff
+
+# -----------------------------------------------------------------------------
+# Signature
+# -----------------------------------------------------------------------------
+handoff_INPUTS   = $(FINAL_DB) $(FINAL_GDS) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl flow/views.tcl \
+                   flow/abstract.tcl
+handoff_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+handoff_VERSION  = $(PNR_VERSION)
+
+$(FLOW_DIR)/handoff.sig: $(FINAL_DB) $(FINAL_GDS)
+
+# -----------------------------------------------------------------------------
+# Copies of the final layout
+# -----------------------------------------------------------------------------
+$(HANDOFF_WORK)/started: $(FLOW_DIR)/handoff.sig
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@touch $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_WORK)/started
+	cp $(FINAL_GDS) $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_WORK)/started
+	cp $(FINAL_DIR)/$(DESIGN_TOP).v $@
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_WORK)/started
+	cp $(FINAL_DIR)/$(DESIGN_TOP).$(CORNER_NAME_$*).spef $@
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_WORK)/started
+	ABSTRACT_LEF=$@ $(PNR_RUN) -log $(HANDOFF_WORK)/abstract.log flow/abstract.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	@grep -h "^Abstract:" $(HANDOFF_WORK)/abstract.log
+
+# -----------------------------------------------------------------------------
+# SDC and Liberty of each mode and corner
+# -----------------------------------------------------------------------------
+# Each SDC resolves the port budgets on the layout with one corner loaded, as sign-off
+# does, since the reference pin and its latency differ between the corners.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_WORK)/started
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(CORNER_NAME_$(word 2,$(subst _, ,$*))) \
+	HANDOFF_SOURCE_SDC=constraints/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc HANDOFF_SDC=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_WORK)/$*_sdc.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/$*_sdc.log; exit 1; }
+	@grep -h "^Reference:" $(HANDOFF_WORK)/$*_sdc.log
+
+# Each view is written in a session with one corner loaded, or the fast view takes the
+# slow clock-to-output, and from the SDC without its driving cells, which would add the
+# port driver's delay to every arc.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc
+	grep -v "^set_driving_cell" $< > $(HANDOFF_WORK)/$*_view.sdc
+	VIEW_CORNER=$(CORNER_NAME_$(word 2,$(subst _, ,$*))) VIEW_SDC=$(HANDOFF_WORK)/$*_view.sdc \
+	VIEW_LIBRARY=$(DESIGN_TOP)_$* VIEW_FILE=$@ \
+	    $(PNR_RUN) -log $(HANDOFF_WORK)/$*_view.log flow/views.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/$*_view.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Manifest
+# -----------------------------------------------------------------------------
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
+	@{ echo "# $(DESIGN_TOP) hand-off views"; \
+	   echo "run     $(RUN_NAME)"; \
+	   echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', work tree modified')"; \
+	   echo "layout  $(FINAL_DB)"; \
+	   echo ""; \
+	   for file in $(sort $(notdir $^)); do \
+	       printf '%-30s %12s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
+	           $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1); \
+	   done; } > $@.new
+	@mv $@.new $@
+	@cat $@
+
+# -----------------------------------------------------------------------------
+# Checks of the views
+# -----------------------------------------------------------------------------
+# Every view is read by the timer and the abstract by the placer; each Liberty view must
+# give the layout's port slacks at its corner. A spoiled copy of each must fail.
+CHECK_VIEW_ENV = DESIGN_TOP=$(DESIGN_TOP) CHECK_RTL_TOP=rtl/$(DESIGN_TOP).sv
+
+handoff-check: $(HANDOFF_CHECK)/views.pass $(HANDOFF_CHECK)/spoiled.fail
+
+$(HANDOFF_CHECK)/lef.pass: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
+	@mkdir -p $(@D)
+	CHECK_STEP=lef CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef CHECK_DIE="$(DIE_SIZE)" $(CHECK_VIEW_ENV) \
+	    $(PLACER_RUN) scripts/check_views.tcl > $(@D)/lef.log 2>&1 || { grep "^FAIL" $(@D)/lef.log; exit 1; }
+	@grep "^LEF abstract:" $(@D)/lef.log
+	@touch $@
+
+# The views are read one a session, because the timer takes views of one cell read
+# together as corners of each other.
+$(HANDOFF_CHECK)/liberty.pass: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
+	@mkdir -p $(@D)
+	@for view in $(HANDOFF_VIEWS); do \
+	    for tool in timer placer; do \
+	        run=$$([ $$tool = timer ] && echo '$(TIMER_RUN)' || echo '$(PLACER_RUN)'); \
+	        CHECK_STEP=liberty CHECK_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$view.lib $(CHECK_VIEW_ENV) \
+	            $$run scripts/check_views.tcl > $(@D)/liberty_$${view}_$$tool.log 2>&1 \
+	            || { grep "^FAIL" $(@D)/liberty_$${view}_$$tool.log; exit 1; }; \
+	        grep -h "^liberty views" $(@D)/liberty_$${view}_$$tool.log | sed "s/^/$$view, /"; \
+	    done; \
+	done
+	@touch $@
+
+# The layout's own port timing comes from the router, which times the registers behind
+# clock gates in mode shift; the timer passes no edge through a gate whose test enable is
+# held at 1.
+.SECONDARY: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK)/$(view)/layout.slack)
+
+$(HANDOFF_CHECK)/%/layout.slack: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
+	@mkdir -p $(@D)
+	CHECK_STEP=layout CHECK_OUT=$(@D) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.sdc \
+	CHECK_CELL_LIBERTY="$(call corner_libs,$(word 2,$(subst _, ,$*)))" \
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(word 2,$(subst _, ,$*)).spef $(CHECK_VIEW_ENV) \
+	    $(PNR_RUN) scripts/check_views.tcl > $(@D)/layout.log 2>&1 || { grep "^FAIL\|Error" $(@D)/layout.log; exit 1; }
+
+# $(call check_model,VIEW,LIBERTY,FOLDER)
+check_model = CHECK_STEP=model CHECK_OUT=$(3) CHECK_LIBERTY=$(2) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).sdc \
+              CHECK_CELL_LIBERTY="$(call corner_libs,$(word 2,$(subst _, ,$(1))))" \
+              CHECK_LATENCY_FREE="$(LATENCY_FREE_$(word 1,$(subst _, ,$(1))))" \
+              CHECK_TOLERANCE=$(VIEW_TOLERANCE) $(CHECK_VIEW_ENV) $(TIMER_RUN) scripts/check_views.tcl
+
+$(HANDOFF_CHECK)/%/model.pass: $(HANDOFF_CHECK)/%/layout.slack
+	$(call check_model,$*,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.lib,$(@D)) > $(@D)/model.log 2>&1 \
+	    || { grep "^FAIL\|Error" $(@D)/model.log; exit 1; }
+	@grep -h "^PASS.*within\|^NOTE" $(@D)/model.log
+	@touch $@
+
+$(HANDOFF_CHECK)/views.pass: $(HANDOFF_CHECK)/lef.pass $(HANDOFF_CHECK)/liberty.pass \
+                             $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK)/$(view)/model.pass)
+	@echo "hand-off views of run $(RUN_NAME): every check passed"
+	@touch $@
+
+# Spoiled copies: a LEF with another SIZE and without m_axis_tvalid, a Liberty view without
+# s_axis_tvalid, and one whose setup of s_axis_tvalid is 25 ps longer.
+SPOILED_DIR := $(HANDOFF_CHECK)/spoiled
+
+$(HANDOFF_CHECK)/spoiled.fail: $(HANDOFF_CHECK)/views.pass scripts/spoil_views.py
+	@rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)
+	python3 scripts/spoil_views.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	    --liberty $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss.lib --out $(SPOILED_DIR)
+	! CHECK_STEP=lef CHECK_LEF=$(SPOILED_DIR)/$(DESIGN_TOP).lef CHECK_DIE="$(DIE_SIZE)" $(CHECK_VIEW_ENV) \
+	    $(PLACER_RUN) scripts/check_views.tcl > $(SPOILED_DIR)/lef.log 2>&1
+	! CHECK_STEP=liberty CHECK_LIBERTY=$(SPOILED_DIR)/missing_port.lib $(CHECK_VIEW_ENV) \
+	    $(TIMER_RUN) scripts/check_views.tcl > $(SPOILED_DIR)/liberty.log 2>&1
+	cp $(HANDOFF_CHECK)/func_ss/layout.slack $(SPOILED_DIR)
+	! $(call check_model,func_ss,$(SPOILED_DIR)/late_setup.lib,$(SPOILED_DIR)) > $(SPOILED_DIR)/model.log 2>&1
+	@grep "^FAIL LEF size" $(SPOILED_DIR)/lef.log
+	@grep "^FAIL LEF: every RTL port present.*m_axis_tvalid" $(SPOILED_DIR)/lef.log
+	@grep "^FAIL .*every RTL port present.*s_axis_tvalid" $(SPOILED_DIR)/liberty.log
+	@grep "^FAIL .*within.*s_axis_tvalid setup" $(SPOILED_DIR)/model.log
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Figures of the integration datasheet
+# -----------------------------------------------------------------------------
+.PHONY: handoff-figures
+
+handoff-figures: $(HANDOFF_DIR)/MANIFEST
+	@mkdir -p $(HANDOFF_CHECK)
+	@for corner in $(HANDOFF_CORNERS); do \
+	    FIGURE_CORNER=$$corner FIGURE_LIBERTY="$$([ $$corner = ss ] && echo '$(call corner_libs,ss)' || echo '$(call corner_libs,ff)')" \
+	    FIGURE_NETLIST=$(HANDOFF_DIR)/$(DESIGN_TOP).v FIGURE_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	    FIGURE_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func_$$corner.sdc FIGURE_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	    FIGURE_VIEW=$(HANDOFF_DIR)/$(DESIGN_TOP)_func_$$corner.lib \
+	    DESIGN_TOP=$(DESIGN_TOP) $(TIMER_RUN) scripts/handoff_figures.tcl > $(HANDOFF_CHECK)/figures_$$corner.log 2>&1 \
+	        || { grep "FAIL\|Error" $(HANDOFF_CHECK)/figures_$$corner.log; exit 1; }; \
+	    grep -h "^Clock" $(HANDOFF_CHECK)/figures_$$corner.log; \
+	done
+	@grep -h "^Pin" $(HANDOFF_CHECK)/figures_ss.log

@@ -1,0 +1,469 @@
+# =============================================================================
+# check_views.tcl : hand-off views against the RTL ports and the layout
+# =============================================================================
+# Run by the timer (steps liberty and model), the placer (liberty and lef) and the router
+# (layout, on the final database).
+
+set ::failures 0
+set ::passes   0
+
+proc fail_run {reason} {
+    puts "FAIL cannot run: $reason"
+    exit 1
+}
+
+proc required_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail_run "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc required_file {path} {
+    if {![file isfile $path]} {
+        fail_run "no file $path"
+    }
+    return $path
+}
+
+proc verdict {ok text} {
+    if {$ok} {
+        incr ::passes
+        puts "PASS $text"
+    } else {
+        incr ::failures
+        puts "FAIL $text"
+    }
+}
+
+proc finish {step} {
+    puts "$step: $::passes passed, $::failures failed"
+    exit [expr {$::failures ? 1 : 0}]
+}
+
+# -----------------------------------------------------------------------------
+# Ports of the RTL top
+# -----------------------------------------------------------------------------
+# {name direction} for every bit, from the port list of the top module.
+proc rtl_ports {} {
+    set path [required_file [required_env CHECK_RTL_TOP]]
+    set stream [open $path r]
+    set text [read $stream]
+    close $stream
+    set start [string first "module $::env(DESIGN_TOP) " $text]
+    set end   [string first "\n);" $text $start]
+    if {$start < 0 || $end < 0} {
+        fail_run "no port list of $::env(DESIGN_TOP) in $path"
+    }
+    set ports {}
+    foreach line [lrange [split [string range $text $start $end] "\n"] 1 end] {
+        set line [string trim [regsub {//.*} $line ""]]
+        if {$line in {"" ") ("} || [string match "parameter *" $line]} {
+            continue
+        }
+        if {![regexp {^(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+),?$} $line -> dir high low name]} {
+            fail_run "unparsed port line in $path: $line"
+        }
+        if {$high eq ""} {
+            lappend ports [list $name $dir]
+        } else {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                lappend ports [list "$name\[$bit\]" $dir]
+            }
+        }
+    }
+    if {[llength $ports] < 2} {
+        fail_run "too few ports in $path"
+    }
+    return $ports
+}
+
+# -----------------------------------------------------------------------------
+# Liberty views
+# -----------------------------------------------------------------------------
+# The name of the one library that the file adds.
+proc read_view {path} {
+    set before [lmap library [get_libs -quiet *] { get_name $library }]
+    read_liberty [required_file $path]
+    set added {}
+    foreach library [get_libs -quiet *] {
+        if {[get_name $library] ni $before} {
+            lappend added [get_name $library]
+        }
+    }
+    if {[llength $added] != 1} {
+        fail_run "$path added the libraries {$added}"
+    }
+    return [lindex $added 0]
+}
+
+proc check_liberty {} {
+    set ports [rtl_ports]
+    set top   $::env(DESIGN_TOP)
+    foreach path [required_env CHECK_LIBERTY] {
+        set name [read_view $path]
+        set cell [get_lib_cells -quiet $name/$top]
+        verdict [expr {[llength $cell] == 1}] "[file tail $path]: cell $top in library $name"
+        if {![llength $cell]} {
+            continue
+        }
+        set missing {}
+        set wrong   {}
+        foreach port $ports {
+            lassign $port bit dir
+            set pin [get_lib_pins -quiet $name/$top/$bit]
+            if {![llength $pin]} {
+                lappend missing $bit
+            } elseif {[get_property $pin direction] ne $dir} {
+                lappend wrong "$bit [get_property $pin direction]"
+            }
+        }
+        # A bus is listed beside its bits.
+        set known [lmap port $ports { lindex $port 0 }]
+        foreach port $ports {
+            lappend known [regsub {\[\d+\]$} [lindex $port 0] ""]
+        }
+        set extra {}
+        foreach pin [get_lib_pins -quiet $name/$top/*] {
+            if {[get_name $pin] ni $known} {
+                lappend extra [get_name $pin]
+            }
+        }
+        verdict [expr {![llength $missing]}] "[file tail $path]: every RTL port present, missing: $missing"
+        verdict [expr {![llength $wrong]}] "[file tail $path]: every direction as the RTL, wrong: $wrong"
+        verdict [expr {![llength $extra]}] "[file tail $path]: no pin beyond the RTL ports, extra: $extra"
+    }
+    finish "liberty views in [file tail [info nameofexecutable]]"
+}
+
+# -----------------------------------------------------------------------------
+# LEF abstract
+# -----------------------------------------------------------------------------
+# West stream, DRS and strobes on the west edge, east stream on the east, scan on the
+# south, clock and reset on the north, as the floorplan places them.
+proc expected_edge {bit} {
+    switch -glob -- $bit {
+        s_axis_* - drs_* - tim_*   { return {west M4} }
+        m_axis_*                   { return {east M4} }
+        scan_*                     { return {south M5} }
+        clk_core - rst_core_n      { return {north M5} }
+    }
+    return {}
+}
+
+proc check_lef {} {
+    set ports [rtl_ports]
+    set top   $::env(DESIGN_TOP)
+    set path  [required_file [required_env CHECK_LEF]]
+    read_lef [required_file [required_env TECH_LEF]]
+    read_lef $path
+    set master ""
+    foreach lib [[ord::get_db] getLibs] {
+        set found [$lib findMaster $top]
+        if {$found ne "NULL"} {
+            set master $found
+        }
+    }
+    if {$master eq ""} {
+        fail_run "no macro $top in $path"
+    }
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+    # Outline
+    set width  [expr {[$master getWidth] / $dbu}]
+    set height [expr {[$master getHeight] / $dbu}]
+    lassign [required_env CHECK_DIE] die_width die_height
+    verdict [expr {abs($width - $die_width) < 0.0005 && abs($height - $die_height) < 0.0005}] \
+        "LEF size $width x $height um, frozen die $die_width x $die_height um"
+    verdict [expr {[$master getType] eq "BLOCK"}] "LEF class [$master getType]"
+
+    # Signal pins
+    set missing {}
+    set wrong   {}
+    set placed  {}
+    foreach port $ports {
+        lassign $port bit dir
+        set term [$master findMTerm $bit]
+        if {$term eq "NULL"} {
+            lappend missing $bit
+            continue
+        }
+        if {[string tolower [$term getIoType]] ne $dir || [$term getSigType] ne "SIGNAL"} {
+            lappend wrong "$bit [$term getIoType] [$term getSigType]"
+        }
+        lassign [expected_edge $bit] edge layer
+        set boxes {}
+        foreach mpin [$term getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+        set good [expr {[llength $boxes] > 0}]
+        foreach box $boxes {
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            set on [dict create west [expr {$x0 == 0}] east [expr {$x1 == [$master getWidth]}] \
+                        south [expr {$y0 == 0}] north [expr {$y1 == [$master getHeight]}]]
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer
+                || ![dict get $on $edge]} {
+                set good 0
+            }
+        }
+        if {!$good} {
+            lappend placed "$bit (not on $layer at the $edge edge)"
+        }
+    }
+    set extra {}
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "SIGNAL" && [lsearch -exact -index 0 $ports [$term getName]] < 0} {
+            lappend extra [$term getName]
+        }
+    }
+    verdict [expr {![llength $missing]}] "LEF: every RTL port present, missing: $missing"
+    verdict [expr {![llength $wrong]}] "LEF: every direction as the RTL, wrong: $wrong"
+    verdict [expr {![llength $placed]}] "LEF: every pin on its edge and layer, off: $placed"
+    verdict [expr {![llength $extra]}] "LEF: no signal pin beyond the RTL ports, extra: $extra"
+
+    # Supply pins
+    foreach {net use} {VDD POWER VSS GROUND} {
+        set term [$master findMTerm $net]
+        if {$term eq "NULL"} {
+            verdict 0 "LEF: supply pin $net present"
+            continue
+        }
+        set layers {}
+        foreach mpin [$term getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict incr layers [[$box getTechLayer] getName]
+            }
+        }
+        verdict [expr {[$term getSigType] eq $use && [dict exists $layers M8] && [dict exists $layers M9]}] \
+            "LEF: $net is a $use pin with straps on M8 and M9, found [$term getSigType] $layers"
+    }
+
+    # Obstructions
+    set covered {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$box xMin] <= 0 && [$box yMin] <= 0
+            && [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight]} {
+            lappend covered [$layer getName]
+        }
+    }
+    set open {}
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        if {$layer ni $covered} {
+            lappend open $layer
+        }
+    }
+    verdict [expr {![llength $open]}] "LEF: M1 to M7 obstructed over the whole block, open: $open"
+    finish "LEF abstract"
+}
+
+# -----------------------------------------------------------------------------
+# Port timing
+# -----------------------------------------------------------------------------
+# The SDC names a few internal cells (path groups), which a Liberty model does not have.
+# For the model those lines are left out, and no other line may be.
+proc read_handoff_sdc {model} {
+    set path [required_file [required_env CHECK_SDC]]
+    if {!$model} {
+        read_sdc $path
+        return
+    }
+    set stream [open $path r]
+    set kept {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {get_cells|^group_path} $line]} {
+            continue
+        }
+        lappend kept $line
+    }
+    close $stream
+    set copy [file join [required_env CHECK_OUT] model.sdc]
+    set stream [open $copy w]
+    puts $stream [join $kept "\n"]
+    close $stream
+    read_sdc $copy
+}
+
+# Worst setup and hold slack of the paths from an input or to an output, in ps, or - where
+# no path is timed.
+proc port_slacks {ports} {
+    set rows {}
+    foreach port $ports {
+        lassign $port bit dir
+        if {$bit eq "clk_core"} {
+            continue
+        }
+        set ends [expr {$dir eq "input" ? "-from" : "-to"}]
+        set row [list $bit]
+        foreach side {max min} {
+            set worst ""
+            foreach path [find_timing_paths $ends [get_ports $bit] -path_delay $side -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                    set worst $slack
+                }
+            }
+            lappend row [expr {$worst eq "" ? "-" : [format %.2f $worst]}]
+        }
+        lappend rows $row
+    }
+    return $rows
+}
+
+proc write_slacks {rows path} {
+    set stream [open $path w]
+    foreach row $rows {
+        puts $stream [join $row " "]
+    }
+    close $stream
+}
+
+proc check_layout {} {
+    set ports [rtl_ports]
+    foreach lib [required_env CHECK_CELL_LIBERTY] {
+        read_liberty [required_file $lib]
+    }
+    read_db [required_file [required_env CHECK_DB]]
+    read_spef [required_file [required_env CHECK_SPEF]]
+    read_handoff_sdc 0
+    set rows [port_slacks $ports]
+    write_slacks $rows [file join [required_env CHECK_OUT] layout.slack]
+    puts "layout: [llength $rows] ports timed"
+}
+
+# One instance of the model between ports of the same names, as the top will see it.
+proc write_wrapper {ports path} {
+    set top $::env(DESIGN_TOP)
+    set stream [open $path w]
+    set names {}
+    foreach port $ports {
+        lassign $port bit dir
+        set base [regsub {\[\d+\]$} $bit ""]
+        dict lappend names $base [list $bit $dir]
+    }
+    puts $stream "module ${top}_wrapper ([join [dict keys $names] {, }]);"
+    dict for {base bits} $names {
+        set dir [lindex $bits 0 1]
+        if {[llength $bits] > 1} {
+            puts $stream "  $dir \[[expr {[llength $bits] - 1}]:0\] $base;"
+        } else {
+            puts $stream "  $dir $base;"
+        }
+    }
+    set links [lmap base [dict keys $names] { string cat "." $base "(" $base ")" }]
+    puts $stream "  $top u_$top ([join $links {, }]);"
+    puts $stream "endmodule"
+    close $stream
+}
+
+proc check_model {} {
+    set ports [rtl_ports]
+    set top   $::env(DESIGN_TOP)
+    set out   [required_env CHECK_OUT]
+    set view  [required_file [required_env CHECK_LIBERTY]]
+    set library [read_view $view]
+    foreach lib [required_env CHECK_CELL_LIBERTY] {
+        read_liberty [required_file $lib]
+    }
+    write_wrapper $ports $out/wrapper.v
+    read_verilog $out/wrapper.v
+    link_design ${top}_wrapper
+    read_handoff_sdc 1
+    set_propagated_clock [all_clocks]
+
+
+    set rows [port_slacks $ports]
+    write_slacks $rows $out/model.slack
+    compare_slacks $out/layout.slack $out/model.slack
+}
+
+proc read_slacks {path} {
+    set table {}
+    set stream [open [required_file $path] r]
+    foreach line [split [string trim [read $stream]] "\n"] {
+        if {[llength $line] != 3} {
+            fail_run "unparsed line in $path: $line"
+        }
+        dict set table [lindex $line 0] [lrange $line 1 2]
+    }
+    close $stream
+    return $table
+}
+
+# Ports bounded with set_max_delay -ignore_clock_latency (CHECK_LATENCY_FREE, glob patterns).
+# A model arc holds the clock latency, which the bound cannot take off, so these ports are
+# only required to be timed in the view where they are timed in the layout. The bound also
+# times an unread input up to the view's pin, which has no arc there.
+proc latency_free {bit} {
+    foreach pattern [required_env CHECK_LATENCY_FREE] {
+        if {[string match $pattern $bit]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc compare_slacks {layout_path model_path} {
+    set layout    [read_slacks $layout_path]
+    set model     [read_slacks $model_path]
+    set tolerance [required_env CHECK_TOLERANCE]
+    set name      [file tail $::env(CHECK_LIBERTY)]
+    if {[lsort [dict keys $layout]] ne [lsort [dict keys $model]]} {
+        fail_run "the layout and the model were timed on different ports"
+    }
+    set compared 0
+    set worst    0.0
+    set far      {}
+    set gaps     {}
+    set bounded  0
+    set unread   0
+    dict for {bit slacks} $layout {
+        foreach side {setup hold} layout_slack $slacks model_slack [dict get $model $bit] {
+            if {$layout_slack eq "-" && $model_slack eq "-"} {
+                continue
+            }
+            if {[latency_free $bit] && $layout_slack eq "-"} {
+                incr unread
+                continue
+            }
+            if {$layout_slack eq "-" || $model_slack eq "-"} {
+                lappend gaps "$bit $side layout $layout_slack view $model_slack"
+                continue
+            }
+            if {[latency_free $bit]} {
+                incr bounded
+                continue
+            }
+            incr compared
+            set difference [expr {$model_slack - $layout_slack}]
+            if {abs($difference) > abs($worst)} {
+                set worst $difference
+            }
+            if {abs($difference) > $tolerance} {
+                lappend far [format "%s %s layout %.2f view %.2f" $bit $side $layout_slack $model_slack]
+            }
+        }
+    }
+    verdict [expr {$compared > 0}] "$name: $compared port slacks compared"
+    verdict [expr {![llength $gaps]}] "$name: timed in the view where timed in the layout: [join $gaps {, }]"
+    verdict [expr {![llength $far]}] [format "%s: port slacks within %s ps of the layout, largest gap %+.2f ps %s" \
+                                          $name $tolerance $worst [join [lrange $far 0 9] {, }]]
+    puts "NOTE $name: $bounded checks on ports bounded without clock latency, timed in both, not compared"
+    puts "NOTE $name: $unread such checks timed in the view alone, at inputs that the layout leaves unread"
+    finish "port timing of $name"
+}
+
+# -----------------------------------------------------------------------------
+# Step
+# -----------------------------------------------------------------------------
+set ::env(DESIGN_TOP) [required_env DESIGN_TOP]
+switch -- [required_env CHECK_STEP] {
+    liberty { check_liberty }
+    lef     { check_lef }
+    layout  { check_layout }
+    model   { check_model }
+    default { fail_run "unknown step $::env(CHECK_STEP)" }
+}

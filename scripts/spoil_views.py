@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# =============================================================================
+# spoil_views.py : spoiled copies of the hand-off views
+# =============================================================================
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def spoil_lef(text):
+    size = re.compile(r"^(\s*SIZE )(\S+)( BY \S+ ;)$", re.M)
+    if not size.search(text):
+        sys.exit("no SIZE line in the LEF")
+    text = size.sub(lambda match: f"{match[1]}{float(match[2]) + 0.048:.3f}{match[3]}", text, count=1)
+
+    pin = re.compile(r"^  PIN m_axis_tvalid\n.*?^  END m_axis_tvalid\n", re.M | re.S)
+    if not pin.search(text):
+        sys.exit("no pin m_axis_tvalid in the LEF")
+    return pin.sub("", text, count=1)
+
+
+def pin_group(text, name):
+    start = text.find(f'pin("{name}")')
+    if start < 0:
+        sys.exit(f"no pin {name} in the Liberty view")
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return start, index + 1
+    sys.exit(f"pin {name} is not closed")
+
+
+def drop_pin(text, name):
+    start, end = pin_group(text, name)
+    return text[:start] + text[end:]
+
+
+# Every value of the pin's setup tables goes up by the given time.
+def late_setup(text, name, delay):
+    start, end = pin_group(text, name)
+    group = text[start:end]
+    blocks = re.split(r"(?=\n\s*timing\(\) \{)", group)
+    changed = 0
+    for index, block in enumerate(blocks):
+        if "timing_type : setup_rising" not in block:
+            continue
+        numbers = re.compile(r"-?\d+(?:\.\d+)?")
+        values = re.compile(r"values\((.*?)\);", re.S)
+        blocks[index] = values.sub(
+            lambda match: "values(" + numbers.sub(lambda number: f"{float(number[0]) + delay:.2f}", match[1]) + ");",
+            block)
+        changed += 1
+    if not changed:
+        sys.exit(f"no setup arc at pin {name}")
+    return text[:start] + "".join(blocks) + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True, type=pathlib.Path)
+    parser.add_argument("--liberty", required=True, type=pathlib.Path)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / args.lef.name).write_text(spoil_lef(args.lef.read_text()))
+
+    liberty = args.liberty.read_text()
+    (args.out / "missing_port.lib").write_text(drop_pin(liberty, "s_axis_tvalid"))
+    (args.out / "late_setup.lib").write_text(late_setup(liberty, "s_axis_tvalid", 25.0))
+    print(f"spoiled: {args.lef.name} (SIZE, m_axis_tvalid), missing_port.lib, late_setup.lib in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
