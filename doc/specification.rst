@@ -196,7 +196,8 @@ table below, each with the fault that it covers.
    workload          Two occasions of 16 candidates, 48,000 cycles apart; latency
                      exactly 48,000, longest decode, counts for power
    basic             Repetition, puncturing and shortening, N = 64 to 512
-   close_occasions   Occasions closer than the minimum spacing, abandoned candidates
+   close_occasions   Occasions closer than the decode budget, abandoned candidates,
+                     tiny CORESETs offered right after a tlast
    backpressure      Random east ready, a dropped report and the overflow flag
    reset             Random start, resets of 16 cycles in mid-occasion and
                      mid-report, first access after each reset
@@ -209,6 +210,8 @@ table below, each with the fault that it covers.
    late_occasion     Slot tags of earlier slots, first slot format discarded
    dmrs_handover     DMRS of the next occasion during decoding
    drs_burst         DRS reports around report reads, burst edges
+   edge_values       A CCE alone in its subband, an energy at the threshold,
+                     reserved slot formats, an occasion without DCI
    ================  ==========================================================
 
 The workload run prints the figures that the limits read.
@@ -246,8 +249,8 @@ that the current netlist gives on the fixed core.
    ============  ======================  ==============================================
    Core          178.794 x 127.98 um     3,311 sites of 0.054 um, 474 rows of 0.27 um
    Die           180.954 x 130.14 um     Core plus 1.08 um on each side
-   Utilization   54.8% after placement   Cells, taps and macros over the core, for
-                                         the netlist frozen with the RTL
+   Utilization   54.9% after placement   Cells, taps and macros over the core, run
+                                         route-4 (54.8% in run place-1)
    ============  ======================  ==============================================
 
 The outline was derived once, from the netlist frozen with the RTL at
