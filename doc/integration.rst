@@ -1,0 +1,240 @@
+.. ===========================================================================
+.. integration.rst : datasheet of the hardened block for the modem top
+.. ===========================================================================
+
+===============================
+Siaya-COT integration datasheet
+===============================
+
+Siaya-COT is delivered as a hard block of 180.954 x 130.14 um on ASAP7,
+with one clock (``clk_core``, 900 MHz), one asynchronous reset and eight
+scan chains. The modem places two instances, one per unlicensed carrier.
+Every figure below names the run that gave it. The figures are those of
+run route-3 and will be replaced by those of the release run.
+
+The views are built by ``make handoff`` from the final layout into
+``handoff/`` under the flow folder, with a manifest that gives each
+file's size and SHA-256, the commit and the run name (``RUN_NAME``).
+``make handoff-check`` reads them back and compares them with the layout.
+The clock and pin figures of this datasheet are printed by ``make
+handoff-figures``.
+
+Views
+=====
+
+.. table:: Hand-off views
+
+   ==========================  ==================================================
+   File                        Contents
+   ==========================  ==================================================
+   siaya_cot.gds               Layout, streamed from the final DEF
+   siaya_cot.lef               Abstract: outline, pins, supply straps, obstructions
+   siaya_cot.v                 Final netlist, without taps and fillers
+   siaya_cot_ss.spef           Parasitics of the final layout at SS
+   siaya_cot_ff.spef           Parasitics of the final layout at FF
+   siaya_cot_MODE_CORNER.lib   Liberty model, modes func and shift, SS and FF
+   siaya_cot_MODE_CORNER.sdc   Constraints of the mode, port budgets as delays
+   MANIFEST                    Size, SHA-256, commit and run of every file
+   ==========================  ==================================================
+
+The SRAM macros are black boxes in the GDS, because the kit's fakeram
+views have no layout. Their cells are present and empty.
+
+Each Liberty view was written with one corner loaded, from the SDC of its
+mode without its driving cells. Its setup and hold arcs include the
+block's own derates (5% on cells and nets, 10% on the SRAMs). Its
+clock-to-output arcs do not, so the top must derate the block's cell as
+it derates its own cells (5%). The func views carry the scan ports too,
+but the SDC bounds those with ``set_max_delay -ignore_clock_latency``,
+which a model cannot reproduce: the model's arcs hold the clock latency.
+The same holds for ``rst_core_n`` in both modes and for the functional
+ports in mode shift.
+
+The SDC files stand alone: they source no file, and each port budget of
+the mode is written as a delay against the clock edge at ``clk_core``.
+The budgets count from the mean clock arrival at the registers, which
+differs between the corners, so there is one SDC for each mode and
+corner. The SDC of mode shift holds ``scan_en`` at 1 by case analysis.
+OpenSTA then passes no clock edge through the clock gates, whose test
+enable is ``scan_en``, so the block's netlist cannot be timed in mode
+shift by OpenSTA alone. The shift Liberty views were written by a timer
+that does time them.
+
+Placement
+=========
+
+The block is placed as a macro with a lower-left origin. R0 and MX keep
+the west stream on the west edge and the east stream on the east edge.
+MX moves ``clk_core`` and ``rst_core_n`` to the south edge and the scan
+ports to the north edge. MY and R180 swap the streams' edges and are not
+recommended.
+
+.. table:: Placement rules
+
+   ==================  ========================================================
+   Rule                Value
+   ==================  ========================================================
+   Outline             180.954 x 130.14 um
+   Orientations        R0 or MX
+   Origin x            A multiple of 0.048 um, so that the M5 pins lie on tracks
+   Origin y, R0        A multiple of 0.048 um, so that the M4 pins lie on tracks
+   Origin y, MX        0.012 um above a multiple of 0.048 um
+   Keep-out            No top cell inside the outline
+   ==================  ========================================================
+
+The track grids assumed are those of the kit's M4 and M5 (pitch 0.048 um,
+offset 0.012 um from the top's origin).
+
+Pins
+====
+
+Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
+given against the clock edge at ``clk_core`` in run route-3, for mode
+func at SS, and in parentheses at FF. The budgets behind them are 430 ps
+for the west stream and the DRS report and 555 ps for the strobes and the
+east stream, counted from the mean clock arrival at the registers.
+
+.. table:: Pins (run route-3)
+
+   ===================  =====  =====  ==========================  =================================
+   Pins                 Side   Layer  Position (um)               Delay in the SDC (ps), SS (FF)
+   ===================  =====  =====  ==========================  =================================
+   clk_core             north  M5     x 89.964                    Clock
+   rst_core_n           north  M5     x 90.972                    Asynchronous, see Reset
+   s_axis_tdata[63:0]   west   M4     y 17.004 to 48.684                    Input max 743.65 (613.79), min 263.85 (156.78)
+   s_axis_tuser[7:0]    west   M4     y 24.972 to 37.068                    As s_axis_tdata
+   s_axis_tlast         west   M4     y 33.516                              As s_axis_tdata
+   s_axis_tvalid        west   M4     y 41.004                              As s_axis_tdata
+   s_axis_tready        west   M4     y 39.852                              Output max 166.15 (273.22), min -313.65 (-183.79)
+   drs_tdata[31:0]      west   M4     y 0.780 to 129.324                    As s_axis_tdata
+   drs_tvalid           west   M4     y 49.068                              As s_axis_tdata
+   drs_tready           west   M4     y 48.012                              As s_axis_tready
+   tim_sym_stb          west   M4     y 42.540                              Input max 868.65 (738.79), min as s_axis_tdata
+   tim_slot_stb         west   M4     y 43.500                              As tim_sym_stb
+   tim_slot_num[4:0]    west   M4     y 43.404 to 44.940                    As tim_sym_stb
+   m_axis_tdata[63:0]   east   M4     y 38.316 to 72.396                    Output max 291.15 (398.22), min as s_axis_tready
+   m_axis_tlast         east   M4     y 48.204                              As m_axis_tdata
+   m_axis_tvalid        east   M4     y 53.004                              As m_axis_tdata
+   m_axis_tready        east   M4     y 52.812                              As tim_sym_stb
+   scan_en              south  M5     x 90.492                    Static in each mode
+   scan_in[7:0]         south  M5     x 11.244 to 167.676                   Mode shift only
+   scan_out[7:0]        south  M5     x 13.260 to 169.692                   Mode shift only
+   ===================  =====  =====  ==========================  =================================
+
+Only ``drs_tdata[3:0]`` of the DRS report is read, and the other 28 bits
+are not connected inside the block.
+
+Clock
+=====
+
+.. table:: Clock at the port registers (run route-3, mode func)
+
+   ==============================  ==========  ==========
+   Figure                          SS          FF
+   ==============================  ==========  ==========
+   Insertion delay, early          215.7 to    130.5 to
+                                   273.7 ps    166.9 ps
+   Insertion delay, late           253.7 to    151.6 to
+                                   320.0 ps    192.8 ps
+   Skew at the port registers      66.3 ps     41.2 ps
+   Load of clk_core                2.38 fF     2.84 fF
+   Mean arrival, all registers     290.8 ps    171.6 ps
+   ==============================  ==========  ==========
+
+The port registers are the 175 registers that an input reaches or an
+output comes from, scan and reset aside. Their skew is the spread of the
+late arrivals, OCV included. The mean arrival over all registers is the
+sign-off figure of run route-3, whose skew over all registers was
+24.5 ps. The load of ``clk_core`` is the pin capacitance of the func
+view. The top must balance its own registers that talk to the block
+against these insertion delays, which the Liberty views already hold.
+
+Reset
+=====
+
+``rst_core_n`` is active low and asserted asynchronously. It must stay
+low for at least 16 cycles of ``clk_core``, with the clock running. It
+clears every register of the block: the configuration, the candidate
+list and frozen masks, pending occasions and reports, the record FIFO,
+the COT counts and the slot count. The SRAM contents survive, the SFC
+table among them. Release is synchronized inside the block by two
+stages. After release the block clears its 256 map words, and
+``s_axis_tready`` and ``drs_tready`` stay low until that is done, 256 to
+274 cycles after release. ``m_axis_tvalid`` is low during reset and the
+clear. The first configuration packet can be sent once
+``s_axis_tready`` is high.
+
+Scan
+====
+
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 4 hold 1,399 flip-flops and chains 5 to 7 hold 1,398.
+``scan_en`` high selects shift and opens every clock gate; it must be
+low in functional operation. Shift runs at up to 100 MHz (10 ns), with
+2,000 ps budgets on ``scan_in`` and ``scan_out`` against the mean clock
+arrival. The two reset synchronizer stages are the only flip-flops
+outside the chains.
+
+Power
+=====
+
+The block's supply pins are its vertical M9 straps, joined inside by
+horizontal M8 straps. The top joins its grid to the M9 straps, in line
+with them.
+
+.. table:: Supply straps (run route-3)
+
+   ==================  =====================================================
+   Item                Value
+   ==================  =====================================================
+   M9 straps           1.2 um wide, 18 of each supply, 10 um apart
+   VDD straps          x = 2.98 + 10 k um (left edge), k = 0 to 17
+   VSS straps          x = 7.98 + 10 k um (left edge), k = 0 to 17
+   Strap length        y = 1.071 to 129.069 um
+   M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
+   ==================  =====================================================
+
+.. table:: Power and drop (run route-3, sign-off)
+
+   ====================================  ===================================
+   Figure                                Value
+   ====================================  ===================================
+   Power at the workload                 22.21 mW, of which 19.35 mW in the SRAMs
+   Static drop of the block              0.73% (5.1 mV) of 0.7 V
+   Drop budget, block and top together   2% (14 mV)
+   Left for the top's grid               1.27% (8.9 mV) at each strap
+   ====================================  ===================================
+
+The block's drop was computed with every M9 strap held at the supply
+along its whole length. The top's grid must therefore reach each strap
+with at most 8.9 mV of drop of its own, since the two drops add.
+
+Layers over the block
+=====================
+
+The abstract obstructs M1 to M7 over the whole outline, so the top
+routes no signal there on those layers. M8 and M9 hold only the block's
+supply straps and the metal around their vias, which are pins of the
+abstract. The top may route its own supply on M9 in line with the
+block's straps. Its signals should stay off M8 and M9 over the block.
+
+Estimates
+=========
+
+The following figures are estimates:
+
+- Every timing figure on an SRAM path, and the SRAM power, because the
+  kit's SRAM views are typical only. Sign-off derates them by 10%.
+- The SS and FF parasitics, which are identical, because ASAP7 has one
+  set of extraction rules.
+- The power at the workload, which is taken at the typical corner.
+
+Regenerating the figures
+========================
+
+The delays of the pin table are the lines of each SDC, and the reference
+pin and its arrival are given in its comments. ``make handoff-figures``
+prints the clock figures at both corners and the side, layer and centre
+of every pin from the hand-off views. The four views agreed with the
+final layout's own port timing within 0.7 ps in run route-3, against
+the 2 ps that ``make handoff-check`` allows.
