@@ -107,6 +107,11 @@ covers it. Bench cases are runs of the top-level testbench
      - serious
      - The block holds s_axis_tready low after each occasion's tlast until edge 63, and an occasion has at least two beats, so tlast beats are at least 64 cycles apart; the model holds the stream the same way. This is an RTL change after the freeze, made for this failing case.
      - Bench ``close_occasions`` (occasions E to H)
+   * - S7
+     - An occasion without DMRS energy followed 64 cycles later by one with energy: the later one's map update, with its burst edges, must come at its cycle 46,000, before the earlier report reads the slot, but it waited for the later one's candidate walk, which waited for the earlier report time. Found by a search of random legal sequences.
+     - serious
+     - An occasion whose base leaves no candidate a budget (above 43,600) walks its list as soon as the decoder is free; abandonment still follows base alone. RTL change after the freeze, made for this failing case.
+     - Bench ``close_occasions`` (occasions I and J)
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per

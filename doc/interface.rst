@@ -260,8 +260,12 @@ pruned and costs no decoder cycles. The j-th candidate that is not pruned
 is abandoned. ``base`` is the number of cycles from the occasion's tlast
 to the previous occasion's report time (cycle 48,000 of that occasion),
 or 0 when that report time has passed at the tlast. Decoding never starts
-before the previous occasion's report time. The algorithm is given in the
-specification, section Function.
+before the previous occasion's report time. An occasion whose ``base`` is
+above 43,600 leaves no candidate a budget, so every candidate is pruned or
+abandoned without decoding; its list is walked as soon as the previous
+occasion's decoding ends, and its map update (section 7.2) still comes at
+its cycle 46,000. The algorithm is given in the specification, section
+Function.
 
 Every occasion whose candidates are all decoded needs a spacing from the
 previous occasion's tlast of at least ``48000 - (46000 - 2400 * U)``

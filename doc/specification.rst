@@ -37,7 +37,8 @@ occasion to DMRS search and its soft bits to a free soft-bit buffer. The
 tlast handshake is cycle 0 of the occasion. DMRS search then hands the
 per-CCE pass flags and the subband presence to the map engine, which
 keeps them with the occasion. Once the previous occasion's report time
-has passed, the decoder takes the candidates in list order. For each
+has passed, or at once when that leaves no candidate a budget, the
+decoder takes the candidates in list order. For each
 candidate that DMRS search did not prune, rate recovery fills the
 channel-LLR bank and the list decoder runs. At cycle 46,000 the map
 engine applies the first DCI format 2_0 that passed, together with the

@@ -55,6 +55,7 @@ module cot_map_occasions (
   // that samples occ_end is the second after the handshake.
   localparam logic [15:0] OCC_END_EDGE = 16'd2;
   localparam logic [15:0] UPDATE_EDGE  = 16'd46000;
+  localparam logic [15:0] NO_BUDGET    = UPDATE_EDGE - 16'd2400;
   localparam logic [15:0] REPORT_TIME  = 16'd48000;
   localparam logic [15:0] REPORT_DEPTH = 16'd5;
   localparam logic [15:0] REPORT_DUE   = REPORT_TIME - REPORT_DEPTH - 16'd1;
@@ -107,13 +108,15 @@ module cot_map_occasions (
       report_ready[e] = valid[e] && timer[e] >= REPORT_DUE;
       guard_ready[e]  = valid[e] && timer[e] >= GUARD_DUE;
       update_ready[e] = valid[e] && !updated[e] && decoded[e] && timer[e] >= UPDATE_EDGE;
-      start_ready[e]  = valid[e] && !started[e] && dmrs_done[e] && timer[e] >= base[e];
+      start_ready[e]  = valid[e] && !started[e] && dmrs_done[e] && (timer[e] >= base[e] || base[e] > NO_BUDGET);
       dmrs_waiting[e] = valid[e] && !dmrs_done[e];
     end
   end
 
   // Decoding follows occasion order, so the younger entry may start only once
-  // the older one has.
+  // the older one has. An entry whose base leaves no budget for one candidate
+  // prunes or abandons every candidate, so its walk starts as soon as the
+  // decoder is free, in time for its map update at cycle 46,000.
   wire start_entry  = started[older] ? !older : older;
   wire start_now    = !decoding && start_ready[start_entry];
   wire dmrs_entry   = dmrs_waiting[older] ? older : !older;

@@ -4,7 +4,7 @@
 # =============================================================================
 
 import casegen
-from casegen import Candidate, Setup, require, summary_fields
+from casegen import Candidate, Setup, map_fields, require, summary_fields
 
 stim = casegen.Stimulus(__file__, seed=303)
 
@@ -75,13 +75,26 @@ g = stim.occasion(tiny, 11, 11 & 3, [], lit_cces=[], at=e + 50001, dmrs=False)
 stim.beat(casegen.KIND_SOFT, 0x5A5A5A5A5A5A5A5, 0, at=g + 1)
 h = stim.beat(casegen.KIND_SOFT, 0x0A5A5A5A5A5A5A5, 1)
 require(h - g == 64, "H held to 64 cycles")
+
+# In a new slot, I has DMRS beats without energy, and J, offered at the cycle
+# after I's tlast, lights subband 0. J's candidates are all abandoned, so its
+# map update, with its burst edge, still comes at its cycle 46,000, before
+# I's report reads the slot.
+stim.flush(until=g + 49500)
+stim.slot(12, at=g + 49501)
+stim.flush(until=g + 52000)
+i = stim.occasion(tiny, 12, 12 & 3, [], lit_cces=[], at=g + 52001)
+j = stim.occasion(tiny, 12, 12 & 3, [], lit_cces=range(2), at=i + 1)
+require(j - i >= 64, "J held")
 stim.end()
 
 records, model = stim.write()
 summaries = [summary_fields(r) for r in records if casegen.kind(r) == 3]
-require([s["decoded"] for s in summaries] == [16, 7, 12, 8, 12, 0, 0, 0],
+require([s["decoded"] for s in summaries] == [16, 7, 12, 8, 12, 0, 0, 0, 0, 0],
         "decoded counts %r" % [s["decoded"] for s in summaries])
-require([s["incomplete"] for s in summaries] == [0, 1, 1, 1, 0, 1, 0, 0], "incomplete flags")
-require([s["applied"] for s in summaries] == [1, 0, 1, 1, 1, 0, 0, 0], "B's DCI abandoned, E's applied")
-require([s["abandoned"] for s in summaries][5] == 12, "F abandoned")
-require([s["pruned"] for s in summaries][6:] == [12, 12], "G and H pruned")
+require([s["incomplete"] for s in summaries] == [0, 1, 1, 1, 0, 1, 0, 0, 0, 1], "incomplete flags")
+require([s["applied"] for s in summaries] == [1, 0, 1, 1, 1, 0, 0, 0, 0, 0], "B's DCI abandoned, E's applied")
+require([s["abandoned"] for s in summaries][5] == 12 and summaries[9]["abandoned"] == 12, "F and J abandoned")
+require([s["pruned"] for s in summaries][6:9] == [12, 12, 12], "G, H and I pruned")
+i_report = [map_fields(r) for r in records if casegen.kind(r) == 1 and map_fields(r)["sequence"] == summaries[8]["sequence"]]
+require(i_report[0]["subband"] == 0 and i_report[0]["burst"] == 1, "J's burst edge in I's report")
