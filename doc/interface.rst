@@ -208,7 +208,10 @@ layer procedures for control), section 11.1.1, Table 11.1.1-1.
 --------------
 
 ``s_axis_tready`` is registered. A beat offered while it is low waits.
-The rules below decide when a beat is taken.
+The rules below decide when a beat is taken, that is, acted on. The
+block's west slice holds two beats, so up to two beats can transfer at
+the port while the stream is blocked, and wait in the slice until they
+are taken; ``s_axis_tready`` is then low.
 
 - DMRS and soft-bit beats are taken only while a soft-bit buffer is free,
   or while the occasion that they belong to already holds one.
