@@ -30,15 +30,29 @@ its seed were left as they are.
                         during the hold after a tlast, report latency
                         of 48,000 in every case; a reset with the
                         record FIFO full and the overflow flag pending
-   3        pending     Differential search: random legal sequences      pending         pending
-                        from the reference model, every output compared
-                        in every cycle between the design and each
-                        survivor
+   3        6db0a27     Differential search: 893 random legal            24 of 30        15 of 20
+                        sequences from the reference model (193 million  (mut-a3)
+                        cycles each), every output compared in every
+                        cycle between the design and each of the eleven
+                        survivors
    =======  ==========  ===============================================  ==============  =============
 
 Each check of attempt 2 was first seen to fail on a hand-made mutant or a
 corrupted case file, and the unchanged design passes all twelve runs.
-None of them caught a mutant of the draw. Run mut-a1 took 533 s on eight
+None of them caught a mutant of the draw.
+
+Attempt 3 ran the sign-off's own mutated netlist under the project's
+bench, with a trace of every output at every edge, on 893 random cases
+that the reference model accepts: random configurations, occasions close
+together with and without DMRS, aborts, DRS reports, slot strobes, random
+east ready, and resets mid-decode, mid-update and mid-report. No survivor
+changed any output in any case. Two survivors' conditions never arose:
+an occasion reported before its decoding starts, and a report guard
+during a map update, which is what their reasons say. The search found a
+fault of the design instead: the map update of an occasion without
+decode budget came after the earlier occasion's report, fixed in commit
+6db0a27 and now covered by ``close_occasions``. Run mut-a3 on that commit
+drew the same mutants and gave the same figures. Run mut-a1 took 533 s on eight
 threads (``--only mutants``); in the whole sign-off the same check runs
 beside gate simulation and took 78 minutes.
 
