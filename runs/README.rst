@@ -26,6 +26,10 @@ macros against the core of 22,882 um2.
    route-2   route-1 with three       sign-off,        +37.5    0      +12.3    0         0    9,936 um2, 57.8%
              fixes                    stopped
    route-3   54e897d                  whole sign-off   +64.0    0      +11.1    0         0    9,948 um2, 57.8%
+   route-4   1c15d40, west hold,      whole sign-off   +51.8    0      +12.5    0         0    9,935 um2, 57.8%
+             fixed outline
+   route-5   6db0a27, no-budget walk  sign-off timing  +49.5    0      +10.8    0         0    9,972 um2, 57.9%
+   clean-1   826b776, clean checkout  whole sign-off   +49.5    0      +10.8    0         0    9,972 um2, 57.9%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -35,9 +39,16 @@ stopped in its whole sign-off on a broken scan chain, and its figures
 are the flow's own. It is described in route-3.rst. The layout stages
 were not yet committed when the runs before route-3 were made.
 
-The whole sign-off of route-1 failed drc, clocks and mutants. That of
-route-3 failed mutants alone, a check of the testbench, and passed the
-other 27 checks that apply.
+The whole sign-off of route-1 failed drc, clocks and mutants. Those of
+route-3, route-4 and clean-1 failed mutants alone, a check of the
+testbench, and passed every other check that applies; the row for the
+mutants in the pending list makes the verdicts of route-4 and clean-1
+SIGNOFF OPEN. route-5 was built in the working tree from the same inputs
+as clean-1, and its DEF is the same file. clean-1 is the release run,
+made with ``make signoff`` in a fresh clone with an empty build folder.
+
+The mutants-only runs mut-a1 and mut-a3 and the attempts at the mutants
+bar are recorded in mutants-attempts.rst.
 
 Each deciding run has a record (``NAME.rst``) and a picture of its
 layout (``NAME.png``), drawn by the flow's image target from the run's
@@ -48,4 +59,5 @@ DEF, scaled to 1,200 pixels and titled with ImageMagick::
 
 The trial synthesis that chose ``LIST_SIZE`` is recorded in
 list_size.rst, and ``signoff.csv`` holds the figures of the last whole
-sign-off, for its check ``record``.
+sign-off, clean-1, written by its ``--record`` for the next run's check
+``record``.

@@ -74,6 +74,20 @@ each beside a spoiled twin that failed::
 The worst setup paths at SS run in the decoder's leaf stage (from
 ``leaf_llr`` to ``leaf_rank`` and ``leaf_keep``), as in route-3, and the
 hold counter lies in the ingress, far from them. The 12 ps lost against
-route-3 is the placer's spread on a changed netlist. The whole
-sign-off of this layout is the clean-checkout run recorded in
-``clean-1.rst``.
+route-3 is the placer's spread on a changed netlist.
+
+The whole sign-off of route-4 (run full-r4, from the working tree at
+commit 97e2648, 66 minutes) ended in SIGNOFF OPEN: 28 checks passed and
+the only failure was ``mutants``, which stands in the pending list::
+
+   PASS  drc          3 of 3 items passed, 2929 s
+   PASS  ir           2 of 2 items passed, 3542 s
+   PASS  gatesim      24 of 24 items passed, 3714 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN siaya_cot (not signed off): 28 passed; open: mutants; not applicable: frozen,
+       antenna, rebuilt, levels, faults
+
+Its other figures were a clock-pin slew of 26.6 ps at TT, an IR drop of
+0.95% (6.6 mV), 22.19 mW at the workload and 0 DRC markers. The layout
+was replaced by that of route-5 (commit 6db0a27), whose whole sign-off is
+the clean-checkout run clean-1.
