@@ -26,7 +26,7 @@ macros against the core of 22,882 um2.
    route-2   route-1 with three       sign-off,        +37.5    0      +12.3    0         0    9,936 um2, 57.8%
              fixes                    stopped
    route-3   54e897d                  whole sign-off   +64.0    0      +11.1    0         0    9,948 um2, 57.8%
-   route-4   1c15d40, west hold,      whole sign-off   +51.8    0      +12.5    0         0    9,935 um2, 57.8%
+   route-4   45eb6cb, west hold,      whole sign-off   +51.8    0      +12.5    0         0    9,935 um2, 57.8%
              fixed outline
    route-5   6db0a27, no-budget walk  sign-off timing  +49.5    0      +10.8    0         0    9,972 um2, 57.9%
    clean-1   826b776, clean checkout  whole sign-off   +49.5    0      +10.8    0         0    9,972 um2, 57.9%

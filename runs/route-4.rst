@@ -10,7 +10,7 @@ Run route-4 is the first layout after the RTL change that holds the west
 stream for 64 cycles after each occasion's tlast (commit 45eb6cb), and the
 first with the core and die as fixed settings of the floorplan stage
 (commit 39398fe). It was rebuilt from synthesis with ``make all`` on eight
-threads, from commit 1c15d40, in 9.5 minutes to the GDS.
+threads, from commit 45eb6cb, in 9.5 minutes to the GDS.
 
 The hold adds a 6-bit counter to the ingress. Synthesis gave 54,243 cells
 against 54,392 for route-3, so the netlist moved by less than its own
