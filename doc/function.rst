@@ -85,9 +85,29 @@ channel-LLR bank, in byte ``j mod 4`` for j below N/2 and byte
 The code is that of 3GPP TS 38.212, section 5.3.1: ``d = u G_N`` with
 ``G_N`` the n-th Kronecker power of ``[[1, 0], [1, 1]]`` and no bit
 reversal. The K information bits occupy the positions not frozen by the
-candidate's mask, in increasing order. The input bit interleaver of
-section 5.3.1.1 is not applied; the first A = K - 24 information bits are
-the payload a(0) to a(A-1) and the last 24 are the CRC.
+candidate's mask, in increasing order. They carry the sequence c of
+K = A + 24 bits (the payload a(0) to a(A-1), then the 24 CRC bits) after
+the input bit interleaver of section 5.3.1.1, which section 7.3.3 applies
+to every DCI (I_IL = 1). Information bit k (k from 0 to K-1, in position
+order) is ``c(Pi(k))``.
+
+The interleaver pattern Pi is drawn from the table of section 5.3.1.1
+(Table 5.3.1.1-1, K_IL_max = 164). In table order its entries
+``PI_MAX(0)`` to ``PI_MAX(163)`` are:
+
+``0 2 4 7 9 14 19 20 24 25 26 28 31 34 42 45 49 50 51 53 54 56 58 59 61 62
+65 66 67 69 70 71 72 76 77 81 82 83 87 88 89 91 93 95 98 101 104 106 108
+110 111 113 115 118 119 120 122 123 126 127 129 132 134 138 139 140 1 3 5
+8 10 15 21 27 29 32 35 43 46 52 55 57 60 63 68 73 78 84 90 92 94 96 99 102
+105 107 109 112 114 116 121 124 128 130 133 135 141 6 11 16 22 30 33 36 44
+47 64 74 79 85 97 100 103 117 125 131 136 142 12 17 23 37 48 75 80 86 137
+143 13 18 38 144 39 145 40 146 41 147 148 149 150 151 152 153 154 155 156
+157 158 159 160 161 162 163``
+
+For K bits the pattern keeps, in table order, the entries at or above
+``T = 164 - K``, each less T: ``Pi(k) = PI_MAX(m_k) - T`` with m_k the
+table index of the k-th kept entry. A table entry p is therefore a
+payload bit for p below 140 and a CRC bit otherwise, whatever K is.
 
 3.2 Successive cancellation
 ---------------------------
@@ -130,10 +150,23 @@ computed over 24 ones followed by the payload, as section 7.3.2 of that
 document prescribes for DCI. In register form: a 24-bit register r starts at
 zero; for each input bit x, ``fb = x xor r[23]``, r shifts left by one and
 is exclusive-ORed with ``0xB2B117`` when fb is 1; after the last bit, CRC
-bit k (k from 0 to 23, in transmission order) is ``r[23 - k]``. The last 16 CRC bits are scrambled by
-``sfi_rnti``, its most significant bit first: CRC bit ``8 + t`` is
-exclusive-ORed with RNTI bit ``15 - t`` for t from 0 to 15. A path passes
-when the CRC that it decoded, descrambled, equals the CRC of its payload.
+bit k (k from 0 to 23, in transmission order) is ``r[23 - k]``. The last
+16 CRC bits are scrambled by ``sfi_rnti``, its most significant bit first:
+CRC bit ``8 + t`` is exclusive-ORed with RNTI bit ``15 - t`` for t from 0
+to 15. The CRC is taken over the sequence c, that is after the decoded
+information bits are put back in place by the pattern of section 3.1. A
+path passes when the CRC that it decoded, descrambled, equals the CRC of
+its payload.
+
+Because the information bits are decided in interleaved order, the block
+forms the check as a sum. Let ``R(d)`` be the register after a single 1
+followed by d zeros, and ``C(K)`` the register after the 24 ones followed
+by K zeros. Information bit k with table entry p contributes ``R(163 - p)``
+when its value, exclusive-ORed with RNTI bit ``163 - p`` for p at or above
+148, is 1. A path passes exactly when the exclusive-OR of its contributions
+equals ``C(K)``. This is the same test as above, since the register is
+linear in its input bits and bit c(j) lies ``K - 1 - j = 163 - p`` bits
+before the end.
 
 At the end the decoded candidate is the first path in the order (metric,
 slot) that passes. If none passes, the candidate fails and is reported as

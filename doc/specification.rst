@@ -115,6 +115,43 @@ cycles and stops decoding at cycle 46,000, so decoding never spills into
 the next occasion. With occasions 48,000 cycles apart every candidate is
 decoded.
 
+4.1 Input bit interleaver
+-------------------------
+
+The information bits are decided in interleaved order (function
+specification, section 3.1), so the decoder places each decided bit and
+adds it to the CRC check as it goes, without a pass after the last leaf.
+The table position of the next information bit is the same for every
+path, so it is held once, beside the survivor selection and outside the
+leaf loop.
+
+- A register of 164 bits marks the table entries still to come. At the
+  start of a decode it is loaded with ``PI_MAX(m) >= 164 - K`` for every
+  m, and each survivor selection clears its lowest set bit. That bit, in
+  one-hot form, is the table entry of the information bit being selected.
+- Each path holds a 24-bit syndrome in place of the CRC register. A
+  selection gives survivor r its parent's syndrome, exclusive-ORed with
+  ``R(163 - p)`` of the current entry p when the survivor's bit,
+  exclusive-ORed with the entry's RNTI bit, is 1. ``R`` and the RNTI bit
+  of each entry are constants selected by the one-hot entry.
+- A shared register starts at the CRC register after the 24 ones and
+  takes one zero-input step at each selection, so after the last one it
+  holds ``C(K)``. A path passes when its syndrome equals it.
+- Each path holds 128 payload bits at index ``p - 12`` for an entry p
+  below 140. The one-hot entry is the write select, with its bits
+  permuted by the table, so no address is decoded. The hand-off shifts
+  the chosen path's payload down by ``152 - K`` into a(0) to a(A-1),
+  with zeros above A.
+
+The selection step, its one-cycle survivor copy and the leaf loop are
+unchanged, and the lowest set bit is found within the two cycles that at
+least separate two selections. The decode therefore keeps the cycle
+counts of the budget above. The interleaver adds 164 + 24 flip-flops and
+about 2,500 gates (the priority search, the constant selects, the
+comparators that load the register and the output shifter), and removes
+the per-path CRC feedback and the payload address decode. The payload
+and syndrome flip-flops per path stay at 128 + 24.
+
 5 Clocking
 ==========
 
