@@ -45,6 +45,16 @@ class Event:
 
 
 @dataclass
+class Transfer:
+    event:     Event
+    handshake: int
+    ordinal:   int
+    due:       int = None
+    stall:     int = 0
+    taken:     int = None
+
+
+@dataclass
 class Record:
     ordinal: int
     last:    int
@@ -381,6 +391,9 @@ class Block:
         self.last_tlast = None
         self.packet = None
         self.last_symbol = None
+        self.slice = []
+        self.transfers = []
+        self.last_take = -1
         self.queue = []
         self.drain = []
 
@@ -399,11 +412,32 @@ class Block:
         self.queue_order += 1
 
     def advance(self, time):
-        while self.queue and self.queue[0][0] <= time:
-            when, order, action, arguments = heapq.heappop(self.queue)
-            self.drain_until(when)
-            action(when, *arguments)
+        while True:
+            moment, step = self.next_moment()
+            if moment is None or moment > time:
+                break
+            self.drain_until(moment)
+            step(moment)
         self.drain_until(time)
+
+    def next_moment(self):
+        """Time and handler of the next internal step. At equal times a queued
+        action comes before the west slice, so a buffer freed in a cycle can
+        be taken in that cycle."""
+        head = step = None
+        if self.slice:
+            entry = self.slice[0]
+            if entry.due is None:
+                head, step = max(entry.handshake, self.last_take + 1), self.reach_head
+            else:
+                head, step = entry.due, self.take
+        if self.queue and (head is None or self.queue[0][0] <= head):
+            return self.queue[0][0], self.run_action
+        return head, step
+
+    def run_action(self, time):
+        when, order, action, arguments = heapq.heappop(self.queue)
+        action(when, *arguments)
 
     # -------------------------------------------------------------------------
     # Record FIFO
@@ -575,17 +609,17 @@ class Block:
     # West beats
     # -------------------------------------------------------------------------
 
-    def buffer_free_time(self):
+    def buffer_free_time(self, time):
         if self.free_buffers:
-            return self.now
+            return time
         releases = [t for t, o, action, a in self.queue if action == self.release]
         if not releases:
             raise ModelError("west stream blocked forever")
         return min(releases)
 
-    def configuration_time(self):
+    def configuration_time(self, time):
         updates = [o.end_time + UPDATE_CYCLE + self.timing.update_span for o in self.pending
-                   if o.end_time + UPDATE_CYCLE + self.timing.update_span > self.now]
+                   if o.end_time + UPDATE_CYCLE + self.timing.update_span > time]
         return max(updates, default=None)
 
     def wait_until(self, time):
@@ -600,25 +634,82 @@ class Block:
                 return count, number
         raise ModelError("slot tag %d matches no slot since reset" % tag)
 
-    def beat(self, event):
-        kind = event.tuser >> 6
+    # -------------------------------------------------------------------------
+    # West slice
+    # -------------------------------------------------------------------------
+
+    def handshake(self, event, ordinal):
+        time = self.now
+        lag = self.timing.ready_lag
+
+        # Two beats can wait in the slice. Because tready is registered, a beat
+        # transfers only from the second edge after the beat two places ahead
+        # of it was taken.
+        if len(self.transfers) == 2:
+            older = self.transfers[0]
+            while older.taken is None:
+                self.advance(self.next_moment()[0])
+            if older.taken + 2 > time:
+                time = older.taken + 2 + lag
+        elif self.slice:
+            # tready can drop every other cycle while one beat waits
+            time += lag
 
         # The west stream is held after an occasion's tlast, but a beat offered at once
         # still transfers.
         if self.last_tlast is not None:
             hold_end = self.last_tlast + TLAST_SPACING
-            if self.last_tlast + self.timing.tlast_pass < self.now < hold_end:
-                self.wait_until(hold_end)
+            if self.last_tlast + self.timing.tlast_pass < time < hold_end:
+                time = hold_end + lag
+
+        if event.tlast and event.tuser >> 6 in (KIND_SOFT, KIND_DMRS):
+            if self.last_tlast is not None and time - self.last_tlast < TLAST_SPACING:
+                raise ModelError("occasion of one beat at %d, right after the tlast at %d"
+                                 % (time, self.last_tlast))
+            self.last_tlast = time
+
+        self.now = time
+        entry = Transfer(event, time, ordinal)
+        self.slice.append(entry)
+        self.transfers = self.transfers[-1:] + [entry]
+        self.advance(time)
+
+    def reach_head(self, time):
+        entry = self.slice[0]
+        event = entry.event
+        kind = event.tuser >> 6
+        entry.due = time
 
         if kind == KIND_CONFIG:
             if self.partial is not None:
-                self.log["abort"].append(self.now)
+                self.log["abort"].append(time)
                 self.free_buffers.append(self.partial.buffer)
                 self.partial = None
                 self.aborted_pending = True
-            ready = self.configuration_time()
+            ready = self.configuration_time(time)
             if ready is not None:
-                self.wait_until(ready)
+                entry.due = ready
+            return
+
+        if kind == KIND_RESERVED:
+            return
+
+        # A beat that starts a DMRS symbol leaves the slice but holds the beats
+        # behind it there while the Gold sequence is prepared.
+        starts = self.partial is None
+        if starts:
+            entry.due = self.buffer_free_time(time)
+        if kind == KIND_DMRS and (starts or (event.tuser >> 2) & 0xF != self.last_symbol):
+            entry.stall = self.timing.symbol_stall
+
+    def take(self, time):
+        entry = self.slice.pop(0)
+        entry.taken = time
+        self.last_take = time + entry.stall
+        event = entry.event
+        kind = event.tuser >> 6
+
+        if kind == KIND_CONFIG:
             self.configuration_beat(event)
             return
 
@@ -631,14 +722,13 @@ class Block:
             return
 
         if self.partial is None:
-            self.wait_until(self.buffer_free_time())
             if kind == KIND_SOFT:
                 slot_count, slot_num = self.slot_count, self.slot_num
             else:
                 slot_count, slot_num = self.occasion_slot(event.tuser & 3)
-            self.partial = Occasion(self.config.copy(), self.now, slot_count, slot_num,
+            self.partial = Occasion(self.config.copy(), time, slot_count, slot_num,
                                     self.free_buffers.pop(0))
-            self.log["first"].append(self.now)
+            self.log["first"].append(time)
             self.last_symbol = None
 
         occasion = self.partial
@@ -647,27 +737,22 @@ class Block:
                 raise ModelError("DMRS beat after soft bits")
             if event.tlast:
                 raise ModelError("tlast on a DMRS beat")
-            symbol = (event.tuser >> 2) & 0xF
-            if symbol != self.last_symbol:
-                self.now += self.timing.symbol_stall
-                self.advance(self.now)
-                self.last_symbol = symbol
-            occasion.dmrs_beats.append((symbol, event.data))
+            self.last_symbol = (event.tuser >> 2) & 0xF
+            occasion.dmrs_beats.append((self.last_symbol, event.data))
             return
 
         if len(occasion.soft_beats) < MAX_SOFT_BEATS:
             occasion.soft_beats.append(event.data & ((1 << 60) - 1))
-        if event.tlast:
-            self.end_occasion(occasion)
 
-    def end_occasion(self, occasion):
-        time = self.now
-        if self.last_tlast is not None and time - self.last_tlast < TLAST_SPACING:
-            raise ModelError("occasion of one beat at %d, right after the tlast at %d" % (time, self.last_tlast))
-        self.last_tlast = time
+        # Cycle 0 of the occasion is the take of its tlast beat. That is the
+        # handshake unless the beat waited in the slice, as behind a busy buffer.
+        if event.tlast:
+            self.end_occasion(occasion, time, entry.ordinal)
+
+    def end_occasion(self, occasion, time, ordinal):
         self.partial = None
         occasion.end_time = time
-        occasion.ordinal = self.tlast_count - 1
+        occasion.ordinal = ordinal
         occasion.sequence = self.occasion_count % 16
         self.occasion_count += 1
         if self.previous_report is None or self.previous_report <= time:
@@ -764,7 +849,7 @@ class Block:
         if op == OP_BEAT:
             if event.tlast:
                 self.tlast_count += 1
-            self.beat(event)
+            self.handshake(event, self.tlast_count - 1)
             return self.finish(event)
 
         raise ModelError("unknown op %02x" % op)

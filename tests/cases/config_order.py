@@ -6,7 +6,7 @@
 import copy
 
 import casegen
-from casegen import Candidate, Setup, require, summary_fields
+from casegen import Candidate, Setup, map_fields, require, summary_fields
 
 stim = casegen.Stimulus(__file__, seed=707)
 
@@ -35,6 +35,9 @@ second.sfc = [casegen.sfc_word([(j + 30) % 56, (j + 31) % 56]) for j in range(12
 third = copy.deepcopy(second)
 third.num_subbands = 4
 third.cce_subband = [c // 4 for c in range(24)]
+
+fourth = copy.deepcopy(third)
+fourth.num_subbands = 2
 
 stim.reset(16, at=1)
 stim.configure(first)
@@ -65,9 +68,25 @@ stim.configure(third, tables=(0,))
 stim.flush(until=stim.now + 500)
 tx = stim.transmit(third, 0, sfi=9, available=[1, 1, 1, 1], cot=1)
 d = stim.occasion(third, 4, 0, [tx], lit_cces=range(16), at=stim.now + 501)
+
+# A packet of one word sent while E awaits its map update fits in the west
+# slice, so its handshakes come at once and the slot strobe timed from them
+# comes long before E's update. E then writes and reports the next slot.
+stim.flush(until=d + 49000)
+tx = stim.transmit(third, 0, sfi=21, available=[0, 1, 1, 0], cot=2)
+e = stim.occasion(third, 4, 0, [tx], lit_cces=range(16), at=d + 49001)
+stim.flush(until=e + 1000)
+stim.packet(0, 0, [fourth.control_words()[0]], at=e + 1001)
+strobe = stim.slot(5, at=stim.now + 3000)
+
+# F follows the strobe and waits at the port until the packet is taken
+tx = stim.transmit(fourth, 0, sfi=33, available=[1, 0], cot=5)
+f = stim.occasion(fourth, 5, 1, [tx], lit_cces=range(16), at=stim.now + 100)
 stim.end()
 
 records, model = stim.write()
+require(strobe < e + 5000, "the packet went into the west slice at once")
+require(f > e + 46000, "F waited for the packet")
 summaries = [summary_fields(r) for r in records if casegen.kind(r) == 3]
 counts = []
 run = 0
@@ -77,6 +96,8 @@ for r in records:
     elif casegen.kind(r) == 3:
         counts.append(run)
         run = 0
-require(counts == [5, 3, 4], "subband counts latched per occasion, got %r" % counts)
-require([s["aborted"] for s in summaries] == [0, 0, 1], "aborted flag on D only")
+require(counts == [5, 3, 4, 4, 2], "subband counts latched per occasion, got %r" % counts)
+require([s["aborted"] for s in summaries] == [0, 0, 1, 0, 0], "aborted flag on D only")
 require(all(s["applied"] for s in summaries), "each occasion applied its DCI")
+reports = [map_fields(r) for r in records if casegen.kind(r) == 1]
+require([m["slot_num"] for m in reports[-6:]] == [5] * 6, "E and F report the slot that the strobe began")

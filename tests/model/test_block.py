@@ -121,6 +121,48 @@ class TimelineTest(unittest.TestCase):
             block.run(events)
 
 
+class WestSliceTest(unittest.TestCase):
+
+    def test_packet_of_one_word_transfers_at_once(self):
+        # Both beats wait in the slice for the map update, so a slot strobe timed
+        # from their handshakes ends the occasion's slot before its report
+        events = setup() + occasion() + packet(0, [control(num_subbands=1)[0]])
+        events[-2].delay = 1000
+        events += [Event(block.OP_SLOT, delay=3000, slot=4), Event(block.OP_END)]
+        records, model = block.expected_records(events)
+        self.assertEqual([r.data >> 60 for r in records], [2, 2, 2, 2, 1, 1, 3])
+        self.assertEqual([(r.data >> 46) & 31 for r in records[4:6]], [4, 4])
+
+    def test_third_beat_waits_for_the_take(self):
+        events = setup() + occasion() + packet(0, control()[:2])
+        events[-3].delay = 1000
+        model = block.Block()
+        times = [model.step(event) for event in events]
+        tlast = times[-4]
+        self.assertEqual(times[-3:], [tlast + 1001, tlast + 1002, tlast + block.UPDATE_CYCLE + 2])
+
+    def test_symbol_stall_holds_the_beats_behind(self):
+        # The beat that starts the symbol and the two behind it transfer at once.
+        # The next one waits until the first of those two is taken.
+        dmrs = [Event(block.OP_BEAT, tuser=0x40 | 3, data=0) for _ in range(4)]
+        model = block.Block(block.Timing(symbol_stall=100))
+        times = [model.step(event) for event in setup() + dmrs]
+        start = times[-4]
+        self.assertEqual(times[-3:], [start + 1, start + 2, start + 103])
+
+    def test_occasion_ends_when_its_tlast_is_taken(self):
+        # Both buffers are held, so the beats of the third occasion wait in the
+        # slice until the first report frees one
+        short = occasion(delay=100)[-2:]
+        short[0].delay = 100
+        events = setup(threshold=1) + occasion() + occasion(delay=100) + short + [Event(block.OP_END)]
+        model = block.Block()
+        times = [model.step(event) for event in events]
+        self.assertEqual(times[-3:-1], [times[-4] + 101, times[-4] + 102])
+        ends = [occasion.end_time for time, occasion in model.log["update"]]
+        self.assertEqual(ends[2], ends[0] + block.REPORT_CYCLE - block.D_MODEL + 1)
+
+
 class HazardTest(unittest.TestCase):
 
     def test_slot_strobe_at_map_update(self):
