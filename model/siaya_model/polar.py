@@ -1,5 +1,5 @@
 # =============================================================================
-# polar.py : CRC24C, polar encoder and list SC decoder
+# polar.py : CRC24C, interleaver, polar encoder and list SC decoder
 # =============================================================================
 
 CRC_LENGTH    = 24
@@ -30,6 +30,42 @@ def dci_crc(payload_bits, rnti):
 
 
 # =============================================================================
+# Input bit interleaver
+# =============================================================================
+
+# 3GPP TS 38.212, Table 5.3.1.1-1 (K_IL_max = 164)
+INTERLEAVER_MAX = [
+    0, 2, 4, 7, 9, 14, 19, 20, 24, 25, 26, 28, 31, 34, 42, 45, 49, 50, 51, 53,
+    54, 56, 58, 59, 61, 62, 65, 66, 67, 69, 70, 71, 72, 76, 77, 81, 82, 83, 87, 88,
+    89, 91, 93, 95, 98, 101, 104, 106, 108, 110, 111, 113, 115, 118, 119, 120, 122, 123, 126, 127,
+    129, 132, 134, 138, 139, 140, 1, 3, 5, 8, 10, 15, 21, 27, 29, 32, 35, 43, 46, 52,
+    55, 57, 60, 63, 68, 73, 78, 84, 90, 92, 94, 96, 99, 102, 105, 107, 109, 112, 114, 116,
+    121, 124, 128, 130, 133, 135, 141, 6, 11, 16, 22, 30, 33, 36, 44, 47, 64, 74, 79, 85,
+    97, 100, 103, 117, 125, 131, 136, 142, 12, 17, 23, 37, 48, 75, 80, 86, 137, 143, 13, 18,
+    38, 144, 39, 145, 40, 146, 41, 147, 148, 149, 150, 151, 152, 153, 154, 155, 156, 157, 158, 159,
+    160, 161, 162, 163,
+]
+
+
+def interleaver_pattern(k):
+    if not 1 <= k <= len(INTERLEAVER_MAX):
+        raise ValueError("K = %d is outside the interleaver table" % k)
+    offset = len(INTERLEAVER_MAX) - k
+    return [entry - offset for entry in INTERLEAVER_MAX if entry >= offset]
+
+
+def interleave(block):
+    return [block[j] for j in interleaver_pattern(len(block))]
+
+
+def deinterleave(bits):
+    block = [0] * len(bits)
+    for bit, j in zip(bits, interleaver_pattern(len(bits))):
+        block[j] = bit
+    return block
+
+
+# =============================================================================
 # Encoder
 # =============================================================================
 
@@ -52,7 +88,7 @@ def information_positions(frozen, n):
 def encode(payload_bits, frozen, n, rnti):
     size = 1 << n
     positions = information_positions(frozen, n)
-    block = list(payload_bits) + dci_crc(payload_bits, rnti)
+    block = interleave(list(payload_bits) + dci_crc(payload_bits, rnti))
     if len(positions) != len(block):
         raise ValueError("mask has %d information positions, K is %d" % (len(positions), len(block)))
 
@@ -186,7 +222,7 @@ def decode_list(llrs, frozen, n, list_size):
 
 
 def split_block(u, frozen, n):
-    block = [u[i] for i in information_positions(frozen, n)]
+    block = deinterleave([u[i] for i in information_positions(frozen, n)])
     return block[:-CRC_LENGTH], block[-CRC_LENGTH:]
 
 

@@ -3,7 +3,9 @@
 # list_clones.py : list-only codewords and codewords a decoder slip flips
 # =============================================================================
 
+import argparse
 import copy
+import multiprocessing
 import random
 
 import casegen
@@ -35,17 +37,17 @@ require(slip_setup.masks[0] == setup.masks[0], "C and D reuse mask 0")
 
 # Each seed draws a codeword at -5 dB whose verdict or payload changes under
 # the slip of slips.py that it is listed with. Each is the first seed from 1
-# up that qualifies, and some seeds serve two slips.
+# up that qualifies, as --search finds it, and some seeds serve several slips.
 SLIP_SNR_DB = -5.0
 SLIP_SEEDS = {
-    ("f", 0, 0): 35,      ("f", 0, 1): 92,      ("f", 0, 2): 61,      ("f", 0, 3): 67,
-    ("f", 1, 0): 251,     ("f", 1, 1): 67,      ("f", 1, 2): 58,      ("f", 1, 3): 208,
-    ("f", 2, 0): 146,     ("f", 2, 1): 179,     ("f", 2, 2): 67,      ("f", 2, 3): 202,
-    ("f", 3, 0): 939,     ("f", 3, 1): 240,     ("f", 3, 2): 1056,    ("f", 3, 3): 805,
-    ("copy", 0, 0): 8,    ("copy", 0, 1): 722,  ("copy", 0, 2): 2130, ("copy", 0, 3): 4294,
-    ("copy", 1, 0): 61,   ("copy", 1, 1): 58,   ("copy", 1, 2): 589,  ("copy", 1, 3): 1292,
-    ("copy", 2, 0): 106,  ("copy", 2, 1): 173,  ("copy", 2, 2): 123,  ("copy", 2, 3): 710,
-    ("copy", 3, 0): 240,  ("copy", 3, 1): 339,  ("copy", 3, 2): 386,  ("copy", 3, 3): 30,
+    ("f", 0, 0): 44,      ("f", 0, 1): 115,     ("f", 0, 2): 48,      ("f", 0, 3): 61,
+    ("f", 1, 0): 54,      ("f", 1, 1): 274,     ("f", 1, 2): 44,      ("f", 1, 3): 54,
+    ("f", 2, 0): 175,     ("f", 2, 1): 61,      ("f", 2, 2): 54,      ("f", 2, 3): 470,
+    ("f", 3, 0): 198,     ("f", 3, 1): 175,     ("f", 3, 2): 175,     ("f", 3, 3): 175,
+    ("copy", 0, 0): 8,    ("copy", 0, 1): 224,  ("copy", 0, 2): 7809, ("copy", 0, 3): 2333,
+    ("copy", 1, 0): 10,   ("copy", 1, 1): 36,   ("copy", 1, 2): 19,   ("copy", 1, 3): 173,
+    ("copy", 2, 0): 2,    ("copy", 2, 1): 133,  ("copy", 2, 2): 213,  ("copy", 2, 3): 3872,
+    ("copy", 3, 0): 57,   ("copy", 3, 1): 328,  ("copy", 3, 2): 1547, ("copy", 3, 3): 198,
 }
 
 
@@ -84,6 +86,48 @@ def check_slips(tx, seed):
             require(slips.turns_on(llrs, slip_setup.frozen(cand), cand.n, casegen.LIST_SIZE, slip_setup.sfi_rnti,
                                    slip), "seed %d turns on slip %r" % (seed, slip))
 
+
+def slips_turned(seed, places):
+    tx = slip_draw(seed, 0)
+    cand = slip_setup.candidates[0]
+    llrs = ratematch.recover(tx.soft, cand.n, cand.k)
+    frozen = slip_setup.frozen(cand)
+    return [place for place in places
+            if slips.turns_on(llrs, frozen, cand.n, casegen.LIST_SIZE, slip_setup.sfi_rnti, place)]
+
+
+def search(jobs, batch=64, limit=20000):
+    """First seed from 1 up for every slip, in blocks of seeds run in parallel."""
+    places = [(kind, slot, other) for kind in ("f", "copy")
+              for slot in range(casegen.LIST_SIZE) for other in range(casegen.LIST_SIZE)]
+    found = {}
+    first = 1
+    # The workers take the module state by fork, because this script builds
+    # its setup when it is loaded.
+    with multiprocessing.get_context("fork").Pool(jobs) as pool:
+        while len(found) < len(places):
+            if first > limit:
+                raise SystemExit("no seed up to %d for %r" % (limit, [p for p in places if p not in found]))
+            remaining = [place for place in places if place not in found]
+            seeds = range(first, first + batch)
+            for seed, turned in zip(seeds, pool.starmap(slips_turned, [(seed, remaining) for seed in seeds])):
+                for place in turned:
+                    found.setdefault(place, seed)
+            first += batch
+    print("SLIP_SEEDS = {")
+    for row in range(0, len(places), 4):
+        cells = ['("%s", %d, %d): %d,' % (place + (found[place],)) for place in places[row:row + 4]]
+        print("    " + " ".join("%-21s" % cell for cell in cells).rstrip())
+    print("}")
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--search", action="store_true", help="print the first seed of every slip instead of writing")
+parser.add_argument("--jobs", type=int, default=1)
+options = parser.parse_args()
+if options.search:
+    search(options.jobs)
+    raise SystemExit(0)
 
 stim.reset(16, at=1)
 stim.configure(setup)

@@ -1,5 +1,5 @@
 # =============================================================================
-# test_polar.py : CRC, encoder and list decoder checks
+# test_polar.py : CRC, interleaver, encoder and list decoder checks
 # =============================================================================
 
 import random
@@ -24,6 +24,21 @@ def crc_by_division(bits):
 
 def noisy_soft(bits, sigma, scale, rng):
     return [max(-16, min(15, round(((1 - 2 * b) + rng.gauss(0.0, sigma)) * scale))) for b in bits]
+
+
+def register(bits):
+    return sum(bit << (23 - k) for k, bit in enumerate(polar.crc24c(bits)))
+
+
+def place(block, frozen, n):
+    u = [0] * (1 << n)
+    for position, bit in zip(polar.information_positions(frozen, n), block):
+        u[position] = bit
+    return u
+
+
+def strong_llrs(u):
+    return [127 if b == 0 else -127 for b in polar.transform(u)]
 
 
 class CrcTest(unittest.TestCase):
@@ -91,17 +106,11 @@ class RejectTest(unittest.TestCase):
         self.frozen = construction.frozen_mask(self.n, self.k, 256)
         self.payload = [random.Random(3).randint(0, 1) for _ in range(self.k - 24)]
 
-    def strong(self, u):
-        return [127 if b == 0 else -127 for b in polar.transform(u)]
-
     def test_flipped_crc_bit_is_rejected(self):
-        positions = polar.information_positions(self.frozen, self.n)
         block = self.payload + polar.dci_crc(self.payload, 0x4321)
         block[-5] ^= 1
-        u = [0] * (1 << self.n)
-        for position, bit in zip(positions, block):
-            u[position] = bit
-        passed, _ = polar.decode(self.strong(u), self.frozen, self.n, 4, 0x4321)
+        u = place(polar.interleave(block), self.frozen, self.n)
+        passed, _ = polar.decode(strong_llrs(u), self.frozen, self.n, 4, 0x4321)
         self.assertFalse(passed)
 
     def test_wrong_rnti_is_rejected(self):
@@ -116,6 +125,116 @@ class RejectTest(unittest.TestCase):
     def test_mask_size_mismatch_raises(self):
         with self.assertRaises(ValueError):
             polar.encode(self.payload + [0], self.frozen, self.n, 0)
+
+
+class InterleaverTest(unittest.TestCase):
+
+    def test_table_is_a_permutation(self):
+        self.assertEqual(len(polar.INTERLEAVER_MAX), 164)
+        self.assertEqual(sorted(polar.INTERLEAVER_MAX), list(range(164)))
+
+    def test_pattern_is_a_permutation_for_every_k(self):
+        for k in list(range(36, 153)) + [164]:
+            self.assertEqual(sorted(polar.interleaver_pattern(k)), list(range(k)), "K=%d" % k)
+
+    def test_full_table_is_the_pattern_of_164(self):
+        self.assertEqual(polar.interleaver_pattern(164), polar.INTERLEAVER_MAX)
+
+    def test_pattern_of_36_by_hand(self):
+        # T = 128: entries 129 132 134 138 139 140, then 128 130 133 135 141,
+        # 131 136 142, 137 143 and 144 to 163, in table order, each less 128
+        expected = [1, 4, 6, 10, 11, 12, 0, 2, 5, 7, 13, 3, 8, 14, 9, 15] + list(range(16, 36))
+        self.assertEqual(polar.interleaver_pattern(36), expected)
+        block = list(range(100, 136))
+        self.assertEqual(polar.interleave(block)[:7], [101, 104, 106, 110, 111, 112, 100])
+        self.assertEqual(polar.deinterleave(polar.interleave(block)), block)
+
+    def test_scrambled_crc_bits_close_the_pattern(self):
+        for k in (36, 80, 152):
+            self.assertEqual(polar.interleaver_pattern(k)[-16:], list(range(k - 16, k)))
+
+    def test_encoder_places_c_of_pattern(self):
+        rng = random.Random(21)
+        n, k = 8, 100
+        frozen = construction.frozen_mask(n, k, 216)
+        payload = [rng.randint(0, 1) for _ in range(k - 24)]
+        c = payload + polar.dci_crc(payload, 0x2B7D)
+        u = polar.transform(polar.encode(payload, frozen, n, 0x2B7D))
+        information = [u[i] for i in polar.information_positions(frozen, n)]
+        self.assertEqual(information, [c[j] for j in polar.interleaver_pattern(k)])
+        self.assertNotEqual(information, c)
+
+    def test_round_trip(self):
+        rng = random.Random(8)
+        for n, k, e in ((6, 36, 108), (7, 40, 108), (7, 64, 216), (8, 100, 216), (8, 120, 432),
+                        (9, 152, 432), (9, 152, 1728)):
+            frozen = construction.frozen_mask(n, k, e, 1.0)
+            for trial in range(3):
+                payload = [rng.randint(0, 1) for _ in range(k - 24)]
+                rnti = rng.randint(0, 0xFFFF)
+                d = polar.encode(payload, frozen, n, rnti)
+                noiseless = [127 if b == 0 else -127 for b in d]
+                self.assertEqual(polar.decode(noiseless, frozen, n, 4, rnti), (True, payload),
+                                 "N=%d K=%d" % (1 << n, k))
+                soft = noisy_soft(ratematch.match(d, n, k, e), 0.4, 6, rng)
+                llrs = ratematch.recover(soft, n, k)
+                self.assertEqual(polar.decode(llrs, frozen, n, 4, rnti), (True, payload),
+                                 "N=%d K=%d E=%d" % (1 << n, k, e))
+
+    def test_block_without_interleaver_fails_crc(self):
+        # The CRC is valid over c, but c is placed in code order. Every path
+        # of the list sees the deinterleaved sequence, so none passes.
+        rng = random.Random(13)
+        for n, k in ((6, 36), (7, 64), (8, 100), (9, 152)):
+            frozen = construction.frozen_mask(n, k, 1 << n)
+            for trial in range(4):
+                payload = [rng.randint(0, 1) for _ in range(k - 24)]
+                rnti = rng.randint(0, 0xFFFF)
+                u = place(payload + polar.dci_crc(payload, rnti), frozen, n)
+                self.assertFalse(polar.decode(strong_llrs(u), frozen, n, 4, rnti)[0], "N=%d K=%d" % (1 << n, k))
+
+
+class SyndromeTest(unittest.TestCase):
+    # Information bit k with table entry p adds R(163 - p) when its value,
+    # descrambled for p at or above 148, is 1. The block passes when the sum
+    # equals C(K), the register after 24 ones and K zeros.
+
+    def syndrome_passes(self, information, k, rnti):
+        offset = 164 - k
+        entries = [p for p in polar.INTERLEAVER_MAX if p >= offset]
+        syndrome = 0
+        for bit, p in zip(information, entries):
+            if p >= 148:
+                bit ^= (rnti >> (163 - p)) & 1
+            if bit:
+                syndrome ^= register([1] + [0] * (163 - p))
+        return syndrome == register([1] * 24 + [0] * k)
+
+    def model_passes(self, information, k, rnti):
+        block = polar.deinterleave(information)
+        return polar.dci_crc(block[:k - 24], rnti) == block[k - 24:]
+
+    def test_agrees_with_dci_crc(self):
+        rng = random.Random(31)
+        for trial in range(300):
+            k = rng.choice([36, 37, 48, 64, 99, 100, 127, 140, 152])
+            rnti = rng.randint(0, 0xFFFF)
+            payload = [rng.randint(0, 1) for _ in range(k - 24)]
+            information = polar.interleave(payload + polar.dci_crc(payload, rnti))
+            errors = trial % 3
+            for j in rng.sample(range(k), errors):
+                information[j] ^= 1
+            expected = self.model_passes(information, k, rnti)
+            self.assertEqual(expected, errors == 0)
+            self.assertEqual(self.syndrome_passes(information, k, rnti), expected, "K=%d" % k)
+
+    def test_random_blocks_agree(self):
+        rng = random.Random(32)
+        for trial in range(200):
+            k = rng.randint(36, 152)
+            rnti = rng.randint(0, 0xFFFF)
+            information = [rng.randint(0, 1) for _ in range(k)]
+            self.assertEqual(self.syndrome_passes(information, k, rnti), self.model_passes(information, k, rnti))
 
 
 class ListTest(unittest.TestCase):
