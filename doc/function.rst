@@ -170,7 +170,9 @@ before the end.
 
 At the end the decoded candidate is the first path in the order (metric,
 slot) that passes. If none passes, the candidate fails and is reported as
-not detected.
+not detected. A candidate whose k lies outside 36 to 152, or whose mask
+holds other than k information positions within the first N, fails
+whatever its paths decode.
 
 3.5 Cycle budget
 ----------------

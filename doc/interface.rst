@@ -193,7 +193,9 @@ The control table is held in flip-flops and reads as zero after reset.
 
 A candidate whose CCEs extend beyond ``num_cce`` is treated as pruned. The
 number of information positions of the mask within the first N positions
-must equal K; the decoder follows the mask.
+must equal K. A candidate whose k lies outside 36 to 152, or whose mask
+holds another number of information positions, is decoded and reported as
+failed.
 
 3.6 Slot-format combination table
 ---------------------------------

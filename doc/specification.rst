@@ -129,11 +129,12 @@ leaf loop.
   start of a decode it is loaded with ``PI_MAX(m) >= 164 - K`` for every
   m, and each survivor selection clears its lowest set bit. That bit, in
   one-hot form, is the table entry of the information bit being selected.
-- Each path holds a 24-bit syndrome in place of the CRC register. A
-  selection gives survivor r its parent's syndrome, exclusive-ORed with
-  ``R(163 - p)`` of the current entry p when the survivor's bit,
-  exclusive-ORed with the entry's RNTI bit, is 1. ``R`` and the RNTI bit
-  of each entry are constants selected by the one-hot entry.
+- Each path holds a 24-bit syndrome in place of the CRC register, cleared
+  at the start of every decode. A selection gives survivor r its parent's
+  syndrome, exclusive-ORed with ``R(163 - p)`` of the current entry p
+  when the survivor's bit, exclusive-ORed with the entry's RNTI bit, is 1.
+  ``R`` is a constant of each entry. The RNTI bit is bit ``163 - p`` of
+  ``sfi_rnti`` for the entries 148 to 163 and 0 for the others.
 - A shared register starts at the CRC register after the 24 ones and
   takes one zero-input step at each selection, so after the last one it
   holds ``C(K)``. A path passes when its syndrome equals it.
@@ -142,15 +143,18 @@ leaf loop.
   permuted by the table, so no address is decoded. The hand-off shifts
   the chosen path's payload down by ``152 - K`` into a(0) to a(A-1),
   with zeros above A.
+- A selection that finds the register empty, a register that is not empty
+  after the last selection, or a k outside 36 to 152 fails the candidate
+  (interface specification, section 3.5).
 
-The selection step, its one-cycle survivor copy and the leaf loop are
-unchanged, and the lowest set bit is found within the two cycles that at
-least separate two selections. The decode therefore keeps the cycle
-counts of the budget above. The interleaver adds 164 + 24 flip-flops and
-about 2,500 gates (the priority search, the constant selects, the
-comparators that load the register and the output shifter), and removes
-the per-path CRC feedback and the payload address decode. The payload
-and syndrome flip-flops per path stay at 128 + 24.
+The lowest set bit and the constant select are a single-cycle path from
+the remaining register, with no timing exception. The selection step, its
+one-cycle survivor copy and the leaf loop keep their cycles, so the decode
+keeps the cycle counts of the budget above. A trial synthesis of the
+change at 1,111 ps gave 2,465 more cells, 180 of them flip-flops, and
+about 311 um2 more area with scan flip-flops, which raises the
+utilization at the fixed outline by about 1.4 points. The per-path
+payload and syndrome flip-flops stay at 128 + 24.
 
 5 Clocking
 ==========

@@ -239,6 +239,11 @@ def candidate_word(cce_start, al_log2, n_code, mask, k):
 # Occasion processing
 # =============================================================================
 
+# A k outside this range, or a mask with another number of information
+# positions, fails the candidate whatever its paths decode.
+INFO_BITS_MIN = 36
+INFO_BITS_MAX = 152
+
 _decode_cache = {}
 _search_cache = {}
 
@@ -337,7 +342,12 @@ def evaluate(occasion, list_size):
         e = SOFT_PER_CCE * level
         soft = occasion.soft_bits(SOFT_PER_CCE * candidate["cce_start"], e)
         llrs = ratematch.recover(soft, n, candidate["k"])
-        ok, payload = cached_decode(llrs, config.frozen(candidate["mask"]), n, list_size, config.sfi_rnti)
+        frozen = config.frozen(candidate["mask"])
+        positions = (1 << n) - sum(frozen[:1 << n])
+        if not INFO_BITS_MIN <= candidate["k"] <= INFO_BITS_MAX or positions != candidate["k"]:
+            outcomes.append(Outcome("failed"))
+            continue
+        ok, payload = cached_decode(llrs, frozen, n, list_size, config.sfi_rnti)
         outcomes.append(Outcome("passed" if ok else "failed", payload))
     occasion.outcomes = outcomes
 
