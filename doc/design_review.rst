@@ -112,6 +112,31 @@ covers it. Bench cases are runs of the top-level testbench
      - serious
      - An occasion whose base leaves no candidate a budget (above 43,600) walks its list as soon as the decoder is free; abandonment still follows base alone. RTL change after the freeze, made for this failing case.
      - Bench ``close_occasions`` (occasions I and J)
+   * - I1
+     - Interleaver plan: the start value of the per-path syndromes was not given. Started at the CRC register after the 24 ones, as the 1.0 CRC register was, six of six clean codewords at N = 256 and K = 100 fail; left from the previous candidate, the second of three clean candidates fails.
+     - serious
+     - Every syndrome is cleared at each decode start; the shared register alone starts after the 24 ones.
+     - Decoder unit bench (candidates in a row); every bench case
+   * - I2
+     - Interleaver plan: a mask whose information count differs from k was undefined. The plan loads the entry register from k and steps by the mask, while the model followed the mask (mask of 64 positions with k = 60 passed in the model and failed in the plan) and raised an error on a mask of over 164 positions.
+     - minor
+     - Such a candidate is decoded and reported failed, in the interface specification (section 3.5), the function specification (section 3.4), the model and the RTL.
+     - Bench ``edge_values``; model unit test
+   * - I3
+     - Interleaver plan: k outside 36 to 152 was undefined although the field holds 0 to 255. At k = 158 the entries 6 to 11 have no payload flip-flop and the hand-off shift is negative.
+     - minor
+     - Such a candidate is decoded and reported failed, as in I2.
+     - Bench ``edge_values``
+   * - I4
+     - Interleaver plan: the claim that the entry search fits the two cycles between selections had no register or exception behind it, and two selections of one leaf pair are not spaced by the text.
+     - minor
+     - The search and the constant select are a single-cycle path from the entry register with no exception (trial synthesis: 533 ps arrival at a 600 ps clock).
+     - Sign-off ``timing``
+   * - I5
+     - Interleaver plan: the README still listed the interleaver as missing, the RNTI bit was called a constant, and the plan gave no area figure.
+     - minor
+     - Texts corrected; the area of the trial synthesis is given in the specification, section 4.1.
+     - None (documents)
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
@@ -119,3 +144,11 @@ occasion, the macro area of 3,287 um2, the pin counts, the west port
 budget of 648 ps, the bank step at the slow corner, or the 10.5 mW of
 macro power. The strap pitch of the power grid is derived in the
 specification, section Power grid.
+
+The review of the interleaver plan also worked the syndrome test against
+the model's CRC check (9,600 blocks, K from 24 to 164, with and without
+bit errors) and a bit-level model of the planned registers against the
+model's decoder (668 decodes, every K from 36 to 152), and found them
+equal. It found the added decode cycles to be none and the cell estimate
+plausible (2,465 cells in a trial synthesis, utilization about 1.4 points
+higher).

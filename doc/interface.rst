@@ -114,7 +114,11 @@ occasion with no DMRS beat takes the slot that is current at its first
 beat.
 
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
-owns its soft-bit buffer until its report is sent.
+owns its soft-bit buffer until its report is sent. One case differs: an
+occasion of two beats whose first beat waits in the west slice for a
+free buffer (section 3.7) can transfer its tlast beat before the block
+takes it. Cycle 0 is then the edge at which the block takes the tlast
+beat, so the report comes more than 48,000 cycles after the handshake.
 
 An occasion has at least two beats. After the tlast handshake of an
 occasion, ``s_axis_tready`` is sampled low at edges 2 to 63, so the next
