@@ -2,10 +2,11 @@
 # test_block.py : timeline model rules on small event lists
 # =============================================================================
 
+import random
 import unittest
 
 import context  # noqa: F401
-from siaya_model import block
+from siaya_model import block, construction, polar, ratematch
 from siaya_model.block import Event
 
 CONFIG = 0x80
@@ -161,6 +162,50 @@ class WestSliceTest(unittest.TestCase):
         self.assertEqual(times[-3:-1], [times[-4] + 101, times[-4] + 102])
         ends = [occasion.end_time for time, occasion in model.log["update"]]
         self.assertEqual(ends[2], ends[0] + block.REPORT_CYCLE - block.D_MODEL + 1)
+
+
+class InformationBitsTest(unittest.TestCase):
+
+    def decode_counts(self, n, positions, k):
+        """Decoded and passed counts of one candidate whose mask holds the given
+        number of information positions and whose soft bits carry a clean
+        codeword of that many bits, announced with k."""
+        # E is at least N, so rate recovery repeats whatever k says
+        al_log2 = 0 if n == 6 else 2
+        frozen = [1] * ((1 << n) - positions) + [0] * positions
+        draw = random.Random(positions)
+        bits = [draw.randint(0, 1) for _ in range(positions - 24)]
+        coded = ratematch.match(polar.encode(bits, frozen, n, 0x1234), n, positions, 108 << al_log2)
+        soft = [-8 if bit else 8 for bit in coded] + [8] * (432 - len(coded))
+
+        events = [Event(block.OP_RESET, data=16)]
+        events += packet(0, control(num_cce=4, candidates=1))
+        events += packet(1, [block.candidate_word(0, al_log2, n - 5, 0, k)])
+        events += packet(2, construction.mask_words(frozen))
+        events.append(Event(block.OP_SLOT, delay=100, slot=3))
+        for start in range(0, 432, 12):
+            data = sum((value & 0x1F) << (5 * j) for j, value in enumerate(soft[start:start + 12]))
+            events.append(Event(block.OP_BEAT, delay=200 if start == 0 else 0, tuser=SOFT, data=data,
+                                tlast=int(start == 420)))
+        events.append(Event(block.OP_END))
+        records, model = block.run(events)
+        summary = summaries(records)[0]
+        return summary & 31, (summary >> 5) & 31
+
+    def test_k_and_mask_in_rule_pass(self):
+        for n, positions in ((6, 36), (6, 41), (8, 152)):
+            with self.subTest(positions=positions):
+                self.assertEqual(self.decode_counts(n, positions, positions), (1, 1))
+
+    def test_mask_count_other_than_k_fails(self):
+        for n, positions, k in ((6, 41, 40), (6, 36, 40), (8, 152, 151)):
+            with self.subTest(positions=positions, k=k):
+                self.assertEqual(self.decode_counts(n, positions, k), (1, 0))
+
+    def test_k_out_of_range_fails(self):
+        for n, positions in ((6, 30), (6, 35), (8, 153), (8, 160)):
+            with self.subTest(positions=positions):
+                self.assertEqual(self.decode_counts(n, positions, positions), (1, 0))
 
 
 class HazardTest(unittest.TestCase):
