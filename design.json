@@ -25,6 +25,7 @@
     "rtl/cot_dec_state.sv",
     "rtl/cot_dec_psum.sv",
     "rtl/cot_dec_select.sv",
+    "rtl/cot_dec_interleaver.sv",
     "rtl/cot_dec_crc.sv",
     "rtl/cot_dec_schedule.sv",
     "rtl/cot_polar_decoder.sv",

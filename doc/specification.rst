@@ -147,10 +147,17 @@ leaf loop.
   after the last selection, or a k outside 36 to 152 fails the candidate
   (interface specification, section 3.5).
 
-The lowest set bit and the constant select are a single-cycle path from
-the remaining register, with no timing exception. The selection step, its
-one-cycle survivor copy and the leaf loop keep their cycles, so the decode
-keeps the cycle counts of the budget above. A trial synthesis of the
+The lowest set bit, the write select and the constant select are
+single-cycle paths from the remaining register, with no timing exception.
+The entry's ``R`` constant and RNTI bit are registered one cycle ahead of
+the selection that uses them; this holds because a selection never comes
+in the cycle after a decode start or another selection, which an
+assertion in the interleaver unit and a count in the decoder unit bench
+check on every run. The choice of the final path and its pass flag are
+registered at the end of the decode, so the verdict cycle only selects
+and shifts the payload. The selection step, its one-cycle survivor copy
+and the leaf loop keep their cycles, so the decode keeps the cycle counts
+of the budget above. A trial synthesis of the
 change at 1,111 ps gave 2,465 more cells, 180 of them flip-flops, and
 about 311 um2 more area with scan flip-flops, which raises the
 utilization at the fixed outline by about 1.4 points. The per-path

@@ -150,6 +150,14 @@ command, ``dec_busy``, and for each candidate in list order a pulse
 3 abandoned), ``cand_cycles[11:0]`` and ``cand_payload[127:0]`` (bit i is
 payload bit a(i), zero above A), followed by the pulse ``occ_done``.
 
+The decoder decides information bits in interleaved order. Its
+``cot_dec_interleaver`` holds the 164-bit register of table entries still
+to come, the write select, the CRC constant and RNTI bit of the current
+entry and the shared register that ends at ``C(K)``; ``cot_dec_crc``
+holds each path's payload and syndrome (block specification, section
+4.1). A candidate whose k lies outside 36 to 152, or whose mask holds
+another number of information positions than k, ends failed.
+
 2.8 Map engine
 --------------
 

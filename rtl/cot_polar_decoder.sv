@@ -45,6 +45,8 @@ module cot_polar_decoder #(
   localparam logic [1:0]  STATUS_ABANDONED = 2'd3;
   localparam logic [16:0] DECODE_BUDGET    = 17'd2400;
   localparam logic [16:0] DECODE_DEADLINE  = 17'd46000;
+  localparam logic [7:0]  INFO_BITS_MIN    = 8'd36;
+  localparam logic [7:0]  INFO_BITS_MAX    = 8'd152;
 
   // ==========================================================================
   // Candidate loop
@@ -111,21 +113,25 @@ module cot_polar_decoder #(
   // --------------------------------------------------------------------------
   logic [LIST_SIZE-1:0]     path_active;
   logic [12*LIST_SIZE-1:0]  path_metric;
-  logic [LIST_SIZE-1:0]     crc_zero;
+  logic [LIST_SIZE-1:0]     crc_pass;
+  logic                     count_fault;
+  logic                     info_in_rule;
   logic [128*LIST_SIZE-1:0] payload;
   logic [LIST_SIZE-1:0]     final_path;
+  logic [LIST_SIZE-1:0]     chosen_path;
   logic                     final_pass;
   logic [127:0]             final_payload;
+  logic [6:0]               payload_base;
 
   // A passing path precedes every failing one, then the order is (metric, slot).
   always_comb begin
     for (int p = 0; p < LIST_SIZE; p++) begin
       logic [12:0] key;
-      key           = {!crc_zero[p], path_metric[12*p +: 12]};
+      key           = {!crc_pass[p], path_metric[12*p +: 12]};
       final_path[p] = path_active[p];
       for (int o = 0; o < LIST_SIZE; o++) begin
         logic [12:0] other;
-        other = {!crc_zero[o], path_metric[12*o +: 12]};
+        other = {!crc_pass[o], path_metric[12*o +: 12]};
         if (o < p && path_active[o] && other <= key) begin
           final_path[p] = 1'b0;
         end
@@ -136,12 +142,26 @@ module cot_polar_decoder #(
     end
   end
 
+  // A K out of rule, or a mask that holds another number of information
+  // positions, fails the candidate whatever its paths decode.
+  assign info_in_rule = (info_bits >= INFO_BITS_MIN) && (info_bits <= INFO_BITS_MAX);
+
+  // The path state is final from the edge that raises decode_done, so the
+  // choice is registered then and the verdict cycle only selects and shifts.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen_path <= '0;
+      final_pass  <= 1'b0;
+    end else if (decode_done) begin
+      chosen_path <= final_path;
+      final_pass  <= (|(final_path & crc_pass)) && info_in_rule && !count_fault;
+    end
+  end
+
   always_comb begin
-    final_pass    = 1'b0;
     final_payload = '0;
     for (int p = 0; p < LIST_SIZE; p++) begin
-      if (final_path[p]) begin
-        final_pass    = final_pass | crc_zero[p];
+      if (chosen_path[p]) begin
         final_payload = final_payload | payload[128*p +: 128];
       end
     end
@@ -170,6 +190,7 @@ module cot_polar_decoder #(
       cand_status  <= '0;
       cand_cycles  <= '0;
       cand_payload <= '0;
+      payload_base <= '0;
       occ_done     <= 1'b0;
     end else begin
       rr_start     <= 1'b0;
@@ -226,6 +247,7 @@ module cot_polar_decoder #(
             rr_al_log2   <= al_log2;
             rr_n_code    <= n_code;
             rr_k         <= info_bits;
+            payload_base <= 7'(8'd152 - info_bits);
           end
         end
 
@@ -242,12 +264,13 @@ module cot_polar_decoder #(
           end
         end
 
+        // The path payloads hold a(0) at index payload_base, 152 - K.
         LOOP_VERDICT: begin
           loop_state   <= LOOP_FETCH;
           cand_valid   <= 1'b1;
           cand_status  <= final_pass ? STATUS_PASSED : STATUS_FAILED;
           cand_cycles  <= cycle_count;
-          cand_payload <= final_payload;
+          cand_payload <= final_payload >> payload_base;
         end
 
         // Busy falls one cycle after occ_done so that the gated clock still
@@ -336,6 +359,10 @@ module cot_polar_decoder #(
   logic [LIST_SIZE*LIST_SIZE-1:0]      sel_parent;
   logic [LIST_SIZE-1:0]                sel_bit;
   logic [LIST_SIZE-1:0]                sel_valid;
+  logic [127:0]                        write_select;
+  logic [23:0]                         entry_term;
+  logic                                entry_rnti;
+  logic [23:0]                         crc_target;
 
   cot_dec_schedule u_schedule (
     .clk            (clk),
@@ -469,19 +496,35 @@ module cot_polar_decoder #(
     .beta_stage2    (beta_stage2)
   );
 
+  cot_dec_interleaver u_interleaver (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (decode_start),
+    .info_bits    (info_bits),
+    .rnti         (sfi_rnti),
+    .exec_select  (exec_select),
+    .write_select (write_select),
+    .entry_term   (entry_term),
+    .entry_rnti   (entry_rnti),
+    .crc_target   (crc_target),
+    .count_fault  (count_fault)
+  );
+
   cot_dec_crc #(
     .LIST_SIZE (LIST_SIZE)
   ) u_crc (
-    .clk         (clk),
-    .rst         (rst),
-    .start       (decode_start),
-    .info_bits   (info_bits),
-    .rnti        (sfi_rnti),
-    .exec_select (exec_select),
-    .sel_parent  (sel_parent),
-    .sel_bit     (sel_bit),
-    .crc_zero    (crc_zero),
-    .payload     (payload)
+    .clk          (clk),
+    .rst          (rst),
+    .start        (decode_start),
+    .exec_select  (exec_select),
+    .sel_parent   (sel_parent),
+    .sel_bit      (sel_bit),
+    .write_select (write_select),
+    .entry_term   (entry_term),
+    .entry_rnti   (entry_rnti),
+    .crc_target   (crc_target),
+    .crc_pass     (crc_pass),
+    .payload      (payload)
   );
 
 endmodule

@@ -16,22 +16,33 @@ SEED    ?= 1
 GENERATOR := $(HERE)/gen_vectors.py
 MODEL     := $(ROOT)/model/siaya_model/polar.py
 
-SOURCES := $(HERE)/tb_cot_polar_decoder.sv \
-           $(ROOT)/rtl/cot_dec_pe.sv \
+UNITS   := $(ROOT)/rtl/cot_dec_pe.sv \
            $(ROOT)/rtl/cot_dec_schedule.sv \
            $(ROOT)/rtl/cot_dec_bank.sv \
            $(ROOT)/rtl/cot_dec_leaf.sv \
            $(ROOT)/rtl/cot_dec_state.sv \
            $(ROOT)/rtl/cot_dec_select.sv \
            $(ROOT)/rtl/cot_dec_psum.sv \
+           $(ROOT)/rtl/cot_dec_interleaver.sv \
            $(ROOT)/rtl/cot_dec_crc.sv \
            $(ROOT)/rtl/cot_polar_decoder.sv \
-           $(ROOT)/rtl/cot_regfile_64x64.sv \
-           $(ROOT)/models/fakeregfile_64x64.v
+           $(ROOT)/rtl/cot_regfile_64x64.sv
 
-.PHONY: all two-state four-state clean
+SOURCES := $(HERE)/tb_cot_polar_decoder.sv $(UNITS) $(ROOT)/models/fakeregfile_64x64.v
 
-all: two-state
+.PHONY: all lint two-state four-state clean
+
+all: lint two-state
+
+# -----------------------------------------------------------------------------
+# Lint of the decoder at every list size
+# -----------------------------------------------------------------------------
+lint:
+	mkdir -p $(BUILD)/lint
+	for size in 2 3 4; do \
+	  verilator --lint-only -Wall -GLIST_SIZE=$$size --top-module cot_polar_decoder $(UNITS) \
+	    $(ROOT)/models/fakeregfile_64x64.v || exit 1; \
+	done 2>&1 | tee $(BUILD)/lint/lint.log; test $${PIPESTATUS[0]} -eq 0
 
 two-state: $(BUILD)/l4/run.log $(BUILD)/l2/run.log $(BUILD)/l3/run.log
 

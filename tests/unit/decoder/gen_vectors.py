@@ -12,7 +12,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from siaya_model import polar  # noqa: E402
+from siaya_model import block, polar  # noqa: E402
 
 # =============================================================================
 # Record layout, one 136-bit word a line
@@ -175,14 +175,16 @@ def final_choice(final, frozen, n, rnti):
 
 class Candidate:
 
-    def __init__(self, size, mask, llrs, cce_start=0, al_log2=0, rr_latency=RR_WORST, tag=0):
+    def __init__(self, size, mask, llrs, cce_start=0, al_log2=0, rr_latency=RR_WORST, tag=0, k=None):
         self.size       = size
         self.mask       = mask
         self.llrs       = llrs
+        self.k          = k
         self.cce_start  = cce_start
         self.al_log2    = al_log2
         self.rr_latency = rr_latency
         self.tag        = tag
+        self.status     = None
 
 
 class Occasion:
@@ -195,46 +197,95 @@ class Occasion:
         self.occ_buf    = occ_buf
         self.masks      = [[1] * 512 for _ in range(4)]
         self.candidates = []
+        self.reset_in   = None
 
-    def word(self, cand, mask_index):
+    def positions(self, cand):
+        return cand.size - sum(self.masks[cand.mask][:cand.size])
+
+    def info_bits(self, cand):
+        return self.positions(cand) if cand.k is None else cand.k
+
+    def in_rule(self, cand):
+        k = self.info_bits(cand)
+        return block.INFO_BITS_MIN <= k <= block.INFO_BITS_MAX and k == self.positions(cand)
+
+    def reset_point(self):
+        """Selections before the reset and the candidates reported before it.
+
+        The reset comes at selection reset_in[1] (from 1) of the decoded
+        candidate reset_in[0] (from 0). Every decoded candidate makes one
+        selection per information position of its mask."""
+        if self.reset_in is None:
+            return 0, 0
+        target, selection = self.reset_in
+        selections = 0
+        decoded = 0
+        for index, cand in enumerate(self.candidates):
+            if cand.status in (STATUS_PASSED, STATUS_FAILED):
+                if decoded == target:
+                    if not 1 <= selection <= self.positions(cand):
+                        raise SystemExit("reset selection %d is outside the %d positions" % (selection,
+                                                                                         self.positions(cand)))
+                    return selections + selection, index
+                selections += self.positions(cand)
+                decoded += 1
+        raise SystemExit("no decoded candidate %d to reset in" % target)
+
+    def word(self, cand):
         n_code = cand.size.bit_length() - 6
-        k = cand.size - sum(self.masks[mask_index][:cand.size])
-        return cand.cce_start | cand.al_log2 << 5 | n_code << 8 | mask_index << 11 | k << 13
+        return cand.cce_start | cand.al_log2 << 5 | n_code << 8 | cand.mask << 11 | self.info_bits(cand) << 13
 
     def lines(self, list_size, counts):
         out = []
-        out.append(record(KIND_OCCASION,
-                          self.occ_pass | self.occ_base << 24 | len(self.candidates) << 40
-                          | self.num_cce << 45 | self.rnti << 50 | self.occ_buf << 66))
-        for w in range(16):
-            value = 0
-            for b in range(128):
-                bit = 128 * w + b
-                value |= self.masks[bit // 512][bit % 512] << b
-            out.append(record(KIND_MASK, value))
-        words = [self.word(c, c.mask) for c in self.candidates]
-        for i in range(16):
-            out.append(record(KIND_CANDIDATE, words[i] if i < len(words) else 0))
-
+        results = []
         unpruned = 0
-        for cand, word in zip(self.candidates, words):
+        for cand in self.candidates:
             level = 1 << cand.al_log2
             cces = range(cand.cce_start, cand.cce_start + level)
             n = cand.size.bit_length() - 1
             frozen = self.masks[cand.mask][:cand.size]
             payload = []
             if cand.cce_start + level > self.num_cce or not any((self.occ_pass >> c) & 1 for c in cces):
-                status = STATUS_PRUNED
+                cand.status = STATUS_PRUNED
             elif self.occ_base + DECODE_BUDGET * (unpruned + 1) > DECODE_DEADLINE:
-                status = STATUS_ABANDONED
+                cand.status = STATUS_ABANDONED
                 unpruned += 1
+            elif not self.in_rule(cand):
+                unpruned += 1
+                cand.status = STATUS_FAILED
+                payload = None
             else:
                 unpruned += 1
                 ok, payload = polar.decode(cand.llrs, frozen, n, list_size, self.rnti)
-                status = STATUS_PASSED if ok else STATUS_FAILED
-            counts[(cand.size, status)] = counts.get((cand.size, status), 0) + 1
-            value = sum(bit << i for i, bit in enumerate(payload))
-            out.append(record(KIND_EXPECT, status | cand.rr_latency << 8 | cand.tag << 24 | word << 32))
+                cand.status = STATUS_PASSED if ok else STATUS_FAILED
+            results.append(payload)
+
+        reset_selections, reported = self.reset_point()
+        if self.reset_in is None:
+            reported = len(self.candidates)
+        out.append(record(KIND_OCCASION,
+                          self.occ_pass | self.occ_base << 24 | len(self.candidates) << 40
+                          | self.num_cce << 45 | self.rnti << 50 | self.occ_buf << 66
+                          | (self.reset_in is not None) << 67 | reset_selections << 68 | reported << 80))
+        for w in range(16):
+            value = 0
+            for b in range(128):
+                bit = 128 * w + b
+                value |= self.masks[bit // 512][bit % 512] << b
+            out.append(record(KIND_MASK, value))
+        words = [self.word(c) for c in self.candidates]
+        for i in range(16):
+            out.append(record(KIND_CANDIDATE, words[i] if i < len(words) else 0))
+
+        for index, (cand, word, payload) in enumerate(zip(self.candidates, words, results)):
+            status = cand.status
+            if index < reported:
+                counts[(cand.size, status)] = counts.get((cand.size, status), 0) + 1
+            # The payload of a candidate failed by rule is not checked.
+            unchecked = payload is None
+            value = sum(bit << i for i, bit in enumerate(payload or []))
+            out.append(record(KIND_EXPECT, status | cand.rr_latency << 8 | cand.tag << 24 | word << 32
+                              | unchecked << 56))
             out.append(record(KIND_PAYLOAD, value))
             if status in (STATUS_PASSED, STATUS_FAILED):
                 for address, word_value in enumerate(bank_words(cand.llrs)):
@@ -251,6 +302,9 @@ TAG_LIST_WINS = 2
 TAG_CLONES    = 3
 TAG_WORST     = 4
 TAG_LOOP      = 5
+TAG_SWEEP     = 6
+TAG_RESTART   = 7
+TAG_RULE      = 8
 
 
 def info_range(size):
@@ -271,8 +325,12 @@ def noisy_candidate(occasion, mask_index, size, snr_db, rng, **fields):
     n = size.bit_length() - 1
     frozen = occasion.masks[mask_index][:size]
     info = size - sum(frozen)
-    payload = [rng.getrandbits(1) for _ in range(info - 24)]
-    codeword = polar.encode(payload, frozen, n, occasion.rnti)
+    if info > len(polar.INTERLEAVER_MAX):
+        # beyond the interleaver table, so no DCI codeword exists
+        codeword = [rng.getrandbits(1) for _ in range(size)]
+    else:
+        payload = [rng.getrandbits(1) for _ in range(info - 24)]
+        codeword = polar.encode(payload, frozen, n, occasion.rnti)
     return Candidate(size, mask_index, channel(codeword, snr_db, rng), **fields)
 
 
@@ -406,6 +464,157 @@ def loop_occasions(rng):
     return occasions
 
 
+def sweep_occasions(rng, info_counts):
+    """Every K of info_counts once, four to an occasion, on every code length that holds it."""
+    occasions = []
+    lengths = [size for size in CODE_LENGTHS if size >= 64]
+    for first in range(0, len(info_counts), 4):
+        occasion = Occasion(rng.getrandbits(16), occ_buf=rng.getrandbits(1))
+        for m, k in enumerate(info_counts[first:first + 4]):
+            fitting = [size for size in lengths if size >= k + 8]
+            size = fitting[(first // 4 + m) % len(fitting)]
+            occasion.masks[m] = make_mask(size, k, rng.choice(["weight", "random", "pairs"]), rng)
+            occasion.candidates.append(noisy_candidate(occasion, m, size, rng.choice([1, 3, 6, 9]), rng,
+                                                       tag=TAG_SWEEP, cce_start=rng.randrange(24)))
+        occasions.append(occasion)
+    return occasions
+
+
+def edge_occasions(rng):
+    """K = 36 and the largest K of every code length, clean and noisy."""
+    occasions = []
+    for size in CODE_LENGTHS[1:]:
+        occasion = Occasion(rng.getrandbits(16))
+        largest = min(152, size)
+        for m, (k, style) in enumerate([(36, "weight"), (largest, "weight"), (36, "random"), (largest, "pairs")]):
+            occasion.masks[m] = make_mask(size, k, style, rng)
+        for snr in (9, 2, -1):
+            for m in range(4):
+                occasion.candidates.append(noisy_candidate(occasion, m, size, snr, rng, tag=TAG_SWEEP,
+                                                           cce_start=rng.randrange(24)))
+        occasions.append(occasion)
+    return occasions
+
+
+def restart_occasions(rng):
+    """Resets within a decode and abandoned candidates, each followed by good candidates."""
+    occasions = []
+
+    def occasion_of(sizes_and_counts, snr=6, **fields):
+        occasion = Occasion(rng.getrandbits(16), **fields)
+        for m, (size, k) in enumerate(sizes_and_counts):
+            occasion.masks[m] = make_mask(size, k, "weight", rng)
+        for m, (size, k) in enumerate(sizes_and_counts):
+            occasion.candidates.append(noisy_candidate(occasion, m, size, snr, rng, tag=TAG_RESTART,
+                                                       rr_latency=rng.randint(size // 8 + 1, 200)))
+        return occasion
+
+    # reset at the first, a middle and the last selection of a candidate
+    for target, selection, sizes in [(0, 1, [(512, 152), (64, 36)]),
+                                     (1, 77, [(256, 100), (512, 152), (128, 64)]),
+                                     (0, 140, [(256, 140), (128, 40)]),
+                                     (1, 36, [(128, 60), (64, 36), (512, 120)])]:
+        occasion = occasion_of(sizes)
+        occasion.reset_in = (target, selection)
+        occasions.append(occasion)
+        occasions.append(occasion_of([(256, 36), (512, 152), (64, 50)]))
+
+    # every candidate abandoned, then a good one of another K
+    occasions.append(occasion_of([(512, 152), (256, 120)], occ_base=0xFFFF))
+    occasions.append(occasion_of([(128, 37), (512, 151)]))
+    return occasions
+
+
+def crc_register(bits):
+    register = 0
+    for x in bits:
+        feedback = x ^ ((register >> 23) & 1)
+        register = (register << 1) & 0xFFFFFF
+        if feedback:
+            register ^= polar.CRC_GENERATOR
+    return register
+
+
+def count_slip_candidate(occasion, mask_index, size, k, rng):
+    """A clean codeword that passes the syndrome test of the function
+    specification, section 3.4, when the information bits take the pattern
+    entries of k in mask order and C is taken after one step per position,
+    as a decoder that follows the mask would do without the count rule."""
+    n = size.bit_length() - 1
+    frozen = occasion.masks[mask_index][:size]
+    positions = polar.information_positions(frozen, n)
+    entries = [p for p in polar.INTERLEAVER_MAX if p >= len(polar.INTERLEAVER_MAX) - k][:len(positions)]
+    terms = [crc_register([1] + [0] * (163 - p)) for p in entries]
+    target = crc_register([1] * 24 + [0] * len(positions))
+    for p, term in zip(entries, terms):
+        if p >= 148 and (occasion.rnti >> (163 - p)) & 1:
+            target ^= term
+
+    # random bits, then flip a subset whose terms sum to what is left
+    bits = [rng.getrandbits(1) for _ in positions]
+    residual = target
+    for bit, term in zip(bits, terms):
+        if bit:
+            residual ^= term
+    basis = {}
+    for index, term in enumerate(terms):
+        combination = 1 << index
+        for top in sorted(basis, reverse=True):
+            if (term >> top) & 1:
+                term ^= basis[top][0]
+                combination ^= basis[top][1]
+        if term:
+            basis[term.bit_length() - 1] = (term, combination)
+    flips = 0
+    for top in sorted(basis, reverse=True):
+        if (residual >> top) & 1:
+            residual ^= basis[top][0]
+            flips ^= basis[top][1]
+    if residual:
+        raise SystemExit("no count slip codeword for N = %d, k = %d" % (size, k))
+    bits = [bit ^ ((flips >> index) & 1) for index, bit in enumerate(bits)]
+
+    u = [0] * size
+    for position, bit in zip(positions, bits):
+        u[position] = bit
+    return Candidate(size, mask_index, channel(polar.transform(u), 12, rng), tag=TAG_RULE, k=k,
+                     cce_start=rng.randrange(24))
+
+
+def rule_occasions(rng):
+    """Candidates failed by rule, each beside good candidates decoded after it."""
+    occasions = []
+    cases = [
+        # (N, positions of the mask, k field)
+        [(256, 100, 101), (256, 100, 100), (256, 100, 99), (512, 152, 152)],
+        [(64, 35, 35), (64, 36, 36), (256, 153, 153), (256, 152, 152)],
+        [(128, 40, 0), (512, 120, 120), (512, 200, 200), (128, 64, 64)],
+        [(512, 255, 255), (256, 36, 36), (512, 170, 164), (256, 140, 139)],
+        [(512, 152, 153), (512, 152, 152), (64, 60, 36), (64, 36, 60)],
+    ]
+    for case in cases:
+        occasion = Occasion(rng.getrandbits(16))
+        for m, (size, positions, k) in enumerate(case):
+            occasion.masks[m] = make_mask(size, positions, "weight", rng)
+            occasion.candidates.append(noisy_candidate(occasion, m, size, 9, rng, tag=TAG_RULE, k=k,
+                                                       cce_start=rng.randrange(24)))
+        occasions.append(occasion)
+
+    # Count slips: only the count rule fails these, each beside a good candidate.
+    for case in [[(256, 100, 101), (256, 100, 99), (512, 160, 152), (256, 120, 120)],
+                 [(128, 40, 60), (64, 60, 36), (512, 152, 151), (128, 64, 64)]]:
+        occasion = Occasion(rng.getrandbits(16))
+        for m, (size, positions, k) in enumerate(case):
+            occasion.masks[m] = make_mask(size, positions, "random", rng)
+            if k == positions:
+                occasion.candidates.append(noisy_candidate(occasion, m, size, 6, rng, tag=TAG_RULE,
+                                                           cce_start=rng.randrange(24)))
+            else:
+                occasion.candidates.append(count_slip_candidate(occasion, m, size, k, rng))
+        occasions.append(occasion)
+    return occasions
+
+
 # =============================================================================
 # Main
 # =============================================================================
@@ -420,11 +629,15 @@ def main():
 
     rng = random.Random(args.seed)
     if args.set == "short":
-        occasions = every_length_occasions(rng, [3]) + loop_occasions(rng)[:2]
+        occasions = (every_length_occasions(rng, [3]) + loop_occasions(rng)[:2]
+                     + sweep_occasions(rng, [36, 37, 99, 140, 141, 152]) + restart_occasions(rng)[:2])
+        rules = rule_occasions(rng)
+        occasions += rules[:2] + rules[-2:]
     else:
         occasions = (loop_occasions(rng) + every_length_occasions(rng, [-1, 1, 3, 6])
                      + searched_occasions(rng, args.list_size, 1500) + worst_occasions(rng)
-                     + random_occasions(rng, 12))
+                     + random_occasions(rng, 12) + sweep_occasions(rng, list(range(36, 153)))
+                     + edge_occasions(rng) + restart_occasions(rng) + rule_occasions(rng))
 
     counts = {}
     lines = ["// generated by tests/unit/decoder/gen_vectors.py, do not edit"]

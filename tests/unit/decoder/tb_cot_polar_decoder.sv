@@ -20,6 +20,7 @@ module tb_cot_polar_decoder;
   localparam logic [1:0]  STATUS_PASSED    = 2'd1;
   localparam logic [1:0]  STATUS_PRUNED    = 2'd2;
   localparam int          BUDGET           = 2400;
+  localparam int          RESET_CYCLES     = 16;
 
   // ==========================================================================
   // Device under test
@@ -92,6 +93,21 @@ module tb_cot_polar_decoder;
   int cycle;
   int collisions;
   int crossings;
+  int last_select;
+  int close_selects;
+
+  // The interleaver terms are registered one cycle ahead, which needs every
+  // selection to follow a decode start or another selection by two cycles.
+  always @(posedge clk) begin
+    if (rst) begin
+      last_select <= -2;
+    end else if (dut.decode_start || dut.exec_select) begin
+      if (dut.exec_select && cycle - last_select < 2) begin
+        close_selects <= close_selects + 1;
+      end
+      last_select <= cycle;
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -119,11 +135,14 @@ module tb_cot_polar_decoder;
   int           max_decode  [5];
   int           loop_checked;
   int           loop_wrong;
+  int           rule_checked;
+  int           resets;
   int           errors;
 
   logic [1:0]   expect_status  [16];
   logic [127:0] expect_payload [16];
   logic [20:0]  expect_word    [16];
+  logic         expect_any     [16];
   int           expect_latency [16];
   int           expect_llr     [16];
   int           candidates;
@@ -137,6 +156,32 @@ module tb_cot_polar_decoder;
     if (errors <= 20) begin
       $display("MISMATCH cycle %0d: %s", cycle, message);
     end
+  endtask
+
+  // ==========================================================================
+  // Reset within a decode
+  // ==========================================================================
+  task automatic reset_in_decode(input int next_cand, input int reported);
+    if (next_cand != reported) begin
+      fail($sformatf("%0d candidates reported before the reset, %0d expected", next_cand, reported));
+    end
+    rst        = 1'b1;
+    chan_wr_en = 1'b0;
+    rr_done    = 1'b0;
+    repeat (RESET_CYCLES) begin
+      @(negedge clk);
+      if (cand_valid || occ_done || rr_start) begin
+        fail("decoder output during reset");
+      end
+    end
+    rst = 1'b0;
+    repeat (2) begin
+      @(negedge clk);
+      if (dec_busy || cand_valid || occ_done || rr_start) begin
+        fail("decoder active after reset");
+      end
+    end
+    resets++;
   endtask
 
   // ==========================================================================
@@ -154,15 +199,22 @@ module tb_cot_polar_decoder;
     bit   finished;
     int   measured;
     int   n;
+    bit   reset_wanted;
+    int   reset_selections;
+    int   reported;
+    int   selections;
 
     // configuration
-    occ_pass       = vectors[ptr][23:0];
-    occ_base       = vectors[ptr][39:24];
-    candidates     = int'(vectors[ptr][44:40]);
-    num_cce        = vectors[ptr][49:45];
-    sfi_rnti       = vectors[ptr][65:50];
-    occ_buf        = vectors[ptr][66];
-    num_candidates = 5'(candidates);
+    occ_pass         = vectors[ptr][23:0];
+    occ_base         = vectors[ptr][39:24];
+    candidates       = int'(vectors[ptr][44:40]);
+    num_cce          = vectors[ptr][49:45];
+    sfi_rnti         = vectors[ptr][65:50];
+    occ_buf          = vectors[ptr][66];
+    reset_wanted     = vectors[ptr][67];
+    reset_selections = int'(vectors[ptr][79:68]);
+    reported         = int'(vectors[ptr][84:80]);
+    num_candidates   = 5'(candidates);
     ptr++;
     for (int w = 0; w < 16; w++) begin
       if (vectors[ptr][135:128] != KIND_MASK) begin
@@ -185,6 +237,7 @@ module tb_cot_polar_decoder;
       expect_status[c]  = vectors[ptr][1:0];
       expect_latency[c] = int'(vectors[ptr][23:8]);
       expect_word[c]    = vectors[ptr][52:32];
+      expect_any[c]     = vectors[ptr][56];
       expect_payload[c] = vectors[ptr + 1][127:0];
       ptr += 2;
       expect_llr[c] = ptr;
@@ -207,10 +260,21 @@ module tb_cot_polar_decoder;
     rr_words    = 0;
     rr_sent     = 0;
     finished    = 1'b0;
+    selections  = 0;
 
     while (!finished) begin
       if (cycle - started > OCCASION_TIMEOUT) begin
         $fatal(1, "occasion timed out at cycle %0d", cycle);
+      end
+
+      // The reset is asserted in the cycle of the selection that it counts,
+      // so that selection is lost.
+      if (dut.exec_select) begin
+        selections++;
+      end
+      if (reset_wanted && selections == reset_selections) begin
+        reset_in_decode(next_cand, reported);
+        return;
       end
       if (!dec_busy) begin
         fail("dec_busy low during the occasion");
@@ -245,11 +309,11 @@ module tb_cot_polar_decoder;
           rr_words  = 1 << (int'(expect_word[rr_cand][10:8]) + 2);
           rr_sent   = 0;
           next_decode++;
-          if ({rr_k, rr_n_code, rr_al_log2, rr_cce_start} != {expect_word[rr_cand][20:13],
+          if ({rr_k, rr_n_code, rr_al_log2, rr_cce_start} !== {expect_word[rr_cand][20:13],
                                                                expect_word[rr_cand][10:0]}) begin
             fail($sformatf("rr command fields of candidate %0d", rr_cand));
           end
-          if (rr_buf != occ_buf) begin
+          if (rr_buf !== occ_buf) begin
             fail("rr_buf");
           end
         end
@@ -263,7 +327,8 @@ module tb_cot_polar_decoder;
           n = size_index(expect_word[next_cand]);
           if (expect_status[next_cand] < STATUS_PRUNED) begin
             measured = cycle - rr_t0;
-            if (cand_status != expect_status[next_cand] || cand_payload != expect_payload[next_cand]) begin
+            if (cand_status !== expect_status[next_cand]
+                || (!expect_any[next_cand] && cand_payload !== expect_payload[next_cand])) begin
               fail($sformatf("candidate %0d N %0d status %0d/%0d payload %h/%h", next_cand, 32 << n,
                              cand_status, expect_status[next_cand], cand_payload, expect_payload[next_cand]));
               wrong[n]++;
@@ -272,6 +337,9 @@ module tb_cot_polar_decoder;
               wrong[n]++;
             end
             checked[n]++;
+            if (expect_any[next_cand]) begin
+              rule_checked++;
+            end
             if (measured > max_cycles[n]) begin
               max_cycles[n] = measured;
             end
@@ -279,8 +347,8 @@ module tb_cot_polar_decoder;
               max_decode[n] = measured - expect_latency[next_cand];
             end
           end else begin
-            if (cand_status != expect_status[next_cand] || cand_payload != expect_payload[next_cand]
-                || cand_cycles != '0) begin
+            if (cand_status !== expect_status[next_cand] || cand_payload !== expect_payload[next_cand]
+                || cand_cycles !== '0) begin
               fail($sformatf("candidate %0d status %0d expected %0d", next_cand, cand_status,
                              expect_status[next_cand]));
               loop_wrong++;
@@ -330,10 +398,13 @@ module tb_cot_polar_decoder;
     end
     loop_checked   = 0;
     loop_wrong     = 0;
+    rule_checked   = 0;
+    resets         = 0;
     errors         = 0;
     cycle          = 0;
     collisions     = 0;
     crossings      = 0;
+    close_selects  = 0;
     occ_start      = 1'b0;
     occ_pass       = '0;
     occ_base       = '0;
@@ -372,9 +443,15 @@ module tb_cot_polar_decoder;
       total_bad += wrong[n];
     end
     $display("decoder L=%0d loop: %0d pruned or abandoned checked, %0d wrong", LIST_SIZE, loop_checked, loop_wrong);
-    $display("decoder L=%0d stage-3 collisions %0d, cross-slot survivors %0d", LIST_SIZE, collisions, crossings);
+    $display("decoder L=%0d rule: %0d candidates failed by K or mask count, payload unchecked", LIST_SIZE,
+             rule_checked);
+    $display("decoder L=%0d stage-3 collisions %0d, cross-slot survivors %0d, resets in a decode %0d", LIST_SIZE,
+             collisions, crossings, resets);
     if (collisions == 0 || crossings == 0) begin
       fail("collision or cross-slot case not exercised");
+    end
+    if (close_selects != 0) begin
+      fail($sformatf("%0d selections within two cycles of the last selection or start", close_selects));
     end
     if (errors != 0 && total_bad == 0) begin
       total_bad = errors;
