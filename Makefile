@@ -71,8 +71,8 @@ floorplan_INPUTS     = $(SYNTH_NETLIST) $(SDC_FUNC) flow/common.tcl flow/floorpl
                        flow/power_grid.tcl flow/scan_swap.tcl
 floorplan_SETTINGS   = CORE_WIDTH CORE_HEIGHT CORE_MARGIN BUFFER_COLUMN_X DECODER_WEST_X \
                        DECODER_EAST_X CHANNEL_BANK MACRO_HALO TAP_DISTANCE ROW_MIN_WIDTH TAP_CELL \
-                       PIN_LAYER_H PIN_LAYER_V PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET PDN_M8_WIDTH \
-                       PDN_M8_ROWS PDN_MACRO_PITCH SCAN_CHAINS
+                       PIN_LAYER_H PIN_LAYER_V PIN_PITCH PIN_GROUPS PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET \
+                       PDN_M8_WIDTH PDN_M8_ROWS PDN_MACRO_PITCH SCAN_CHAINS
 floorplan_VERSION    = $(PNR_VERSION)
 
 place_INPUTS         = $(FLOORPLAN_DB) $(SDC_FUNC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
@@ -274,7 +274,7 @@ $(CHECK_DIR)/spoiled.fail: $(FLOW_DIR)/check.sig
 	    > $(CHECK_DIR)/spoil.log 2>&1
 	! CHECK_DB=$(CHECK_DIR)/spoiled.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CHECK_DIR)/spoiled.log 2>&1
 	@for item in "orientation R0" "s_axis_tvalid" "chain 0" "overlapping macros" "supply pins off" "die at" \
-	    "core at"; do \
+	    "core at" "m_axis pins out of name order" "drs pin pitch" "tim first pin"; do \
 	    grep -q "^FAIL.*$$item" $(CHECK_DIR)/spoiled.log || { echo "spoiled copy passed: $$item"; exit 1; }; \
 	done
 	@grep "^FAIL" $(CHECK_DIR)/spoiled.log

@@ -89,6 +89,33 @@ offset 0.012 um from the top's origin).
 Pins
 ====
 
+The west and east signal pins are placed by the floorplan stage at fixed
+positions, in four groups, and do not move when the block is rebuilt.
+Each group is contiguous on M4 at a pitch of 0.192 um (four M4 tracks),
+with its ports in dictionary order of their names from south to north in
+R0: every bus runs from bit 0 upward, followed by its single-bit ports
+in the order of their names. In MX the order runs from north to south.
+Positions are pin centres from the block's origin in R0. The floorplan
+check of every build holds each pin's edge, layer, order, pitch and
+position. The derivation of the spans is in the block specification,
+section 10.1.
+
+.. table:: Signal pin groups
+
+   ==========  =====  =====  ====  ==================  =====================================================
+   Group       Edge   Layer  Pins  y span (um)         Order, south to north
+   ==========  =====  =====  ====  ==================  =====================================================
+   s_axis_*    west   M4     75    27.276 to 41.484    tdata[0] to tdata[63], tlast, tready, tuser[0] to
+                                                       tuser[7], tvalid
+   tim_*       west   M4     7     41.676 to 42.828    tim_slot_num[0] to [4], tim_slot_stb, tim_sym_stb
+   drs_*       west   M4     34    43.932 to 50.268    drs_tdata[0] to drs_tdata[31], drs_tready, drs_tvalid
+   m_axis_*    east   M4     67    49.116 to 61.788    tdata[0] to tdata[63], tlast, tready, tvalid
+   ==========  =====  =====  ====  ==================  =====================================================
+
+Pin k of a group (k from 0, in the order above) lies at the first y plus
+0.192 k um; ``s_axis_tvalid``, for example, at 41.484 um and
+``m_axis_tready`` at 61.596 um.
+
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
 given against the clock edge at ``clk_core`` in run clean-1, for mode
 func at SS, and in parentheses at FF. The budgets behind them are 430 ps

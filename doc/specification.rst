@@ -340,6 +340,58 @@ west edge, the east stream on the east edge, the scan ports on the south
 edge, and ``clk_core`` and ``rst_core_n`` at the middle of the north edge.
 Signals route on M1 to M7.
 
+10.1 Signal pins
+----------------
+
+The 183 west and east signal pins are placed by the floorplan stage at
+fixed positions, so the abstract does not change with the netlist. Each
+interface is one contiguous group on M4, the kit's horizontal pin layer,
+with its ports in dictionary order of their names from south to north:
+every bus runs in bit order from bit 0, and the single-bit ports follow
+it in the order of their names (for the west stream ``tdata[0..63]``,
+``tlast``, ``tready``, ``tuser[0..7]``, ``tvalid``). The stage finds the
+ports of a group by query, stops if a group matches no port or a position
+is off the M4 track grid, and stops if any signal port is left without a
+pin. Clock, reset and scan pins stay where section 10 places them.
+
+The pitch is 0.192 um, four M4 tracks. It leaves three free tracks
+between two pins, so the router can leave each pin on M4 or drop to M3
+without blocking its neighbours, and the widest group, 75 pins, takes
+14.2 um of the 130 um edge.
+
+The spans follow where the registers sit. A placement of the netlist of
+this release with the pins left to the pin placer (run pins-0) was read
+by ``scripts/pin_spans.tcl``, which follows each port through buffers to
+the flip-flops that it meets first. Each group is centred on the median y
+of those flip-flops and rounded down to the track grid. The three west
+groups then abut or stand apart without overlap, so none was moved.
+
+.. table:: Signal pin groups (placement of run pins-0)
+
+   ==========  =====  =====  ==========  ===============  ======  ==================
+   Group       Edge   Pins   Registers   Registers y      Median  Pins y (um)
+                                         (um)             y (um)
+   ==========  =====  =====  ==========  ===============  ======  ==================
+   s_axis_*    west   75     75          21.7 to 52.0     34.4    27.276 to 41.484
+   tim_*       west   7      7           40.4 to 43.3     42.3    41.676 to 42.828
+   drs_*       west   34     6           45.0 to 49.3     47.1    43.932 to 50.268
+   m_axis_*    east   67     66          38.2 to 73.3     55.5    49.116 to 61.788
+   ==========  =====  =====  ==========  ===============  ======  ==================
+
+The DRS report meets six flip-flops, for ``drs_tdata[3:0]``, ``drs_tvalid``
+and ``drs_tready``: its other 28 data bits are not read, and they keep
+their place in the group so that the bus stays in bit order. The
+flip-flops of the strobes and the DRS report sit at x of about 114 and
+137 um, beside the timebase and map engine that they serve, so their
+pins lie at the y of those flip-flops and the wire crosses the west band.
+
+The plan was judged at placement and global route against run pins-0,
+with the same netlist and settings (runs record pins). After the tree
+the worst setup and hold slack were equal within 0.1 ps; at global route
+the worst setup slack was 10.7 ps lower, on a path inside DMRS search
+that no port touches, and every port path kept at least 94 ps of setup
+and 15 ps of hold slack. No span was moved.
+
 11 Power grid
 =============
 

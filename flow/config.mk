@@ -77,6 +77,16 @@ export ROW_MIN_WIDTH     := 5.0
 export PIN_LAYER_H       := M4
 export PIN_LAYER_V       := M5
 
+# Signal pin groups: ports, edge and y of the first pin in um. Each group runs north at
+# one pitch of four M4 tracks, centred on the median y of the registers that its ports
+# meet first in a placement with the pins left to the pin placer (run pins-0, read by
+# scripts/pin_spans.tcl; block specification, section 10.1).
+export PIN_PITCH         := 0.192
+export PIN_GROUPS        := s_axis_* west 27.276 \
+                            tim_*    west 41.676 \
+                            drs_*    west 43.932 \
+                            m_axis_* east 49.116
+
 # Power grid
 # The M9 pitch puts both supplies over every row piece between macros; the 2% drop
 # budget alone would allow three times that pitch. An M8 strap runs between two rails

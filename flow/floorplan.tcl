@@ -149,9 +149,6 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
 
-set_io_pin_constraint -region left:*  -pin_names [port_names {s_axis_* drs_* tim_*}]
-set_io_pin_constraint -region right:* -pin_names [port_names {m_axis_*}]
-
 # Clock and reset sit in the middle of the north edge.
 set layer  $::env(PIN_LAYER_V)
 set middle [expr {$die_x1 / 2}]
@@ -168,7 +165,59 @@ for {set i 0} {$i < $chains} {incr i} {
 }
 place_pin -pin_name scan_en -layer $layer -location [list $middle 0] -force_to_die_boundary
 
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+# Signal pin groups
+# A group runs north from its first pin at one pitch, with its ports in dictionary order
+# of their names, so that every bus lies in bit order. The pin placer would move these
+# pins with the netlist, so each one is placed and fixed here.
+set pin_layer    [[ord::get_db_tech] findLayer $::env(PIN_LAYER_H)]
+set track_grid   [[$block findTrackGrid $pin_layer] getGridPatternY 0]
+set track_origin [lindex $track_grid 0]
+set track_step   [lindex $track_grid 2]
+
+# A length in um to database units, stopping where it is off the track grid from origin
+proc track_units {name value origin} {
+    if {![string is double -strict $value]} {
+        error "Floorplan: $name = '$value' is not a length in um"
+    }
+    set units [expr {round($value * $::dbu)}]
+    if {abs($units - $value * $::dbu) > 1e-6 || ($units - $origin) % $::track_step != 0} {
+        error [format "Floorplan: %s = %s um is off the %s track grid (offset %.3f um, pitch %.3f um)" \
+                   $name $value $::env(PIN_LAYER_H) [expr {$::track_origin / $::dbu}] [expr {$::track_step / $::dbu}]]
+    }
+    return $units
+}
+
+set pitch [track_units PIN_PITCH $::env(PIN_PITCH) 0]
+foreach {pattern edge first} $::env(PIN_GROUPS) {
+    if {$edge ni {west east}} {
+        error "Floorplan: pin group $pattern has edge '$edge', not west or east"
+    }
+    set ports [lsort -dictionary [port_names $pattern]]
+    if {[llength $ports] == 0} {
+        error "Floorplan: pin group $pattern matches no port"
+    }
+    set x     [expr {$edge eq "west" ? 0 : $die_x1}]
+    set start [track_units "first pin of $pattern" $first $track_origin]
+    set y     $start
+    foreach port $ports {
+        place_pin -pin_name $port -layer $::env(PIN_LAYER_H) -location [list $x [expr {$y / $dbu}]] \
+            -force_to_die_boundary
+        incr y $pitch
+    }
+    puts [format "Floorplan: %d pins %s on the %s edge, y %.3f to %.3f um" [llength $ports] $pattern $edge \
+              [expr {$start / $dbu}] [expr {($y - $pitch) / $dbu}]]
+}
+
+# A port that no group names would be left to the pin placer.
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+        lappend unplanned [$bterm getName]
+    }
+}
+if {[llength $unplanned]} {
+    error "Floorplan: ports without a planned pin: [lrange $unplanned 0 9]"
+}
 
 # -----------------------------------------------------------------------------
 # Taps

@@ -78,3 +78,44 @@ report_checks -path_delay max -scenes func_slow -group_path_count 10 -endpoint_p
     -fields {fanout capacitance slew} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -scenes {func_fast shift_fast} -group_path_count 10 \
     -endpoint_path_count 1 -fields {fanout slew} -digits 1 > $out/hold.rpt
+
+# -----------------------------------------------------------------------------
+# Port paths by pin group
+# -----------------------------------------------------------------------------
+# Worst setup slack at func_slow and hold slack at func_fast of the paths that start at
+# a group's inputs or end at its outputs, so that a pin plan can be judged by them.
+set ports_file [open $out/ports.rpt w]
+puts $ports_file [format "%-10s %-4s %6s %12s %12s  %s" group dir ports "setup (ps)" "hold (ps)" \
+                      "worst setup end"]
+foreach pattern {tim_* drs_* s_axis_* m_axis_*} {
+    set inputs  {}
+    set outputs {}
+    foreach port [get_ports $pattern] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    foreach {dir ports option} [list in $inputs -from out $outputs -to] {
+        if {[llength $ports] == 0} {
+            continue
+        }
+        set setup [find_timing_paths -path_delay max -scenes func_slow $option $ports -group_path_count 1]
+        set hold  [find_timing_paths -path_delay min -scenes func_fast $option $ports -group_path_count 1]
+        set setup_text -
+        set hold_text  -
+        set where      "no timed path"
+        if {[llength $setup]} {
+            set setup_text [format %.1f [get_property [lindex $setup 0] slack]]
+            set where [expr {$dir eq "in" ? [get_full_name [get_property [lindex $setup 0] endpoint]] \
+                                          : [get_full_name [get_property [lindex $setup 0] startpoint]]}]
+        }
+        if {[llength $hold]} {
+            set hold_text [format %.1f [get_property [lindex $hold 0] slack]]
+        }
+        puts $ports_file [format "%-10s %-4s %6d %12s %12s  %s" $pattern $dir [llength $ports] $setup_text \
+                              $hold_text $where]
+    }
+}
+close $ports_file

@@ -30,6 +30,9 @@ macros against the core of 22,882 um2.
              fixed outline
    route-5   6db0a27, no-budget walk  sign-off timing  +49.5    0      +10.8    0         0    9,972 um2, 57.9%
    clean-1   826b776, clean checkout  whole sign-off   +49.5    0      +10.8    0         0    9,972 um2, 57.9%
+   pins-0    23e3832, pins left to    global route     +32.1    0      +13.3    0         n/a  n/a, 59.4%
+             the pin placer
+   pins-1    planned pins             global route     +21.4    0      +13.0    0         n/a  n/a, 59.5%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -46,6 +49,10 @@ mutants in the pending list makes the verdicts of route-4 and clean-1
 SIGNOFF OPEN. route-5 was built in the working tree from the same inputs
 as clean-1, and its DEF is the same file. clean-1 is the release run,
 made with ``make signoff`` in a fresh clone with an empty build folder.
+
+pins-0 and pins-1 compare the pin placer with the planned signal pins at
+placement and global route, on the netlist of release 1.1; they are
+described in pins.rst. Their slack is the flow's own at global route.
 
 The mutants-only runs mut-a1 and mut-a3 and the attempts at the mutants
 bar are recorded in mutants-attempts.rst.

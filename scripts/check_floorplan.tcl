@@ -17,9 +17,15 @@ set top_signal_layer     M7
 set tap_distance_max     30.0
 set supply_layers        {M1 M2 M8 M9}
 set macro_grid_layers    {M4 M5 M6 M7}
+set pin_layer            M4
+set pin_pitch            0.192
+set pin_groups {
+    s_axis  s_axis_*  west  75  27.276
+    tim     tim_*     west   7  41.676
+    drs     drs_*     west  34  43.932
+    m_axis  m_axis_*  east  67  49.116
+}
 set pin_sides {
-    west  {s_axis_* drs_* tim_*}
-    east  {m_axis_*}
     south {scan_*}
     north {clk_core rst_core_n}
 }
@@ -228,6 +234,69 @@ foreach {band x0 x1} $bands {
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
+# Each signal pin group lies on its edge and layer, with its ports in dictionary order of
+# their names from south to north, at one pitch from the first position of the plan.
+set pitch_units [expr {round($pin_pitch * $dbu)}]
+set planned     {}
+foreach {group pattern side count first} $pin_groups {
+    set pins {}
+    set off  {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name]} {
+            continue
+        }
+        lappend planned $name
+        set boxes {}
+        foreach pin [$bterm getBPins] {
+            lappend boxes {*}[$pin getBoxes]
+        }
+        if {[llength $boxes] != 1} {
+            lappend off "$name in [llength $boxes] shapes"
+            continue
+        }
+        set box   [lindex $boxes 0]
+        set layer [[$box getTechLayer] getName]
+        set edge  [expr {$side eq "west" ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax]}]
+        if {!$edge || $layer ne $pin_layer} {
+            lappend off [format "%s on %s at (%.3f, %.3f)" $name $layer [um [$box xMin]] [um [$box yMin]]]
+        }
+        lappend pins [list $name [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    report [expr {[llength $pins] == $count && [llength $off] == 0}] \
+        "[llength $pins] $group pins on the $side edge on $pin_layer, target $count[expr {[llength $off] ? ", off: [lrange $off 0 4]" : ""}]"
+    if {[llength $pins] == 0} {
+        continue
+    }
+
+    set by_name [lsort -dictionary -index 0 $pins]
+    set swapped {}
+    for {set i 1} {$i < [llength $by_name]} {incr i} {
+        lassign [lindex $by_name [expr {$i - 1}]] below y_below
+        lassign [lindex $by_name $i] name y
+        if {$y <= $y_below} {
+            lappend swapped [format "%s at y %.3f, %s at %.3f" $below [um $y_below] $name [um $y]]
+        }
+    }
+    report [expr {[llength $swapped] == 0}] [expr {[llength $swapped] ? \
+        "$group pins out of name order: [join [lrange $swapped 0 2] {; }]" : "$group pins in name order from south to north"}]
+
+    set by_y  [lsort -integer -index 1 $pins]
+    set gaps  {}
+    for {set i 1} {$i < [llength $by_y]} {incr i} {
+        lappend gaps [expr {[lindex $by_y $i 1] - [lindex $by_y [expr {$i - 1}] 1]}]
+    }
+    set gaps [lsort -integer -unique $gaps]
+    set pitch_text [join [lsort -unique [lmap gap [list [lindex $gaps 0] [lindex $gaps end]] {
+        format %.3f [um $gap]
+    }]] " to "]
+    report [expr {$gaps eq [list $pitch_units]}] "$group pin pitch [expr {[llength $gaps] ? $pitch_text : "none"}] um, target $pin_pitch"
+
+    set lowest [lindex $by_y 0 1]
+    report [expr {$lowest == round($first * $dbu)}] [format "%s first pin at y %.3f um, target %s" $group [um $lowest] $first]
+}
+
+# Clock, reset and scan pins
 set die_width [um [$die dx]]
 set top_level [[[[ord::get_db] getTech] findLayer $top_signal_layer] getRoutingLevel]
 foreach {side patterns} $pin_sides {
@@ -244,11 +313,10 @@ foreach {side patterns} $pin_sides {
         if {!$hit || [$bterm getSigType] in {POWER GROUND}} {
             continue
         }
+        lappend planned $name
         incr count
         set box [$bterm getBBox]
         switch $side {
-            west  { set ok [expr {[$box xMin] == [$die xMin]}] }
-            east  { set ok [expr {[$box xMax] == [$die xMax]}] }
             south { set ok [expr {[$box yMin] == [$die yMin]}] }
             north {
                 set centre [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
@@ -270,6 +338,15 @@ foreach {side patterns} $pin_sides {
     report [expr {$count > 0 && [llength $wrong] == 0}] \
         "$count pins on the $side edge ([join $patterns {, }])[expr {[llength $wrong] ? ", off: [lrange $wrong 0 4]" : ""}]"
 }
+
+set unplanned {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $planned} {
+        lappend unplanned [$bterm getName]
+    }
+}
+report [expr {[llength $unplanned] == 0}] \
+    "[llength $unplanned] signal pins outside the plan[expr {[llength $unplanned] ? ": [lrange $unplanned 0 4]" : ""}]"
 
 # -----------------------------------------------------------------------------
 # Power grid layers

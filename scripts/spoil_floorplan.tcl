@@ -1,12 +1,28 @@
 # =============================================================================
 # spoil_floorplan.tcl : bad copy of the placement for the floorplan check
 # =============================================================================
-# Turns one SRAM away from its logic, moves a west pin to the north edge, cuts one scan
-# chain, moves one macro onto another, takes one cell off its supply, widens the die and
-# shifts the core, so that the check must fail on each of these items.
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+
+proc pin_shape {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    list [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc move_pin {bterm layer box} {
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer {*}$box
+    $pin setPlacementStatus FIRM
+}
+
+proc shifted {box dy} {
+    lassign $box x0 y0 x1 y1
+    list $x0 [expr {$y0 + $dy}] $x1 [expr {$y1 + $dy}]
+}
 
 # SRAM turned away from its logic
 foreach inst [$block getInsts] {
@@ -22,16 +38,34 @@ foreach inst [$block getInsts] {
 # West pin on the north edge
 set die   [$block getDieArea]
 set bterm [$block findBTerm s_axis_tvalid]
-foreach pin [$bterm getBPins] {
-    set box [lindex [$pin getBoxes] 0]
-    set layer [$box getTechLayer]
-    odb::dbBPin_destroy $pin
-}
-set pin [odb::dbBPin_create $bterm]
-odb::dbBox_create $pin $layer [expr {[$die xMax] / 4}] [expr {[$die yMax] - 100}] \
-    [expr {[$die xMax] / 4 + 100}] [$die yMax]
-$pin setPlacementStatus FIRM
+lassign [pin_shape $bterm] layer
+move_pin $bterm $layer [list [expr {[$die xMax] / 4}] [expr {[$die yMax] - 100}] \
+    [expr {[$die xMax] / 4 + 100}] [$die yMax]]
 puts "Spoiled: s_axis_tvalid moved to the north edge"
+
+# Two east pins swapped
+set first  [$block findBTerm {m_axis_tdata[7]}]
+set second [$block findBTerm {m_axis_tdata[8]}]
+lassign [pin_shape $first] first_layer first_box
+lassign [pin_shape $second] second_layer second_box
+move_pin $first $second_layer $second_box
+move_pin $second $first_layer $first_box
+puts "Spoiled: m_axis_tdata\[7\] and m_axis_tdata\[8\] swapped"
+
+# One west pin a track off its pitch
+set bterm [$block findBTerm {drs_tdata[20]}]
+lassign [pin_shape $bterm] layer box
+move_pin $bterm $layer [shifted $box [$layer getPitch]]
+puts "Spoiled: drs_tdata\[20\] moved one track north"
+
+# Strobe group a track off its first position
+foreach bterm [$block getBTerms] {
+    if {[string match tim_* [$bterm getName]]} {
+        lassign [pin_shape $bterm] layer box
+        move_pin $bterm $layer [shifted $box [$layer getPitch]]
+    }
+}
+puts "Spoiled: tim_* pins moved one track north"
 
 # Scan chain 0 cut at its first flip-flop
 set net [[$block findBTerm "scan_in\[0\]"] getNet]
