@@ -253,14 +253,17 @@ table below, each with the fault that it covers.
    map_ring          More than 32 slots, a COT of 1,120 symbols, slot reports, a
                      slot strobe during a report
    config_order      Configuration against pending occasions, abort of a partial
-                     occasion
+                     occasion, a one-word packet taken into the west slice
+                     while an occasion awaits its map update
    list_clones       Codewords that only the list of four decodes, clones across
                      path slots
    late_occasion     Slot tags of earlier slots, first slot format discarded
    dmrs_handover     DMRS of the next occasion during decoding
    drs_burst         DRS reports around report reads, burst edges
    edge_values       A CCE alone in its subband, an energy at the threshold,
-                     reserved slot formats, an occasion without DCI
+                     reserved slot formats, an occasion without DCI, K = 36,
+                     41 and 152, candidates whose k or mask count is out of
+                     rule
    ================  ==========================================================
 
 The workload run prints the figures that the limits read.
