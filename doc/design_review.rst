@@ -130,8 +130,8 @@ covers it. Bench cases are runs of the top-level testbench
    * - I4
      - Interleaver plan: the claim that the entry search fits the two cycles between selections had no register or exception behind it, and two selections of one leaf pair are not spaced by the text.
      - minor
-     - The search and the constant select are a single-cycle path from the entry register with no exception (trial synthesis: 533 ps arrival at a 600 ps clock).
-     - Sign-off ``timing``
+     - The search, the write select and the constant select are single-cycle paths from the entry register with no exception (trial synthesis: 533 ps arrival at a 600 ps clock). The entry's constant and RNTI bit are registered one cycle ahead of use, which holds because no selection comes in the cycle after a decode start or another selection.
+     - Sign-off ``timing``; assertion ``selections_two_apart`` in the interleaver, run in every bench case; count of close selections in the decoder unit bench
    * - I5
      - Interleaver plan: the README still listed the interleaver as missing, the RNTI bit was called a constant, and the plan gave no area figure.
      - minor
@@ -151,4 +151,12 @@ bit errors) and a bit-level model of the planned registers against the
 model's decoder (668 decodes, every K from 36 to 152), and found them
 equal. It found the added decode cycles to be none and the cell estimate
 plausible (2,465 cells in a trial synthesis, utilization about 1.4 points
-higher).
+higher). The built RTL was then run against it: the decoder unit bench
+decodes 428 to 433 candidates at each list size, with survivor copies
+across path slots, abandoned and pruned candidates, candidates out of
+rule and four resets inside a decode, each followed by candidates that
+decode as the model does, and every bench case passes. Synthesis of the
+release netlist gave 2,832 cells more than release 1.0 (57,069 against
+54,237) and 1.5 points more utilization at the floorplan (54.5% against
+53.0%); the decode cycles did not change (2,123 at most in the
+workload).

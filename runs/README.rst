@@ -33,6 +33,8 @@ macros against the core of 22,882 um2.
    pins-0    23e3832, pins left to    global route     +32.1    0      +13.3    0         n/a  n/a, 59.4%
              the pin placer
    pins-1    planned pins             global route     +21.4    0      +13.0    0         n/a  n/a, 59.5%
+   route-6   23e3832 + ab11e07,       whole sign-off   +31.5    0      +12.5    0         0    10,230 um2, 59.5%
+             interleaver and pins
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -43,7 +45,7 @@ are the flow's own. It is described in route-3.rst. The layout stages
 were not yet committed when the runs before route-3 were made.
 
 The whole sign-off of route-1 failed drc, clocks and mutants. Those of
-route-3, route-4 and clean-1 failed mutants alone, a check of the
+route-3, route-4, clean-1 and route-6 failed mutants alone, a check of the
 testbench, and passed every other check that applies; the row for the
 mutants in the pending list makes the verdicts of route-4 and clean-1
 SIGNOFF OPEN. route-5 was built in the working tree from the same inputs
@@ -66,5 +68,5 @@ DEF, scaled to 1,200 pixels and titled with ImageMagick::
 
 The trial synthesis that chose ``LIST_SIZE`` is recorded in
 list_size.rst, and ``signoff.csv`` holds the figures of the last whole
-sign-off, clean-1, written by its ``--record`` for the next run's check
+sign-off, route-6, written by its ``--record`` for the next run's check
 ``record``.
