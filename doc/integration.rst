@@ -9,9 +9,11 @@ Siaya-COT integration datasheet
 Siaya-COT is delivered as a hard block of 180.954 x 130.14 um on ASAP7,
 with one clock (``clk_core``, 900 MHz), one asynchronous reset and eight
 scan chains. The modem places two instances, one per unlicensed carrier.
-Every figure below names the run that gave it: clean-1, the release run
-of Siaya-COT 1.0, which built the layout and views of commit 826b776 from
-a clean checkout.
+Every figure below names the run that gave it: clean-2, the release run
+of Siaya-COT 1.1, which built the layout and views of commit 5f59c2c from
+a clean checkout. Release 1.1 placed every signal pin at a fixed
+position; the abstract changed once, from release 1.0, and does not
+follow later netlists.
 
 The views are built by ``make handoff`` from the final layout into
 ``handoff/`` under the flow folder, with a manifest that gives each
@@ -117,33 +119,33 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 ``m_axis_tready`` at 61.596 um.
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
-given against the clock edge at ``clk_core`` in run clean-1, for mode
+given against the clock edge at ``clk_core`` in run clean-2, for mode
 func at SS, and in parentheses at FF. The budgets behind them are 430 ps
 for the west stream and the DRS report and 555 ps for the strobes and the
 east stream, counted from the mean clock arrival at the registers.
 
-.. table:: Pins (run clean-1)
+.. table:: Pins (run clean-2)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 89.964             Clock
    rst_core_n           north  M5     x 90.972             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 45.804 to 61.356   Input max 730.08 (602.47), min 248.33 (147.41)
-   s_axis_tuser[7:0]    west   M4     y 49.548 to 52.812   As s_axis_tdata
-   s_axis_tlast         west   M4     y 52.044             As s_axis_tdata
-   s_axis_tvalid        west   M4     y 52.716             As s_axis_tdata
-   s_axis_tready        west   M4     y 53.292             Output max 181.67 (282.59), min -300.08 (-172.47)
-   drs_tdata[31:0]      west   M4     y 0.780 to 129.324   As s_axis_tdata
-   drs_tvalid           west   M4     y 51.372             As s_axis_tdata
-   drs_tready           west   M4     y 52.236             As s_axis_tready
-   tim_sym_stb          west   M4     y 42.348             Input max 855.08 (727.47), min as s_axis_tdata
-   tim_slot_stb         west   M4     y 47.532             As tim_sym_stb
-   tim_slot_num[4:0]    west   M4     y 47.244 to 48.588   As tim_sym_stb
-   m_axis_tdata[63:0]   east   M4     y 42.060 to 70.092   Output max 306.67 (407.59), min as s_axis_tready
-   m_axis_tlast         east   M4     y 53.964             As m_axis_tdata
-   m_axis_tvalid        east   M4     y 51.180             As m_axis_tdata
-   m_axis_tready        east   M4     y 51.084             As tim_sym_stb
+   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 737.29 (608.14), min 257.11 (151.12)
+   s_axis_tlast         west   M4     y 39.564             As s_axis_tdata
+   s_axis_tready        west   M4     y 39.756             Output max 172.89 (278.88), min -307.29 (-178.14)
+   s_axis_tuser[7:0]    west   M4     y 39.948 to 41.292   As s_axis_tdata
+   s_axis_tvalid        west   M4     y 41.484             As s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 862.29 (733.14), min as s_axis_tdata
+   tim_slot_stb         west   M4     y 42.636             As tim_slot_num
+   tim_sym_stb          west   M4     y 42.828             As tim_slot_num
+   drs_tdata[31:0]      west   M4     y 43.932 to 49.884   As s_axis_tdata
+   drs_tready           west   M4     y 50.076             As s_axis_tready
+   drs_tvalid           west   M4     y 50.268             As s_axis_tdata
+   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 297.89 (403.88), min as s_axis_tready
+   m_axis_tlast         east   M4     y 61.404             As m_axis_tdata
+   m_axis_tready        east   M4     y 61.596             As tim_slot_num
+   m_axis_tvalid        east   M4     y 61.788             As m_axis_tdata
    scan_en              south  M5     x 90.492             Static in each mode
    scan_in[7:0]         south  M5     x 11.244 to 167.676  Mode shift only
    scan_out[7:0]        south  M5     x 13.260 to 169.692  Mode shift only
@@ -155,25 +157,25 @@ are not connected inside the block.
 Clock
 =====
 
-.. table:: Clock at the port registers (run clean-1, mode func)
+.. table:: Clock at the port registers (run clean-2, mode func)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          206.8 to    124.4 to
-                                   256.3 ps    154.9 ps
-   Insertion delay, late           243.4 to    144.6 to
-                                   301.3 ps    180.0 ps
-   Skew at the port registers      57.9 ps     35.4 ps
-   Load of clk_core                2.37 fF     2.82 fF
-   Mean arrival, all registers     278.2 ps    162.3 ps
+   Insertion delay, early          211.6 to    128.0 to
+                                   265.2 ps    161.3 ps
+   Insertion delay, late           250.3 to    149.1 to
+                                   311.4 ps    187.2 ps
+   Skew at the port registers      61.1 ps     38.1 ps
+   Load of clk_core                2.44 fF     2.90 fF
+   Mean arrival, all registers     284.9 ps    166.5 ps
    ==============================  ==========  ==========
 
 The port registers are the 175 registers that an input reaches or an
 output comes from, scan and reset aside. Their skew is the spread of the
 late arrivals, OCV included. The mean arrival over all registers is the
-sign-off figure of run clean-1, whose skew over all registers was
-28.1 ps. The load of ``clk_core`` is the pin capacitance of the func
+sign-off figure of run clean-2, whose skew over all registers was
+22.4 ps. The load of ``clk_core`` is the pin capacitance of the func
 view. The top must balance its own registers that talk to the block
 against these insertion delays, which the Liberty views already hold.
 
@@ -196,8 +198,8 @@ Scan
 ====
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 2 hold 1,400 flip-flops and chains 3 to 7 hold 1,399
-(run clean-1).
+Chains 0 to 4 hold 1,427 flip-flops and chains 5 to 7 hold 1,426
+(run clean-2).
 ``scan_en`` high selects shift and opens every clock gate; it must be
 low in functional operation. Shift runs at up to 100 MHz (10 ns), with
 2,000 ps budgets on ``scan_in`` and ``scan_out`` against the mean clock
@@ -211,7 +213,7 @@ The block's supply pins are its vertical M9 straps, joined inside by
 horizontal M8 straps. The top joins its grid to the M9 straps, in line
 with them.
 
-.. table:: Supply straps (run clean-1)
+.. table:: Supply straps (run clean-2)
 
    ==================  =====================================================
    Item                Value
@@ -223,20 +225,20 @@ with them.
    M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
    ==================  =====================================================
 
-.. table:: Power and drop (run clean-1, sign-off)
+.. table:: Power and drop (run clean-2, sign-off)
 
    ====================================  ===================================
    Figure                                Value
    ====================================  ===================================
-   Power at the workload                 22.24 mW, of which 19.35 mW in the SRAMs
-   Static drop of the block              0.68% (4.8 mV) of 0.7 V
+   Power at the workload                 22.32 mW, of which 19.35 mW in the SRAMs
+   Static drop of the block              1.00% (7.0 mV) of 0.7 V
    Drop budget, block and top together   2% (14 mV)
-   Left for the top's grid               1.32% (9.2 mV) at each strap
+   Left for the top's grid               1.00% (7.0 mV) at each strap
    ====================================  ===================================
 
 The block's drop was computed with every M9 strap held at the supply
 along its whole length. The top's grid must therefore reach each strap
-with at most 9.2 mV of drop of its own, since the two drops add.
+with at most 7.0 mV of drop of its own, since the two drops add.
 
 Layers over the block
 =====================
@@ -265,5 +267,5 @@ The delays of the pin table are the lines of each SDC, and the reference
 pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
 of every pin from the hand-off views. The four views agreed with the
-final layout's own port timing within 0.71 ps in run clean-1, against
+final layout's own port timing within 0.64 ps in run clean-2, against
 the 2 ps that ``make handoff-check`` allows.

@@ -35,6 +35,9 @@ macros against the core of 22,882 um2.
    pins-1    planned pins             global route     +21.4    0      +13.0    0         n/a  n/a, 59.5%
    route-6   23e3832 + ab11e07,       whole sign-off   +31.5    0      +12.5    0         0    10,230 um2, 59.5%
              interleaver and pins
+   clean-2a  5f59c2c, clean clone     whole sign-off   +31.5    0      +12.5    0         0    10,230 um2, 59.5%
+             away from the limits
+   clean-2   5f59c2c, clean checkout  whole sign-off   +31.5    0      +12.5    0         0    10,230 um2, 59.5%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -45,12 +48,16 @@ are the flow's own. It is described in route-3.rst. The layout stages
 were not yet committed when the runs before route-3 were made.
 
 The whole sign-off of route-1 failed drc, clocks and mutants. Those of
-route-3, route-4, clean-1 and route-6 failed mutants alone, a check of the
-testbench, and passed every other check that applies; the row for the
-mutants in the pending list makes the verdicts of route-4 and clean-1
-SIGNOFF OPEN. route-5 was built in the working tree from the same inputs
-as clean-1, and its DEF is the same file. clean-1 is the release run,
-made with ``make signoff`` in a fresh clone with an empty build folder.
+route-3, route-4, clean-1, route-6, clean-2a and clean-2 failed mutants
+alone, a check of the testbench, and passed every other check that
+applies; the row for the mutants in the pending list makes the verdicts
+from route-4 on SIGNOFF OPEN. route-5 was built in the working tree from
+the same inputs as clean-1, and its DEF is the same file, as route-6's is
+clean-2's. clean-1 is the release run of release 1.0 and clean-2 that of
+release 1.1, each made with ``make signoff`` in a fresh clone with an
+empty build folder. clean-2a was a first attempt at clean-2 whose
+``lock`` check had nothing to compare; both are described in
+clean-2.rst.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
