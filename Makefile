@@ -284,6 +284,32 @@ $(FLOW_DIR)/equivalence/placed.pass: $(FLOW_DIR)/equivalence.sig
 	$(EQUIV_RUN) $(PLACE_DIR)/placed.v $(FLOW_DIR)/equivalence/placed
 	@touch $@
 
+# -----------------------------------------------------------------------------
+# DRC of windows that no sign-off draw judged
+# -----------------------------------------------------------------------------
+# The sign-off DRC judges a random draw of the die's 10 um windows in each run. The
+# windows below were drawn by none of the seeds tried (runs record drc). The flow's deck
+# runs on each of them and on the windows that the whole sign-off judged, and a marker in
+# a rule that the deck does not also mark in the judged windows fails; the spoiled run,
+# with an M3 spacing fault added, must fail.
+DRC_UNJUDGED_WINDOWS := 0,0 1,13 2,0 2,13 3,0 3,1 3,2 3,3 3,10 3,11 3,12 3,13 \
+                        15,0 15,13 16,13 17,0 17,1 18,0 18,1 18,9 18,10 18,11 18,12 18,13
+DRC_UNJUDGED_DIR     := $(FLOW_DIR)/drc_unjudged
+DRC_UNJUDGED_RUN      = $(GDS_TOOL) scripts/drc_unjudged.py --gds $(FINAL_GDS) \
+                        --deck $(PLATFORM_DIR)/drc/asap7.lydrc --judged $(SIGNOFF_OUT)/full/drc \
+                        --windows "$(DRC_UNJUDGED_WINDOWS)" --jobs $(DRC_JOBS)
+DRC_JOBS            ?= $(THREADS)
+
+# The GDS and the sign-off's markers must exist; this target rebuilds neither.
+.PHONY: drc-unjudged
+drc-unjudged:
+	@test -s $(FINAL_GDS) || { echo "drc-unjudged: no $(FINAL_GDS), run make gds first"; exit 1; }
+	@ls $(SIGNOFF_OUT)/full/drc/window0.gds > /dev/null || { echo "drc-unjudged: run make signoff first"; exit 1; }
+	$(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR) | tee $(DRC_UNJUDGED_DIR).log
+	! $(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR)_spoiled --spoil > $(DRC_UNJUDGED_DIR)_spoiled.log
+	grep -q "^FAIL window .*M3.S.1" $(DRC_UNJUDGED_DIR)_spoiled.log
+	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
+
 early: $(PLACE_DIR)/placed.def
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $< --out $(FLOW_DIR)/early
 

@@ -63,6 +63,9 @@ pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
 described in pins.rst. Their slack is the flow's own at global route.
 
+The DRC runs with further seeds on the release 1.1 layout, and the own
+check on the windows that none of them judged, are recorded in drc.rst.
+
 The mutants-only runs mut-a1 and mut-a3 and the attempts at the mutants
 bar are recorded in mutants-attempts.rst.
 

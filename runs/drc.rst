@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. drc.rst : DRC windows of the release 1.1 layout
+.. ===========================================================================
+
+======================================
+DRC windows of the release 1.1 layout
+======================================
+
+The sign-off's ``drc`` check cuts the die into a grid of 19 x 14 = 266
+windows of about 9.5 x 9.3 um and, in each run, judges a draw of 54 of
+them, which ``--seed`` changes. These runs judged further windows of the
+release 1.1 layout (the DEF of route-6 and clean-2, which are the same
+file) with the ``drc`` check alone, each in a folder of its own::
+
+   signoff run signoff/siaya_cot.toml --only drc --seed S -j 4 --out DIR
+
+``scripts/drc_windows.py`` maps the window layouts that each run cut to
+the grid and prints the windows judged and those left.
+
+Seeds
+=====
+
+Seeds 2 to 13 were run in turn. To reach the windows left after them,
+the draws of seeds 100 to 159 were read first: each was started the same
+way and stopped once its windows were cut, about 90 s in, before the
+deck ran (the draws of seeds 2 and 3 read this way equalled those of
+their whole runs). Seeds whose draws held windows still left were then
+run whole: 100, 101, 103, 106, 109, 118, 124, 126, 138, 143, 145, 148
+and 159. Only whole runs count as judged.
+
+.. table:: DRC runs on the release 1.1 layout
+
+   ========================================  ====  =======  =====================
+   Runs                                      Runs  Verdict  Markers judged
+   ========================================  ====  =======  =====================
+   Whole sign-offs route-6 and clean-2       2     PASS     0 (same draw)
+   ``--only drc``, seeds 2 to 13             12    PASS     0 in every run
+   ``--only drc``, 13 seeds from 100 to 159  13    PASS     0 in every run
+   ========================================  ====  =======  =====================
+
+Every run passed: 0 markers in the rules that the check judges, and
+25,382 to 27,471 markers in 16 to 19 rules that stock blocks also break,
+which it does not judge.
+
+Windows judged
+==============
+
+Together the runs judged 242 of the 266 windows::
+
+   grid 19 x 14 = 266 windows; judged 242; not judged 24
+   map, north row first ('#' judged, '.' not judged):
+     13 #...###########..#.
+     12 ###.##############.
+     11 ###.##############.
+     10 ###.##############.
+      9 ##################.
+      8 ###################
+      7 ###################
+      6 ###################
+      5 ###################
+      4 ###################
+      3 ###.###############
+      2 ###.###############
+      1 ###.#############..
+      0 .#..###########.#..
+   not judged: 0,0 1,13 2,0 2,13 3,0 3,1 3,2 3,3 3,10 3,11 3,12 3,13 15,0 15,13 16,13
+               17,0 17,1 18,0 18,1 18,9 18,10 18,11 18,12 18,13
+
+No draw of the 73 read (the default seed, seeds 2 to 13 and 100 to
+159), 3,942 windows in all, held any of the 24 windows left. With 54 of
+266 drawn evenly, a window would be missed by 73 draws with a chance of
+about 1 in 16 million, so the draw does not reach these windows. Sixteen
+of them lie mostly over the SRAM macros, which have no layout in the GDS
+(column 3 over buffers A and B, columns 17 and 18 over the SFC table and
+the occupancy map); the others lie on the die's corners and north edge.
+The command has no option that names a window, so these 24 windows stay
+unjudged by the sign-off.
+
+Own check on the windows left
+=============================
+
+``make drc-unjudged`` stands in for the 24 windows. It clips the GDS to
+each window and a 1 um halo, flattens the clip and runs the platform's
+KLayout deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on it, and
+counts the markers inside the window by rule. That deck is not the
+sign-off's and marks rules in windows that the sign-off judged and
+passed, so the same deck also runs on the 54 windows that the whole
+sign-off judged, and a rule is accepted in the windows left only if the
+deck marks it there too. Its spoiled run adds two M3 shapes 5 nm apart
+in the first window and must fail::
+
+   judged windows: 54, rules the deck marks in them: ACTIVE.LUP.1, LIG.LISD.S.7, LIG.S.4-5,
+       M1.S.2, M4.S.3, M4.S.4, M4.S.5, M4.W.3, M5.S.5, M8.S.6, M8.S.8, M8.W.2, V0.S.1,
+       V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2
+   markers by rule in the unjudged windows: LIG.S.4-5 10, M1.S.2 9, M4.S.5 2, M4.W.3 1732,
+       M8.S.6 34, M8.S.8 69, M8.W.2 196, V2.M3.AUX.2 196, V4.M5.AUX.2 1732, V5.M6.AUX.2 470,
+       V6.M7.AUX.2 2341, V7.M8.AUX.2 2059
+   DRC_UNJUDGED PASS: 24 unjudged windows, 0 failing, 54 judged windows as the reference
+   FAIL window 0,0: 247 markers, in rules not marked in the judged windows: M3.S.1 1
+   DRC_UNJUDGED FAIL: 24 unjudged windows, 1 failing, 54 judged windows as the reference
+   drc-unjudged spoiled: failed as it must, on M3.S.1
+
+The M4.W.3 markers (an M4 shape 96 nm high, an even multiple of the
+minimum width) lie on the M4 pads of the SRAM supply via stacks, whose
+height follows the 96 nm supply rails of the kit's fakeram abstracts;
+the same marks come in the judged windows beside the macros, which the
+sign-off passed. This own check is weaker than the sign-off's: it accepts
+any rule that the deck marks anywhere in the judged windows, not only
+the rules that the sign-off counts as stock. It took 32 minutes on four
+jobs.
