@@ -35,7 +35,7 @@ time stamps.
 Sign-off
 ========
 
-The verdict was SIGNOFF OPEN: 27 checks passed, six had nothing to judge
+The verdict was SIGNOFF OPEN: 27 checks passed, five had nothing to judge
 and ``record`` wrote the figures instead of comparing them. The only
 failure was ``mutants``, whose row stands in ``signoff/pending``, so the
 design is not signed off and the ``--release`` run was not made::
