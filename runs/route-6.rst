@@ -73,6 +73,21 @@ and +12.7 ps hold; the worst setup path is no longer in the leaf loop,
 whose slack at SS fell by 21.7 ps to +58.8 ps. The static drop rose by a
 third, to half of its 2% limit.
 
+The drop maps that the sign-off's ``ir`` check wrote in this run were
+read afterwards. The worst node of each rail lies under a BUFx12f clock
+buffer at the east end of a row, where the row stops at a macro's halo:
+
+::
+
+   VSS 7.03 mV  clkbuf_6_4__f_clk_core (136.5, 20.0) um, row end at x 137.1, path bank 3 from x 139.1
+   VDD 4.49 mV  clkbuf_6_0__f_clk_core  (20.1, 26.7) um, row end at x 21.0, buffer B from x 23.1
+
+The next VDD node (4.2 mV, at (59.1, 24.0) um) is also a clock buffer at
+a row end, beside path bank 1. The rise is therefore local: strong clock
+buffers that the tree builder put on short row stubs beside macros. Whether
+clean-1's worst nodes lay at such places too was not examined: its drop
+maps were not kept.
+
 Own checks
 ==========
 
