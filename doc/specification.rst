@@ -168,12 +168,84 @@ payload and syndrome flip-flops stay at 128 + 24.
 
 ``clk_core`` is the only clock, at 1,111 ps in mode ``func`` and 10 ns in
 mode ``shift`` on the same pin. One tree runs from the pin at the middle
-of the north edge. The SRAM clock pins hang on the register tree. Clock
-gates for DMRS search, rate recovery, the decoder and the map engine's
-datapath are instantiated through the gate wrapper, and gates for
-register banks (configuration, frozen masks, partial sums) are inferred by
-synthesis. The test enable of every gate is ``scan_en``, and every gate
-is enabled while the synchronized reset is asserted.
+of the north edge. Clock gates for DMRS search, rate recovery, the decoder
+and the map engine's datapath are instantiated through the gate wrapper,
+and gates for register banks (configuration, frozen masks, partial sums)
+are inferred by synthesis. Each SRAM has a gate of its own in its wrapper
+(section 5.1). The test enable of every gate is ``scan_en``. Every gate
+but the SRAM gates is enabled while the synchronized reset is asserted.
+
+5.1 SRAM clock gates
+--------------------
+
+The macros' timing and power views charge every clock edge alike, whether
+``ce_in`` is high or not. In release 1.1 the soft-bit buffers were
+clocked in every cycle, and the other macros in every cycle of their
+unit's gate, so the macros drew nearly full power while idle (section 12).
+Each SRAM wrapper therefore holds one gate, through the gate wrapper, that
+divides ``clk_core`` and is enabled exactly in the cycles in which the
+macro is accessed. Its enable is the access enable of the wrapper, ANDed
+with the enable of the unit gate that clocks the logic driving it. One
+gate thus gives the macro the edges that a gate behind the unit's gate
+would, and the macro clock can be taken anywhere in the register tree.
+The enables are listed in the table below.
+
+.. table:: SRAM gate enables
+
+   ======================  ============================================  ================================
+   Memory                  Access enable                                 Unit enable
+   ======================  ============================================  ================================
+   Soft-bit buffer A, B    Own write, or read of the selected buffer     None (clk_core)
+   Channel-LLR bank        Root read or rate-recovery write              Decoder gate enable
+   Path LLR bank           Path read or bank-step write                  Decoder gate enable
+   Occupancy map           ``map_ce`` of the sequencer                   Map engine datapath enable
+   SFC table               Configuration write or update read            Map engine datapath enable
+   ======================  ============================================  ================================
+
+Every access enable is a flip-flop output or a small decode of one: the
+ingress write strobe, the rate-recovery read and write strobes, the
+decoder's read strobe and bank-step write, the configuration write, and
+the sequencer's state. The unit enables are those of the unit gates. A
+macro keeps ``ce_in``, ``we_in`` and its address as before, so it sees
+the same inputs at every edge that it still gets, and between accesses it
+holds its read data. A read in the first cycle after an idle stretch
+therefore returns the addressed word, and read data stays valid until the
+macro's next access. Each soft-bit buffer has its own gate, so the
+ping-pong switch between them changes only which gate opens.
+
+The gate is placed beside the macro's clock pins in the place of the
+macro buffer of release 1.1. It takes its clock from the branch of the
+tree above the nearest register leaf that makes the macro clock lead that
+leaf by at least 50 ps at the fast corner. The macro inputs need 50 ps of
+hold after the edge (55 ps with the 10% macro derate), so a macro clocked
+with its registers needed hold cells on every data, address and mask pin.
+The lead moves time between the SRAM paths as follows:
+
+* Register to macro input (``ce_in``, ``we_in``, address, data, mask):
+  setup loses the lead, hold gains it. These paths had the most setup
+  slack in the block, at least 173 ps at the slow corner.
+* Macro output to register: setup gains the lead, hold loses it against a
+  clock-to-output of 218 ps.
+* Gate enable: the gate needs its enable before its own clock edge, which
+  is the lead plus the gate's delay ahead of the registers, so an enable
+  path has that much less time than a register input.
+
+The leaf loop runs from and to the leaf unit's registers. It passes
+through no macro and no gate enable, so the gates do not touch it.
+
+In mode ``shift`` the test enable opens every SRAM gate, as it opens every
+other gate, so the shift clock reaches the macros as it did in release
+1.1. The macros are in no chain. They take whatever accesses the shifting
+enables make, and their contents are not kept across a shift. When
+``scan_en`` falls, each gate follows its enable from the next edge.
+
+The SRAM gates have no reset term, since nothing behind them is reset. In
+reset every access enable is cleared by the synchronous reset, so the
+macros see no edge, except the occupancy map. The sequencer's reset state
+is its clear state, which writes zeros to word 0 in each reset cycle, as
+in release 1.1, and clears all 256 words after release. The four-state
+reset check holds each SRAM gate's enable to a known value in reset and
+every other gate to open.
 
 6 Reset
 =======
@@ -430,3 +502,90 @@ The drop budget alone would allow an M9 pitch of about 30 um. The pitch of
 10 um is set so that both supplies reach every row piece between the
 macros. The M8 straps are narrow and run midway between two rails,
 because a wider strap would cover the via stacks of the other supply.
+
+12 Power
+========
+
+Power is judged at the typical corner on the workload run (section 9),
+with the activity of the final netlist. For each macro the sign-off adds
+the figure of its power settings (1.5 mW for each 256-word macro, 1.0 mW
+for each smaller one) to what its Liberty view gives. In release 1.1
+(run clean-2) the block drew 22.32 mW, 19.35 mW of it in the nine macros,
+and the macro group exceeded the sum of the nine macros' own rows by
+exactly those 10.50 mW, although seven of the macros were clocked in only
+7% to 23% of the cycles. The added figure is therefore taken as flat.
+
+12.1 Access cycles
+------------------
+
+The accesses of each macro were counted in the workload run of the RTL
+(421,164 cycles, 421,145 of them after reset), by a monitor bound to the
+testbench (``tests/power``). Release 1.1 clocked the soft-bit buffers in
+every cycle, the map engine's macros in 22.9% of the cycles and the LLR
+banks in 7.2%.
+
+.. table:: Macro accesses in the workload run
+
+   ======================  ======  ======  =======  ===============  ==========
+   Memory                  Reads   Writes  Access   Edges in 1.1     Access per
+                                           cycles                    cycle
+   ======================  ======  ======  =======  ===============  ==========
+   Soft-bit buffer A       1,836   216     2,052    421,145          0.00487
+   Soft-bit buffer B       1,836   216     2,052    421,145          0.00487
+   Occupancy map           40      286     326      96,407           0.00077
+   SFC table               2       128     130      96,407           0.00031
+   Channel-LLR bank        2,048   1,024   3,072    30,166           0.00729
+   Path LLR bank (each)    10,752  10,752  13,696   30,166           0.0325
+   ======================  ======  ======  =======  ===============  ==========
+
+A bank step reads and writes in one cycle, so a path bank's accesses are
+fewer than its reads and writes together.
+
+12.2 Expected power
+-------------------
+
+Each macro's Liberty view charges 1.345 pJ for each clock edge, and
+0.129 mW of leakage. From the edges of release 1.1 this reproduces the
+nine macros' rows of run clean-2 to within 0.1%. With edges only in
+access cycles the expectation is as follows.
+
+.. table:: Expected macro power at the workload (mW)
+
+   ======================  ===========  ===========  ========  ========
+   Memory                  1.1 internal Gated        Added     Saving
+                                        internal     figure
+   ======================  ===========  ===========  ========  ========
+   Soft-bit buffer (each)  2.421        0.012        1.5       2.409
+   Occupancy map           0.554        0.002        1.5       0.553
+   SFC table               0.554        0.001        1.0       0.554
+   Channel-LLR bank        0.347        0.035        1.0       0.312
+   Path LLR bank (each)    0.347        0.158        1.0       0.190
+   ======================  ===========  ===========  ========  ========
+
+Gating saves 7.0 mW, so the block is expected at about 15.3 mW. The
+target for this release is 11.0 mW, half of release 1.1. It cannot be
+reached by gating, nor by any other change to the logic: the added macro
+figures (10.50 mW) and the macros' leakage (1.16 mW) alone come to
+11.66 mW. With the 2.97 mW of release 1.1 outside the macros the floor is
+14.63 mW. The figures are estimates, since the macro views are typical
+only.
+
+13 Scan
+=======
+
+Every flip-flop but the two reset synchronizer stages is swapped for its
+scan twin after the floorplan, and the scan flip-flops are stitched into
+eight chains of equal length (within one flip-flop) after the first
+global placement, by location: each chain takes a strip of the core from
+west to east and has both ends near its scan ports on the south edge. A
+scan flip-flop shifts from ``QN`` to the next ``SI``.
+
+Once the clock tree is built, the flip-flops between the chain ends are
+put in the tree's depth-first order and dealt out to the chains from west
+to east, each chain keeping its length and both its ends. At each net of
+the tree the subtrees come first, nearest first, and the flip-flops on the
+net itself last, so that consecutive flip-flops share all of the tree but
+its last branches and a hop between levels goes from a later clock arrival
+to an earlier one. The stage then traces every chain from its scan input
+and stops if a chain differs from the new order.
+
