@@ -230,7 +230,9 @@ module cot_map_engine (
   // Memories
   // =========================================================================
   cot_sram_256x32 u_map (
-    .clk   (datapath_clk),
+    .clk         (clk),
+    .unit_enable (datapath_enable),
+    .test_enable (scan_en),
     .ce    (map_ce),
     .we    (map_we),
     .addr  (map_addr),
@@ -241,7 +243,9 @@ module cot_map_engine (
   // Configuration writes reach the table only while no occasion awaits its
   // update, so they never meet the update read.
   cot_sram_128x64 u_sfc (
-    .clk   (datapath_clk),
+    .clk         (clk),
+    .unit_enable (datapath_enable),
+    .test_enable (scan_en),
     .ce    (sfc_wr_en || sfc_rd_en),
     .we    (sfc_wr_en),
     .addr  (sfc_wr_en ? sfc_wr_addr : sfc_rd_addr),

@@ -6,7 +6,10 @@ module cot_polar_decoder #(
   parameter int LIST_SIZE = 4
 ) (
   input  logic            clk,
+  input  logic            core_clk,
+  input  logic            unit_enable,
   input  logic            rst,
+  input  logic            scan_en,
 
   input  logic            occ_start,
   input  logic [23:0]     occ_pass,
@@ -297,7 +300,10 @@ module cot_polar_decoder #(
   logic [64*LIST_SIZE-1:0]      path_wr_data;
 
   cot_regfile_64x64 u_chan_bank (
-    .clk     (clk),
+    .clk         (clk),
+    .core_clk    (core_clk),
+    .unit_enable (unit_enable),
+    .test_enable (scan_en),
     .rst     (rst),
     .rd_en   (read_en && read_root),
     .rd_addr (read_addr),
@@ -310,7 +316,10 @@ module cot_polar_decoder #(
 
   for (genvar p = 0; p < LIST_SIZE; p++) begin : gen_path_bank
     cot_regfile_64x64 u_path_bank (
-      .clk     (clk),
+      .clk         (clk),
+      .core_clk    (core_clk),
+      .unit_enable (unit_enable),
+      .test_enable (scan_en),
       .rst     (rst),
       .rd_en   (read_en && !read_root),
       .rd_addr (read_addr),

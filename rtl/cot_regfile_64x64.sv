@@ -4,6 +4,9 @@
 
 module cot_regfile_64x64 (
   input         clk,
+  input         core_clk,
+  input         unit_enable,
+  input         test_enable,
   input         rst,
   input         rd_en,
   input  [5:0]  rd_addr,
@@ -18,12 +21,31 @@ module cot_regfile_64x64 (
   logic [63:0] through_mask;
   logic [63:0] through_data;
 
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // The macro's timing and power views charge every edge of both clock pins whether its
+  // enables are high or not, so its clock runs only in the cycles of a read or a write.
+  // The macro holds rdata_out between reads, so the edges removed here change nothing it
+  // shows. The gate divides the core clock, and unit_enable is high in the cycles in
+  // which clk, the decoder's clock, has an edge, so one gate does what a gate behind the
+  // decoder's gate would. In mode shift test_enable opens the gate, as it opens every
+  // other gate. The write-through registers stay on clk.
+  logic macro_clk;
+
+  cot_clock_gate u_clock_gate (
+    .clk         (core_clk),
+    .enable      (unit_enable & (rd_en | wr_en)),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (macro_clk),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),
     .rdata_out (macro_rdata),
-    .wclk      (clk),
+    .wclk      (macro_clk),
     .wen_in    (wr_en),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),

@@ -5,6 +5,7 @@
 module cot_softbit_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        sb_wr_en,
   input  logic        sb_wr_buf,
@@ -32,7 +33,9 @@ module cot_softbit_store (
   assign write_b = sb_wr_en &  sb_wr_buf;
 
   cot_sram_256x64 u_buffer_a (
-    .clk   (clk),
+    .clk         (clk),
+    .unit_enable (1'b1),
+    .test_enable (scan_en),
     .ce    (write_a | (sb_rd_en & ~sb_rd_buf)),
     .we    (write_a),
     .addr  (write_a ? sb_wr_addr : sb_rd_addr),
@@ -41,7 +44,9 @@ module cot_softbit_store (
   );
 
   cot_sram_256x64 u_buffer_b (
-    .clk   (clk),
+    .clk         (clk),
+    .unit_enable (1'b1),
+    .test_enable (scan_en),
     .ce    (write_b | (sb_rd_en & sb_rd_buf)),
     .we    (write_b),
     .addr  (write_b ? sb_wr_addr : sb_rd_addr),

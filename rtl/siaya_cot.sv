@@ -239,6 +239,7 @@ module siaya_cot #(
   cot_softbit_store u_softbit_store (
     .clk        (clk_core),
     .rst        (rst),
+    .scan_en    (scan_en),
     .sb_wr_en   (sb_wr_en),
     .sb_wr_buf  (sb_wr_buf),
     .sb_wr_addr (sb_wr_addr),
@@ -317,7 +318,10 @@ module siaya_cot #(
     .LIST_SIZE (LIST_SIZE)
   ) u_polar_decoder (
     .clk            (clk_decoder),
+    .core_clk       (clk_core),
+    .unit_enable    (rst | occ_start | dec_busy),
     .rst            (rst),
+    .scan_en        (scan_en),
     .occ_start      (occ_start),
     .occ_pass       (occ_pass),
     .occ_base       (occ_base),

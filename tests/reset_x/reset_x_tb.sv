@@ -96,6 +96,10 @@ module reset_x_tb;
     fail($sformatf("clock gate %s not open in reset: ENA %b SE %b", gate, enable, test_enable));
   endtask
 
+  task automatic gate_unknown(input string gate, input logic enable, input logic test_enable);
+    fail($sformatf("SRAM clock gate %s unknown in reset: ENA %b SE %b", gate, enable, test_enable));
+  endtask
+
   // Outputs are sampled at the falling edge, half a cycle from any change.
   always @(negedge clk_core) begin
     if (quiet) begin
@@ -196,7 +200,7 @@ module reset_x_tb;
     end
 
     if (failures == 0) begin
-      $display("RESET_X PASS: %0d clock gates open in reset, ready %0d cycles after release, outputs known over %0d idle cycles",
+      $display("RESET_X PASS: %0d clock gates open or, before an SRAM, known in reset, ready %0d cycles after release, outputs known over %0d idle cycles",
                gates_watched, west_ready_cycle - release_cycle, WATCH_CYCLES);
     end else begin
       $error("RESET_X FAIL: %0d faults, the first ones above", failures);

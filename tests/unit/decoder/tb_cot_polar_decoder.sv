@@ -59,7 +59,10 @@ module tb_cot_polar_decoder;
     .LIST_SIZE (LIST_SIZE)
   ) dut (
     .clk            (clk),
+    .core_clk       (clk),
+    .unit_enable    (1'b1),
     .rst            (rst),
+    .scan_en        (1'b0),
     .occ_start      (occ_start),
     .occ_pass       (occ_pass),
     .occ_base       (occ_base),
