@@ -78,7 +78,10 @@ reset-x:
 	$(call reset_x_run,rtl,$(CHECK_RTL_FILES))
 	$(call reset_x_run,netlist,$(CHECK_SYNTH_NETLIST))
 
-# The decoder's clock gate loses the reset term of its enable.
+# The decoder's clock gate loses the reset term of its enable, and the soft-bit buffers'
+# gates get an unknown enable.
+RESET_X_SPOILED_SRAM := $(RESET_X_DIR)/spoiled_source/cot_sram_256x64.sv
+
 reset-x-spoiled:
 	mkdir -p $(dir $(RESET_X_SPOILED))
 	sed '/u_gate_decoder (/,/);/ s/(rst | /(/' rtl/siaya_cot.sv > $(RESET_X_SPOILED)
@@ -86,10 +89,18 @@ reset-x-spoiled:
 	! $(CHECK_MAKE) reset-x-spoiled-run
 	grep -q "u_gate_decoder.* not open in reset" $(RESET_X_DIR)/spoiled/sim.log
 	@echo "reset-x spoiled: failed as it must, on the decoder's clock gate"
+	sed 's/\.enable      (ce),/.enable      (1'"'"'bx),/' rtl/cot_sram_256x64.sv > $(RESET_X_SPOILED_SRAM)
+	! cmp -s rtl/cot_sram_256x64.sv $(RESET_X_SPOILED_SRAM)
+	! $(CHECK_MAKE) reset-x-spoiled-sram-run
+	grep -q "SRAM clock gate .*u_buffer_a.u_clock_gate.* unknown in reset" $(RESET_X_DIR)/spoiled_sram/sim.log
+	@echo "reset-x spoiled: failed as it must, on the soft-bit buffers' clock gates"
 
-.PHONY: reset-x-spoiled-run
+.PHONY: reset-x-spoiled-run reset-x-spoiled-sram-run
 reset-x-spoiled-run:
 	$(call reset_x_run,spoiled,$(patsubst rtl/siaya_cot.sv,$(RESET_X_SPOILED),$(CHECK_RTL_FILES)))
+
+reset-x-spoiled-sram-run:
+	$(call reset_x_run,spoiled_sram,$(patsubst rtl/cot_sram_256x64.sv,$(RESET_X_SPOILED_SRAM),$(CHECK_RTL_FILES)))
 
 # -----------------------------------------------------------------------------
 # Scan shift

@@ -10,6 +10,7 @@ THREADS ?= 8
 SYNTH_TOOL     := gatesyn
 PNR_TOOL       := laypnr
 EQUIV_TOOL     := eqcheck
+SIM_TOOL       := poppy
 
 SYNTH_VERSION  = $(SYNTH_TOOL) --version
 PNR_VERSION    = $(PNR_TOOL) --version
@@ -18,6 +19,9 @@ EQUIV_VERSION  = $(EQUIV_TOOL) --version
 SYNTH_RUN      = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 PNR_RUN        = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 EQUIV_RUN      = tools/equivalence.sh
+
+# Four-state runs of the unit testbenches
+FOUR_STATE_SIM ?= $(SIM_TOOL) sim --seed 1 --threads 2
 
 # -----------------------------------------------------------------------------
 # Open tools
