@@ -113,9 +113,14 @@ CHECK_VIEW_ENV = DESIGN_TOP=$(DESIGN_TOP) CHECK_RTL_TOP=rtl/$(DESIGN_TOP).sv
 
 handoff-check: $(HANDOFF_CHECK)/views.pass $(HANDOFF_CHECK)/spoiled.fail
 
-$(HANDOFF_CHECK)/lef.pass: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
+# The abstract must stay that of release 1.1, pin by pin and shape by shape. The table is
+# written from that release's LEF by scripts/abstract_table.py.
+ABSTRACT_REFERENCE := flow/abstract_1.1.tsv
+CHECK_LEF_ENV       = CHECK_DIE="$(DIE_SIZE)" CHECK_LEF_REFERENCE=$(ABSTRACT_REFERENCE) $(CHECK_VIEW_ENV)
+
+$(HANDOFF_CHECK)/lef.pass: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl $(ABSTRACT_REFERENCE)
 	@mkdir -p $(@D)
-	CHECK_STEP=lef CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef CHECK_DIE="$(DIE_SIZE)" $(CHECK_VIEW_ENV) \
+	CHECK_STEP=lef CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_TOP).lef $(CHECK_LEF_ENV) \
 	    $(PLACER_RUN) scripts/check_views.tcl > $(@D)/lef.log 2>&1 || { grep "^FAIL" $(@D)/lef.log; exit 1; }
 	@grep "^LEF abstract:" $(@D)/lef.log
 	@touch $@
@@ -164,15 +169,16 @@ $(HANDOFF_CHECK)/views.pass: $(HANDOFF_CHECK)/lef.pass $(HANDOFF_CHECK)/liberty.
 	@echo "hand-off views of run $(RUN_NAME): every check passed"
 	@touch $@
 
-# Spoiled copies: a LEF with another SIZE and without m_axis_tvalid, a Liberty view without
-# s_axis_tvalid, and one whose setup of s_axis_tvalid is 25 ps longer.
+# Spoiled copies: a LEF with another SIZE, without m_axis_tvalid and with s_axis_tlast one
+# track north on its edge, a Liberty view without s_axis_tvalid, and one whose setup of
+# s_axis_tvalid is 25 ps longer.
 SPOILED_DIR := $(HANDOFF_CHECK)/spoiled
 
-$(HANDOFF_CHECK)/spoiled.fail: $(HANDOFF_CHECK)/views.pass scripts/spoil_views.py
+$(HANDOFF_CHECK)/spoiled.fail: $(HANDOFF_CHECK)/views.pass scripts/spoil_views.py $(ABSTRACT_REFERENCE)
 	@rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)
 	python3 scripts/spoil_views.py --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
 	    --liberty $(HANDOFF_DIR)/$(DESIGN_TOP)_func_ss.lib --out $(SPOILED_DIR)
-	! CHECK_STEP=lef CHECK_LEF=$(SPOILED_DIR)/$(DESIGN_TOP).lef CHECK_DIE="$(DIE_SIZE)" $(CHECK_VIEW_ENV) \
+	! CHECK_STEP=lef CHECK_LEF=$(SPOILED_DIR)/$(DESIGN_TOP).lef $(CHECK_LEF_ENV) \
 	    $(PLACER_RUN) scripts/check_views.tcl > $(SPOILED_DIR)/lef.log 2>&1
 	! CHECK_STEP=liberty CHECK_LIBERTY=$(SPOILED_DIR)/missing_port.lib $(CHECK_VIEW_ENV) \
 	    $(TIMER_RUN) scripts/check_views.tcl > $(SPOILED_DIR)/liberty.log 2>&1
@@ -180,6 +186,7 @@ $(HANDOFF_CHECK)/spoiled.fail: $(HANDOFF_CHECK)/views.pass scripts/spoil_views.p
 	! $(call check_model,func_ss,$(SPOILED_DIR)/late_setup.lib,$(SPOILED_DIR)) > $(SPOILED_DIR)/model.log 2>&1
 	@grep "^FAIL LEF size" $(SPOILED_DIR)/lef.log
 	@grep "^FAIL LEF: every RTL port present.*m_axis_tvalid" $(SPOILED_DIR)/lef.log
+	@grep "^FAIL LEF: every pin shape as in .*s_axis_tlast lost" $(SPOILED_DIR)/lef.log
 	@grep "^FAIL .*every RTL port present.*s_axis_tvalid" $(SPOILED_DIR)/liberty.log
 	@grep "^FAIL .*within.*s_axis_tvalid setup" $(SPOILED_DIR)/model.log
 	@touch $@

@@ -151,6 +151,86 @@ proc expected_edge {bit} {
     return {}
 }
 
+# A length in um as database units, or "" where it is not a number on the unit grid.
+proc database_units {value dbu} {
+    if {![string is double -strict $value]} {
+        return ""
+    }
+    set units [expr {round($value * $dbu)}]
+    if {abs($value * $dbu - $units) > 1e-6} {
+        return ""
+    }
+    return $units
+}
+
+# The reference abstract (CHECK_LEF_REFERENCE) as a dict: size {width height}, and for each
+# pin its {direction use} in pins and its {layer x0 y0 x1 y1} list in shapes, in database units.
+proc read_reference {path dbu} {
+    set stream [open [required_file $path] r]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set reference [dict create size {} pins {}]
+    set shapes {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line "\t"]
+        set units [lmap value [lrange $fields 2 end] { database_units $value $dbu }]
+        switch -- [lindex $fields 0]/[llength $fields] {
+            macro/4 {
+                if {"" in $units || [dict get $reference size] ne ""} {
+                    fail_run "line $number of $path: $line"
+                }
+                dict set reference size $units
+            }
+            pin/4 {
+                if {[dict exists $reference pins [lindex $fields 1]]} {
+                    fail_run "pin written twice, line $number of $path: $line"
+                }
+                dict set reference pins [lindex $fields 1] [lrange $fields 2 3]
+            }
+            rect/7 {
+                set units [lrange $units 1 end]
+                if {"" in $units || ![dict exists $reference pins [lindex $fields 1]]} {
+                    fail_run "line $number of $path: $line"
+                }
+                dict lappend shapes [lindex $fields 1] [list [lindex $fields 2] {*}$units]
+            }
+            default {
+                fail_run "unparsed line $number of $path: $line"
+            }
+        }
+    }
+    if {[dict get $reference size] eq "" || ![dict size [dict get $reference pins]]} {
+        fail_run "no macro size or no pin in $path"
+    }
+    dict set reference shapes $shapes
+    return $reference
+}
+
+# Shapes of one list that the other lacks, counted with their repeats, in um.
+proc lost_shapes {from to dbu} {
+    set count {}
+    foreach shape $from {
+        dict incr count $shape
+    }
+    foreach shape $to {
+        dict incr count $shape -1
+    }
+    set lost {}
+    dict for {shape times} $count {
+        lassign $shape layer x0 y0 x1 y1
+        for {set repeat 0} {$repeat < $times} {incr repeat} {
+            lappend lost [format "%s %.3f %.3f %.3f %.3f" $layer \
+                              [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+        }
+    }
+    return $lost
+}
+
 proc check_lef {} {
     set ports [rtl_ports]
     set top   $::env(DESIGN_TOP)
@@ -257,6 +337,86 @@ proc check_lef {} {
         }
     }
     verdict [expr {![llength $open]}] "LEF: M1 to M7 obstructed over the whole block, open: $open"
+
+    # Lengths on the database grid
+    # The LEF reader rounds every length to the grid, so an off-grid number would compare
+    # equal with the reference below. It is looked for in the text instead.
+    set stream [open $path r]
+    set off {}
+    set number 0
+    foreach line [split [read $stream] "\n"] {
+        incr number
+        if {![regexp {^\s*(SIZE|RECT|POLYGON|ORIGIN)\s} $line]} {
+            continue
+        }
+        foreach value [regexp -all -inline {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $line] {
+            if {[database_units $value $dbu] eq ""} {
+                lappend off "line $number $value"
+            }
+        }
+    }
+    close $stream
+    verdict [expr {![llength $off]}] \
+        "LEF: every length on the [expr {1.0 / $dbu}] um grid, off: [join [lrange $off 0 9] {, }]"
+
+    # Size and pins against the reference abstract
+    set reference_path [required_env CHECK_LEF_REFERENCE]
+    set reference [read_reference $reference_path $dbu]
+    set name [file tail $reference_path]
+    lassign [dict get $reference size] reference_width reference_height
+    verdict [expr {[$master getWidth] == $reference_width && [$master getHeight] == $reference_height}] \
+        [format "LEF: size as in %s, %.3f x %.3f um against %.3f x %.3f um" $name \
+             [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}] \
+             [expr {$reference_width / $dbu}] [expr {$reference_height / $dbu}]]
+
+    set found {}
+    foreach term [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$term getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend shapes [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+                                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set found [$term getName] [list [$term getIoType] [$term getSigType] $shapes]
+    }
+    set missing  {}
+    set changed  {}
+    set moved    {}
+    set compared 0
+    dict for {pin kind} [dict get $reference pins] {
+        if {![dict exists $found $pin]} {
+            lappend missing $pin
+            continue
+        }
+        lassign [dict get $found $pin] direction use shapes
+        if {[string toupper $direction] ne [string toupper [lindex $kind 0]]
+            || [string toupper $use] ne [string toupper [lindex $kind 1]]} {
+            lappend changed "$pin $direction $use, was [join $kind { }]"
+        }
+        set expected {}
+        if {[dict exists $reference shapes $pin]} {
+            set expected [dict get $reference shapes $pin]
+        }
+        incr compared [llength $expected]
+        set lost   [lost_shapes $expected $shapes $dbu]
+        set gained [lost_shapes $shapes $expected $dbu]
+        if {[llength $lost] || [llength $gained]} {
+            lappend moved [format "%s lost %d {%s} gained %d {%s}" $pin \
+                               [llength $lost] [join [lrange $lost 0 1] {, }] \
+                               [llength $gained] [join [lrange $gained 0 1] {, }]]
+        }
+    }
+    set extra [lmap pin [dict keys $found] {
+        if {[dict exists $reference pins $pin]} continue
+        set pin
+    }]
+    verdict [expr {![llength $missing]}] "LEF: every pin of $name present, missing: $missing"
+    verdict [expr {![llength $extra]}] "LEF: no pin beyond those of $name, extra: $extra"
+    verdict [expr {![llength $changed]}] "LEF: direction and use as in $name, changed: [join $changed {, }]"
+    verdict [expr {![llength $moved]}] \
+        "LEF: every pin shape as in $name ($compared compared), moved or resized: [join [lrange $moved 0 9] {; }]"
     finish "LEF abstract"
 }
 

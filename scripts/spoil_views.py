@@ -18,7 +18,26 @@ def spoil_lef(text):
     pin = re.compile(r"^  PIN m_axis_tvalid\n.*?^  END m_axis_tvalid\n", re.M | re.S)
     if not pin.search(text):
         sys.exit("no pin m_axis_tvalid in the LEF")
-    return pin.sub("", text, count=1)
+    text = pin.sub("", text, count=1)
+
+    # One M4 track (48 nm) north keeps s_axis_tlast on the west edge, its layer and a free
+    # track, so only the comparison with the release abstract can catch it.
+    return move_pin(text, "s_axis_tlast", 0.0, 0.048)
+
+
+def move_pin(text, name, dx, dy):
+    pin = re.compile(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", re.M | re.S)
+    match = pin.search(text)
+    if not match:
+        sys.exit(f"no pin {name} in the LEF")
+    rect = re.compile(r"RECT (\S+) (\S+) (\S+) (\S+) ;")
+    moved, count = rect.subn(
+        lambda box: "RECT " + " ".join(f"{float(value) + step:.3f}"
+                                       for value, step in zip(box.groups(), (dx, dy, dx, dy))) + " ;",
+        match[0])
+    if not count:
+        sys.exit(f"pin {name} has no RECT")
+    return text[:match.start()] + moved + text[match.end():]
 
 
 def pin_group(text, name):
@@ -71,7 +90,7 @@ def main():
     liberty = args.liberty.read_text()
     (args.out / "missing_port.lib").write_text(drop_pin(liberty, "s_axis_tvalid"))
     (args.out / "late_setup.lib").write_text(late_setup(liberty, "s_axis_tvalid", 25.0))
-    print(f"spoiled: {args.lef.name} (SIZE, m_axis_tvalid), missing_port.lib, late_setup.lib in {args.out}")
+    print(f"spoiled: {args.lef.name} (SIZE, m_axis_tvalid, s_axis_tlast), missing_port.lib, late_setup.lib in {args.out}")
 
 
 if __name__ == "__main__":
