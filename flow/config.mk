@@ -125,19 +125,27 @@ export FAST_LIB_FILES    := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 export CLOCK_WIRE_LAYER  := M5
 export CTS_BUFFERS       := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
+# Each SRAM's clock gate drives its macro's clock pins, 25 fF each. The macro clocks lead
+# their nearest register leaf by this much at the fast corner, in ps (specification,
+# section 5.1).
+export MACRO_GATE_CELL   := ICGx4_ASAP7_75t_L
+export MACRO_CLOCK_LEAD  := 50
 export CTS_MAX_SKEW      := 30
 # Sign-off holds clock pins to 60 ps at the typical corner. The tree is built to that
 # limit at the slow one.
 export CTS_MAX_SLEW      := 60
 export CTS_SETUP_MARGIN  := 10
-export CTS_HOLD_MARGIN   := 15
+# From the tree to the routed extraction of release 1.1, hold slack moved by -2.5 ps at
+# the 1st percentile of the scan inputs and -3.7 ps of the other register inputs. A
+# 15 ps margin padded some 800 scan hops of 4 to 15 ps with hold cells.
+export CTS_HOLD_MARGIN   := 5
 export HOLD_BUFFER_PERCENT := 40
 
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 export GRT_SETUP_MARGIN  := 10
-export GRT_HOLD_MARGIN   := 10
+export GRT_HOLD_MARGIN   := 5
 export ANTENNA_MARGIN    := 10
 
 # -----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl : clock tree, SRAM clocks on the register tree, repair
+# cts.tcl : clock tree, SRAM gates on the register tree, repair
 # =============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -8,12 +8,12 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # -----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
-# of their registers. Their clock pins leave the net here and join the register tree
-# once it is built.
-set macro_clocks {}
+# Each SRAM's clock comes from a clock gate of its own. The tree builder would give those
+# gates a macro tree, clocked well ahead of the registers, so each gate leaves its clock
+# net here and joins the register tree once it is built.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -21,14 +21,27 @@ foreach inst [$block getInsts] {
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [string match *clk [[$iterm getMTerm] getName]]} {
-            set net [$iterm getNet]
             lappend pins $iterm
-            $iterm disconnect
         }
     }
-    if {[llength $pins]} {
-        lappend macro_clocks [list $inst $pins $net]
+    if {![llength $pins]} {
+        continue
     }
+    set gated [[lindex $pins 0] getNet]
+    set gate  ""
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "Clock: [$inst getName] has no clock gate of its own"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net       [$clock_pin getNet]
+    $clock_pin disconnect
+    $gated setSigType CLOCK
+    lappend macro_gates [list $gate $pins $net]
 }
 
 # -----------------------------------------------------------------------------
@@ -76,13 +89,59 @@ proc driver_location {net} {
     return [[lindex [$net getBTerms] 0] getFirstPinLocation]
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed by the parent of the
-# nearest leaf. Hung on the leaf itself, its pins and wire took that leaf's edge to
-# 74 ps at the typical corner, over the 60 ps limit.
-set buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
-set hung   0
-foreach entry $macro_clocks {
-    lassign $entry inst pins net
+# Each SRAM's gate is placed beside its clock pins, in the place of the buffer that it
+# would otherwise need. Repair sizes no clock gate, so the gate gets its drive here.
+#
+# The gate takes its clock from the branch above the nearest leaf, or higher, until the
+# macro clock leads that leaf by MACRO_CLOCK_LEAD at the fast corner. The macro inputs
+# hold 50 ps past the edge, so on the leaf's own time every data, address and mask pin
+# needed hold cells. The lead is taken from setup of the macro inputs, which have the
+# most setup slack in the block.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+proc sta_pin {iterm} {
+    set inst [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+    return [get_pins "$inst/[[$iterm getMTerm] getName]"]
+}
+
+proc fast_arrival {pin} {
+    set vertex  [lindex [$pin vertices] 0]
+    set arrival ""
+    set paths   [$vertex path_iterator rise min]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string match "* func_fast *" [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+# The net above a buffer of the tree, if a buffer of the tree drives it too
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc branch_above {net} {
+    set driver [tree_driver $net]
+    if {$driver eq "" || [tree_driver [[$driver findITerm A] getNet]] eq ""} {
+        return ""
+    }
+    return [[$driver findITerm A] getNet]
+}
+
+set gate_master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+set hung 0
+foreach entry $macro_gates {
+    lassign $entry gate pins net
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best     ""
     set distance inf
@@ -94,38 +153,35 @@ foreach entry $macro_clocks {
             set distance $d
         }
     }
-
-    set parent $best
     foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            foreach input [[$iterm getInst] getITerms] {
-                if {[$input isInputSignal]} {
-                    set parent [$input getNet]
-                }
-            }
+        if {[$iterm isOutputSignal]} {
+            set leaf_time [fast_arrival [sta_pin $iterm]]
         }
     }
 
-    set name  "sram_clock_$hung"
-    set cell  [odb::dbInst_create $block $buffer $name]
-    set wire  [odb::dbNet_create $block "${name}_net"]
-    $wire setSigType CLOCK
-    foreach iterm [$cell getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm connect $parent
-        } elseif {[$iterm isOutputSignal]} {
-            $iterm connect $wire
+    $gate swapMaster $gate_master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    set tap       $best
+    set levels    0
+    while {[set above [branch_above $tap]] ne ""} {
+        set tap $above
+        incr levels
+        $clock_pin disconnect
+        $clock_pin connect $tap
+        estimate_parasitics -placement
+        set lead [expr {$leaf_time - [fast_arrival [sta_pin [lindex $pins 0]]]}]
+        if {$lead >= $::env(MACRO_CLOCK_LEAD)} {
+            break
         }
     }
-    foreach pin $pins {
-        $pin connect $wire
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    puts [format "Clock: %s on %s, %d levels above its leaf, leads it by %.1f ps at the fast corner" \
+              [$gate getName] [$tap getName] $levels $lead]
     incr hung
 }
 detailed_placement
-puts "Clock: $hung SRAMs hung on the register tree through buffers of their own"
+puts "Clock: $hung SRAM clock gates hung on the register tree"
 
 # -----------------------------------------------------------------------------
 # Scan order

@@ -67,6 +67,55 @@ puts $summary "Buffers by cell"
 foreach kind [lsort [dict keys $kinds]] {
     puts $summary [format "  %-24s %6d" $kind [dict get $kinds $kind]]
 }
+
+# Hold cells by the pins that they delay, followed through buffers and inverters
+proc hold_sinks {inst} {
+    set sinks {}
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+            lappend sinks "output port"
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set sink   [$iterm getInst]
+            set master [$sink getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend sinks {*}[hold_sinks $sink]
+            } elseif {[$master isBlock]} {
+                lappend sinks "SRAM input"
+            } elseif {$pin eq "SI"} {
+                lappend sinks "scan input"
+            } elseif {$pin eq "D"} {
+                lappend sinks "functional D"
+            } elseif {[string match ICG* [$master getName]]} {
+                lappend sinks "clock gate enable"
+            } else {
+                lappend sinks "other"
+            }
+        }
+    }
+    return [lsort -unique $sinks]
+}
+
+set hold_kinds {}
+set hold_total 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        dict incr hold_kinds [join [hold_sinks $inst] " + "]
+        incr hold_total
+    }
+}
+puts $summary ""
+puts $summary [format "Hold cells        %d" $hold_total]
+foreach kind [lsort [dict keys $hold_kinds]] {
+    puts $summary [format "  %-24s %6d" $kind [dict get $hold_kinds $kind]]
+}
 close $summary
 
 # -----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # =============================================================================
-# scan_reorder.tcl : scan chains reordered by clock leaf after the tree
+# scan_reorder.tcl : scan chains reordered along the clock tree
 # =============================================================================
 
 set block  [ord::get_db_block]
@@ -60,29 +60,144 @@ if {$total != $flops} {
 }
 
 # -----------------------------------------------------------------------------
-# Order by leaf
+# Order by the tree
 # -----------------------------------------------------------------------------
-# A hop between two flip-flops on one leaf of the tree sees almost no skew, and needs no
-# hold buffer. Each chain keeps its flip-flops and both its ends, which stay on the scan
-# ports. The flip-flops between them go by leaf, the leaves in the order in which the
-# chain first meets them.
+# A hop needs a hold buffer where its capture clock may arrive later than its launch
+# clock. Taken in depth-first order of the clock tree, consecutive flip-flops share all
+# of the tree but its last branches, so on-chip variation leaves them little skew. At
+# each net the subtrees come first and the flip-flops on the net itself last, so a hop
+# from one level to the next goes from a later arrival to an earlier one. Subtrees and
+# flip-flops are taken nearest first, which keeps the scan wire short.
+proc tree_cells {net} {
+    set cells {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|ICG)} $master] && $pin in {A CLK}} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend cells [$output getNet]
+                }
+            }
+        }
+    }
+    return [list $cells $flops]
+}
+
+proc subtree_centre {net} {
+    global centre
+    if {[info exists centre($net)]} {
+        return $centre($net)
+    }
+    lassign [tree_cells $net] cells flops
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach flop $flops {
+        lassign [$flop getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    foreach cell $cells {
+        lassign [subtree_centre $cell] x y weight
+        set sum_x [expr {$sum_x + $x * $weight}]
+        set sum_y [expr {$sum_y + $y * $weight}]
+        incr count $weight
+    }
+    if {$count == 0} {
+        set centre($net) {0 0 0}
+    } else {
+        set centre($net) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+    }
+    return $centre($net)
+}
+
+proc nearest_first {items here} {
+    set ordered {}
+    while {[llength $items]} {
+        set best     0
+        set distance inf
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            lassign [lindex $items $i] x y
+            set d [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+            if {$d < $distance} {
+                set best     $i
+                set distance $d
+            }
+        }
+        set item [lindex $items $best]
+        lappend ordered $item
+        set here  [lrange $item 0 1]
+        set items [lreplace $items $best $best]
+    }
+    return $ordered
+}
+
+proc tree_order {net} {
+    global cursor chain_ends
+    lassign [tree_cells $net] cells flops
+    set order {}
+
+    set subtrees {}
+    foreach cell $cells {
+        lassign [subtree_centre $cell] x y weight
+        if {$weight > 0} {
+            lappend subtrees [list $x $y $cell]
+        }
+    }
+    foreach entry [nearest_first $subtrees $cursor] {
+        lappend order {*}[tree_order [lindex $entry 2]]
+    }
+
+    set placed {}
+    foreach flop $flops {
+        if {![info exists chain_ends($flop)]} {
+            lassign [$flop getLocation] x y
+            lappend placed [list $x $y $flop]
+        }
+    }
+    foreach entry [nearest_first $placed $cursor] {
+        lappend order [lindex $entry 2]
+        set cursor [lrange $entry 0 1]
+    }
+    return $order
+}
+
+# Both ends of every chain stay where they are, beside the scan ports. The flip-flops
+# between them are dealt out in tree order, chain by chain from west to east, each chain
+# keeping its length.
+foreach order $orders {
+    set chain_ends([lindex $order 0])   1
+    set chain_ends([lindex $order end]) 1
+}
+set cursor   [[lindex [lindex $orders 0] 0] getLocation]
+set sequence [tree_order [[$block findBTerm clk_core] getNet]]
+if {[llength $sequence] != $total - 2 * $chains} {
+    error "Scan: the clock tree reaches [llength $sequence] of [expr {$total - 2 * $chains}] scan flip-flops between the chain ends"
+}
+
 proc leaf_of {flop} {
     [[$flop findITerm CLK] getNet] getName
 }
 
 set moved      0
 set hops       0
+set wire       0.0
 set new_orders {}
+set next       0
 foreach order $orders {
-    set groups {}
-    foreach flop [lrange $order 1 end-1] {
-        dict lappend groups [leaf_of $flop] $flop
-    }
-    set new_order [list [lindex $order 0]]
-    dict for {leaf flops} $groups {
-        lappend new_order {*}$flops
-    }
-    lappend new_order [lindex $order end]
+    set count     [expr {[llength $order] - 2}]
+    set new_order [concat [list [lindex $order 0]] [lrange $sequence $next [expr {$next + $count - 1}]] \
+                          [list [lindex $order end]]]
+    incr next $count
     lappend new_orders $new_order
 
     for {set i 1} {$i < [llength $new_order]} {incr i} {
@@ -98,6 +213,9 @@ foreach order $orders {
         if {[leaf_of $flop] ne [leaf_of $previous]} {
             incr hops
         }
+        lassign [$flop getLocation] x y
+        lassign [$previous getLocation] previous_x previous_y
+        set wire [expr {$wire + abs($x - $previous_x) + abs($y - $previous_y)}]
     }
 }
 
@@ -139,4 +257,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 
-puts "Scan: $moved scan inputs moved, $hops hops between leaves, $removed buffers removed"
+puts "Scan: $moved scan inputs moved, $hops hops between leaves, [format %.0f [expr {$wire / 1000.0}]] um between flip-flops, $removed buffers removed"
