@@ -1,18 +1,19 @@
 # =============================================================================
-# check_structure.tcl : core utilization and SLVT share of a database
+# check_structure.tcl : utilization, SLVT share and hold cells of a database
 # =============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
 
 set utilization_target 53.0
 set slvt_share_max     32.0
+set hold_cells_max     1000
 set fill_pattern       {^(FILLER|DECAP)}
 
 read_design
 set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
 set core   [$block getCoreArea]
-set report [open_report "Utilization and SLVT share" {utilization slvt_share}]
+set report [open_report "Utilization, SLVT share and hold cells" {utilization slvt_share hold_cells}]
 
 # -----------------------------------------------------------------------------
 # Cells by kind
@@ -22,6 +23,7 @@ set tap_area   0.0
 set macro_area 0.0
 set cells      0
 set slvt_cells 0
+set hold_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -39,6 +41,9 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match hold* [$inst getName]]} {
+        incr hold_cells
+    }
     if {[string match *_ASAP7_75t_SL $name]} {
         incr slvt_cells
     }
@@ -83,5 +88,13 @@ set share [expr {100.0 * $slvt_cells / $cells}]
 puts $report [format "%-22s %12d of %d standard cells, %.1f %%" "SLVT cells" $slvt_cells $cells $share]
 verdict $report slvt_share [expr {$share > $slvt_share_max ? "FAIL" : "PASS"}] \
     [format "%d of %d standard cells (%.1f %%), limit %.0f %%" $slvt_cells $cells $share $slvt_share_max]
+
+# -----------------------------------------------------------------------------
+# Hold cells
+# -----------------------------------------------------------------------------
+# Hold repair names the buffers that it inserts hold*, at every stage.
+puts $report [format "%-22s %12d" "Hold cells" $hold_cells]
+verdict $report hold_cells [expr {$hold_cells > $hold_cells_max ? "FAIL" : "PASS"}] \
+    [format "%d hold cells, limit %d" $hold_cells $hold_cells_max]
 
 finish_run $report

@@ -1,5 +1,5 @@
 # =============================================================================
-# spoil_database.tcl : copy of a database with its cells turned SLVT
+# spoil_database.tcl : database copy, cells SLVT and hold cells added
 # =============================================================================
 
 source [file join [file dirname [info script]] check_common.tcl]
@@ -22,6 +22,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Spoiled: $swapped cells turned SLVT"
+
+# A thousand more hold cells, named as hold repair names them
+set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+for {set i 0} {$i < 1000} {incr i} {
+    odb::dbInst_create $block $buffer "hold_spoiled_$i"
+}
+puts "Spoiled: 1000 hold cells added"
 
 set spoiled [required_env SPOILED_DB]
 file mkdir [file dirname $spoiled]

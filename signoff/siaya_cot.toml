@@ -79,3 +79,16 @@ names  = ["drs_tdata[4]",  "drs_tdata[5]",  "drs_tdata[6]",  "drs_tdata[7]",
           "drs_tdata[24]", "drs_tdata[25]", "drs_tdata[26]", "drs_tdata[27]",
           "drs_tdata[28]", "drs_tdata[29]", "drs_tdata[30]", "drs_tdata[31]"]
 reason = "reserved bits of the DRS report, which the interface specification ignores"
+
+# -----------------------------------------------------------------------------
+# Release 1.2 targets
+# -----------------------------------------------------------------------------
+# Power at the workload at most half of release 1.1's 22.32 mW (run clean-2), and
+# routed wire length at most 3% above release 1.1's 470,172 um.
+[[goal]]
+figure = "power_mw"
+max    = 11.0
+
+[[goal]]
+figure = "wire_length_um"
+max    = 484277
