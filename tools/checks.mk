@@ -89,7 +89,7 @@ reset-x-spoiled:
 	! $(CHECK_MAKE) reset-x-spoiled-run
 	grep -q "u_gate_decoder.* not open in reset" $(RESET_X_DIR)/spoiled/sim.log
 	@echo "reset-x spoiled: failed as it must, on the decoder's clock gate"
-	sed 's/\.enable      (ce),/.enable      (1'"'"'bx),/' rtl/cot_sram_256x64.sv > $(RESET_X_SPOILED_SRAM)
+	sed 's/\.enable      (unit_enable & ce),/.enable      (1'"'"'bx),/' rtl/cot_sram_256x64.sv > $(RESET_X_SPOILED_SRAM)
 	! cmp -s rtl/cot_sram_256x64.sv $(RESET_X_SPOILED_SRAM)
 	! $(CHECK_MAKE) reset-x-spoiled-sram-run
 	grep -q "SRAM clock gate .*u_buffer_a.u_clock_gate.* unknown in reset" $(RESET_X_DIR)/spoiled_sram/sim.log
@@ -200,6 +200,7 @@ $(DATABASE_DIR)/design/%.status: CHECK_FORCE
 #   clock_tree   SDC copy without its clock, which stops the run
 #   utilization  a frozen outline that is not the core
 #   slvt_share   database copy with every cell turned SLVT
+#   hold_cells   the same copy with a thousand hold cells added
 SPOILED_DIR         := $(DATABASE_DIR)/spoiled
 SPOILED_DB          := $(SPOILED_DIR)/slvt$(suffix $(CHECK_DB))
 SPOILED_OUTLINE     := 0.0 0.0 100.0 100.0
@@ -221,4 +222,5 @@ database-checks-spoiled:
 	grep -q "^RUN FAIL: fast_func: no report"  $(SPOILED_DIR)/summary.rpt
 	grep -q "^UTILIZATION FAIL"                $(SPOILED_DIR)/summary.rpt
 	grep -q "^SLVT_SHARE FAIL"                 $(SPOILED_DIR)/summary.rpt
+	grep -q "^HOLD_CELLS FAIL"                 $(SPOILED_DIR)/summary.rpt
 	@echo "database-checks spoiled: every check failed as it must"
