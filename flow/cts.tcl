@@ -95,8 +95,9 @@ proc driver_location {net} {
 # The gate takes its clock from the branch above the nearest leaf, or higher, until the
 # macro clock leads that leaf by MACRO_CLOCK_LEAD at the fast corner. The macro inputs
 # hold 50 ps past the edge, so on the leaf's own time every data, address and mask pin
-# needed hold cells. The lead is taken from setup of the macro inputs, which have the
-# most setup slack in the block.
+# needed hold cells. The lead is taken from setup of the macro inputs. The registers
+# that drive them sit behind unit gates and arrive later than that leaf, so at the slow
+# corner the inputs give up more than the lead (specification, section 5.1).
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
@@ -165,6 +166,7 @@ foreach entry $macro_gates {
     set clock_pin [$gate findITerm CLK]
     set tap       $best
     set levels    0
+    set lead      ""
     while {[set above [branch_above $tap]] ne ""} {
         set tap $above
         incr levels
@@ -175,6 +177,10 @@ foreach entry $macro_gates {
         if {$lead >= $::env(MACRO_CLOCK_LEAD)} {
             break
         }
+    }
+    if {$lead eq "" || $lead < $::env(MACRO_CLOCK_LEAD)} {
+        error "Clock: [$gate getName] finds no branch above its leaf that gives a lead of\
+               $::env(MACRO_CLOCK_LEAD) ps"
     }
     puts [format "Clock: %s on %s, %d levels above its leaf, leads it by %.1f ps at the fast corner" \
               [$gate getName] [$tap getName] $levels $lead]

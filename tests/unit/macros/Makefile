@@ -38,9 +38,9 @@ SOURCES := $(ROOT)/tests/unit/macros/cot_macros_tb.sv \
 
 VERILATOR_FLAGS := --timescale 1ns/1ps -Wno-SPECIFYIGN
 
-.PHONY: all kit four-state two-state spoiled
+.PHONY: all kit four-state two-state cascade spoiled
 
-all: four-state two-state spoiled
+all: four-state two-state cascade spoiled
 
 kit:
 	@test -f "$(KIT_CELLS)" || { echo "kit cell models not found: $(KIT_CELLS)"; exit 1; }
@@ -60,6 +60,19 @@ four-state: kit
 	mkdir -p $(BUILD)/four_state
 	$(call four_state_run,$(BUILD)/four_state,$(SOURCES))
 	grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/four_state/run.log
+
+# The gated wrappers on the core clock against release 1.1's wrappers behind a unit
+# gate, over random accesses, closed unit gates, resets and scan stretches
+CASCADE_SOURCES := $(ROOT)/tests/unit/macros/cot_cascade_tb.sv \
+                   $(ROOT)/tests/unit/macros/cot_cascade_reference.sv \
+                   $(filter-out $(ROOT)/tests/unit/macros/cot_macros_tb.sv,$(SOURCES))
+
+cascade: kit
+	@test -n "$(FOUR_STATE_SIM)" || { echo "FOUR_STATE_SIM is not set: no four-state simulator"; exit 1; }
+	mkdir -p $(BUILD)/cascade
+	cd $(BUILD)/cascade && $(FOUR_STATE_SIM) --top cot_cascade_tb $(CASCADE_SOURCES) 2>&1 | tee run.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	grep -q '^CASCADE PASS' $(BUILD)/cascade/run.log
 
 two-state: kit
 	mkdir -p $(BUILD)/two_state
