@@ -101,7 +101,8 @@ cts_INPUTS           = $(PLACED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/
                        flow/report_timing.tcl
 cts_SETTINGS         = FAST_LIB_FILES CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW \
                        CTS_ARGS CTS_SETUP_MARGIN CTS_HOLD_MARGIN HOLD_BUFFER_PERCENT ROUTING_LAYERS \
-                       CLOCK_LAYERS PLACE_DONT_USE SCAN_CHAINS MACRO_GATE_CELL MACRO_CLOCK_LEAD
+                       CLOCK_LAYERS PLACE_DONT_USE SCAN_CHAINS MACRO_GATE_CELL MACRO_CLOCK_LEAD \
+                       MACRO_LEAD_SPAN MACRO_TAP_REACH
 cts_VERSION          = $(PNR_VERSION)
 
 groute_INPUTS        = $(CTS_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/groute.tcl flow/report_timing.tcl

@@ -125,11 +125,14 @@ export FAST_LIB_FILES    := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 export CLOCK_WIRE_LAYER  := M5
 export CTS_BUFFERS       := BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER   := BUFx12f_ASAP7_75t_L
-# Each SRAM's clock gate drives its macro's clock pins, 25 fF each. The macro clocks lead
-# their nearest register leaf by this much at the fast corner, in ps (specification,
-# section 5.1).
+# Each SRAM's clock gate drives a clock buffer at its macro's clock pins. The macro
+# clocks lead their nearest register leaf by MACRO_CLOCK_LEAD to MACRO_CLOCK_LEAD +
+# MACRO_LEAD_SPAN at the fast corner, in ps, and a branch further away than
+# MACRO_TAP_REACH, in um, feeds the gate through a repeater (specification, section 5.1).
 export MACRO_GATE_CELL   := ICGx4_ASAP7_75t_L
 export MACRO_CLOCK_LEAD  := 50
+export MACRO_LEAD_SPAN   := 20
+export MACRO_TAP_REACH   := 50
 export CTS_MAX_SKEW      := 30
 # Sign-off holds clock pins to 60 ps at the typical corner. The tree is built to that
 # limit at the slow one.

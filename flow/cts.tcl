@@ -92,8 +92,10 @@ proc driver_location {net} {
 # Each SRAM's gate is placed beside its clock pins, in the place of the buffer that it
 # would otherwise need. Repair sizes no clock gate, so the gate gets its drive here.
 #
-# The gate takes its clock from the branch above the nearest leaf, or higher, until the
-# macro clock leads that leaf by MACRO_CLOCK_LEAD at the fast corner. The macro inputs
+# The gate takes its clock from the nearest branch of the tree with which the macro
+# clock leads the nearest leaf by MACRO_CLOCK_LEAD to MACRO_CLOCK_LEAD + MACRO_LEAD_SPAN
+# at the fast corner, or else from the branch that gives the least lead above the
+# first. The macro inputs
 # hold 50 ps past the edge, so on the leaf's own time every data, address and mask pin
 # needed hold cells. The lead is taken from setup of the macro inputs. The registers
 # that drive them sit behind unit gates and arrive later than that leaf, so at the slow
@@ -121,25 +123,49 @@ proc fast_arrival {pin} {
     return $arrival
 }
 
-# The net above a buffer of the tree, if a buffer of the tree drives it too
-proc tree_driver {net} {
+# Every net that a buffer of the tree drives, below a clock net
+proc tree_nets {net} {
+    set nets {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return [$iterm getInst]
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]
+            && ![string match sram_* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            lappend nets $output {*}[tree_nets $output]
         }
     }
-    return ""
+    return $nets
 }
 
-proc branch_above {net} {
-    set driver [tree_driver $net]
-    if {$driver eq "" || [tree_driver [[$driver findITerm A] getNet]] eq ""} {
-        return ""
+proc new_clock_cell {master name x y} {
+    set block [ord::get_db_block]
+    set cell  [odb::dbInst_create $block $master $name]
+    set net   [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Feeds a gate from a branch, through the repeater where the branch lies beyond reach
+proc hang_gate {clock_pin repeater branch x y reach} {
+    lassign $branch d branch_x branch_y tap
+    $clock_pin disconnect
+    [$repeater findITerm A] disconnect
+    if {$d > $reach} {
+        $repeater setLocation [expr {int(($x + $branch_x) / 2)}] [expr {int(($y + $branch_y) / 2)}]
+        [$repeater findITerm A] connect $tap
+        $clock_pin connect [[$repeater findITerm Y] getNet]
+    } else {
+        $clock_pin connect $tap
     }
-    return [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
 }
 
-set gate_master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+set gate_master   [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set reach         [expr {$::env(MACRO_TAP_REACH) * [$block getDbUnitsPerMicron]}]
 set hung 0
 foreach entry $macro_gates {
     lassign $entry gate pins net
@@ -160,30 +186,64 @@ foreach entry $macro_gates {
         }
     }
 
+    # The gate drives a buffer at the macro's clock pins, which take 25 fF each.
     $gate swapMaster $gate_master
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    set drive [new_clock_cell $buffer_master "sram_clock_$hung" $x $y]
+    [$drive findITerm A] connect [[lindex $pins 0] getNet]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect [[$drive findITerm Y] getNet]
+    }
+
+    # Branches of the tree nearest first. A branch further than MACRO_TAP_REACH feeds the
+    # gate through a repeater halfway, since the wire alone took the gate's clock slew to
+    # 99 ps at the slow corner.
+    set branches {}
+    foreach candidate [tree_nets $net] {
+        lassign [driver_location $candidate] found branch_x branch_y
+        lappend branches [list [expr {abs($branch_x - $x) + abs($branch_y - $y)}] $branch_x $branch_y $candidate]
+    }
     set clock_pin [$gate findITerm CLK]
-    set tap       $best
-    set levels    0
+    set repeater  [new_clock_cell $buffer_master "sram_tap_$hung" $x $y]
     set lead      ""
-    while {[set above [branch_above $tap]] ne ""} {
-        set tap $above
-        incr levels
-        $clock_pin disconnect
-        $clock_pin connect $tap
-        estimate_parasitics -placement
-        set lead [expr {$leaf_time - [fast_arrival [sta_pin [lindex $pins 0]]]}]
-        if {$lead >= $::env(MACRO_CLOCK_LEAD)} {
+    set chosen    ""
+    foreach branch [lsort -real -index 0 $branches] {
+        lassign $branch d branch_x branch_y tap
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver_time [fast_arrival [sta_pin $iterm]]
+            }
+        }
+        if {$driver_time > $leaf_time - $::env(MACRO_CLOCK_LEAD)} {
+            continue
+        }
+        hang_gate $clock_pin $repeater $branch $x $y $reach
+        set trial [expr {$leaf_time - [fast_arrival [sta_pin [lindex $pins 0]]]}]
+        if {$trial >= $::env(MACRO_CLOCK_LEAD) && ($chosen eq "" || $trial < $lead)} {
+            set chosen $branch
+            set lead   $trial
+        }
+        if {$trial >= $::env(MACRO_CLOCK_LEAD) && $trial <= $::env(MACRO_CLOCK_LEAD) + $::env(MACRO_LEAD_SPAN)} {
             break
         }
     }
-    if {$lead eq "" || $lead < $::env(MACRO_CLOCK_LEAD)} {
-        error "Clock: [$gate getName] finds no branch above its leaf that gives a lead of\
+    if {$chosen eq ""} {
+        error "Clock: [$gate getName] finds no branch of the tree that gives a lead of\
                $::env(MACRO_CLOCK_LEAD) ps"
     }
-    puts [format "Clock: %s on %s, %d levels above its leaf, leads it by %.1f ps at the fast corner" \
-              [$gate getName] [$tap getName] $levels $lead]
+    hang_gate $clock_pin $repeater $chosen $x $y $reach
+    lassign $chosen d branch_x branch_y tap
+    if {[[$repeater findITerm A] getNet] eq "NULL"} {
+        odb::dbNet_destroy [[$repeater findITerm Y] getNet]
+        odb::dbInst_destroy $repeater
+        set through "directly"
+    } else {
+        set through "through a repeater"
+    }
+    puts [format "Clock: %s on %s, %.1f um away %s, leads its leaf by %.1f ps at the fast corner" \
+              [$gate getName] [$tap getName] [expr {$d / double([$block getDbUnitsPerMicron])}] $through $lead]
     incr hung
 }
 detailed_placement
