@@ -138,6 +138,42 @@ covers it. Bench cases are runs of the top-level testbench
      - Texts corrected; the area of the trial synthesis is given in the specification, section 4.1.
      - None (documents)
 
+   * - G1
+     - SRAM gates: the 50 ps lead is measured against the nearest leaf of clk_core, but the registers that drive the macro inputs sit behind unit gates, so against them the lead is 23 to 67 ps at FF and 67 to 153 ps at SS, and the channel bank's worst hold path kept 12.3 ps of it.
+     - moderate
+     - The lead is kept against the nearest leaf, which the tree stage can measure as it builds, and held to 50 to 70 ps. Hold on the macro inputs is met with no hold cell and setup with at least +30.8 ps (route-8). Specification, section 5.1, gives the lead against the launching registers and each macro's slack.
+     - Sign-off ``slack``, runs route-8 and clean-3; stage hold-cell report
+   * - G2
+     - SRAM gates: the path banks' write data lose the lead at SS. At global route of gates-4 the twelve worst setup ends were path-bank write data (+27.4 ps); the plan's claim of at least 173 ps on the macro inputs was wrong.
+     - moderate
+     - Claim removed. The routed figures are +30.8 to +46.5 ps on the path banks (run route-8), where path bank 3's write data is the block's worst setup path.
+     - Sign-off ``slack``, runs route-8 and clean-3
+   * - G3
+     - SRAM gates: gates take their clock from high branches, up to 159 um away. In route-7 the gate clock pins reach 98.7 ps of slew at SS and the LLR banks' two clock pins, on one ICGx4, 121 ps at SS (51 ps at FF), against 20 to 35 ps in release 1.1.
+     - moderate
+     - Each gate drives a clock buffer at its macro's pins, takes the nearest branch that gives a lead of 50 to 70 ps, and reaches a branch over 50 um away through a repeater halfway. In route-8 the gates' clock pins have at most 25.6 ps at SS, but the channel bank's 64.5 ps on the net of the decoder's unit gate, and the macros' clock pins at most 50.1 ps.
+     - Extractions of route-7 and route-8 (runs records route-7 and gates)
+   * - G4
+     - SRAM gates: with no branch above the nearest leaf the tree stage left a gate unconnected, and with too few branches it kept a lead short of 50 ps without a word.
+     - minor
+     - The stage stops on either.
+     - Stage run with a lead of 500 ps stops on the occupancy map's gate
+   * - G5
+     - SRAM gates: the plan said that the gates have no reset term and that macros see no edge in reset, and gave no latency for the gated clocks.
+     - minor
+     - Section 5.1 reworded: the unit enables carry the reset, an access in flight at reset still happens, and the latencies are given.
+     - None (documents)
+   * - G6
+     - SRAM gates: no test showed that one gate on clk_core with the unit enable equals a gate behind the unit's gate. The unit bench ties the unit enable high, and no bench case has an access while a unit gate is closed.
+     - minor
+     - Cascade bench added: the gated wrappers against release 1.1's wrappers behind a unit gate, from power-up unknowns, with closed unit gates, resets in mid-access and scan stretches.
+     - ``make -C tests/unit/macros cascade``; fails on a wrapper without the unit enable
+   * - G7
+     - SRAM gates: the unit enable puts the reset synchronizer on the worst enable path of six gates.
+     - none
+     - None needed: the gate enables keep at least 189 ps of setup at SS and 145 ps of hold at FF (gates-4).
+     - Sign-off ``slack``
+
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
 occasion, the macro area of 3,287 um2, the pin counts, the west port
@@ -160,3 +196,17 @@ release netlist gave 2,832 cells more than release 1.0 (57,069 against
 54,237) and 1.5 points more utilization at the floorplan (54.5% against
 53.0%); the decode cycles did not change (2,123 at most in the
 workload).
+
+The SRAM clock gates were reviewed against the requirements of release
+1.2 and the plan of the block specification, section 5.1, once the RTL,
+the tree stage and a global route (run gates-4) stood. The review ran the
+top-level testbench, the unit benches and a cascade bench of its own
+(800,024 compares, 0 mismatches, which fails on two planted faults), and
+read the tree and the timing at global route. It found no fault in the
+function: a read in the first cycle after an idle stretch, the ping-pong
+switch of the soft-bit buffers, the map engine's read-modify-write, the
+order of SFC writes and reads, the gate latch phase and power-up unknowns
+behave as in release 1.1, the register file's two clock pins differ by
+0.6 ps, and every macro input kept at least 15.9 ps of hold at FF and
+every macro output 113 ps. It did not run detailed routing, power, the
+scan shift check or the gate-level simulation; those ran in route-7.

@@ -213,22 +213,56 @@ therefore returns the addressed word, and read data stays valid until the
 macro's next access. Each soft-bit buffer has its own gate, so the
 ping-pong switch between them changes only which gate opens.
 
-The gate is placed beside the macro's clock pins in the place of the
-macro buffer of release 1.1. It takes its clock from the branch of the
-tree above the nearest register leaf that makes the macro clock lead that
-leaf by at least 50 ps at the fast corner. The macro inputs need 50 ps of
-hold after the edge (55 ps with the 10% macro derate), so a macro clocked
-with its registers needed hold cells on every data, address and mask pin.
-The lead moves time between the SRAM paths as follows:
+The gate is placed beside the macro's clock pins and drives them through
+a clock buffer, as the macro buffer of release 1.1 did (a gate alone left
+the LLR banks' two clock pins at 121 ps of slew at the slow corner). It
+takes its clock from the nearest branch of the tree with which the macro
+clock leads the nearest register leaf by 50 to 70 ps at the fast corner,
+or else by the least lead over 50 ps, and the tree stage stops if no
+branch does. A branch more than 50 um away feeds the gate through a
+repeater halfway, since the wire alone took the gate's clock slew to
+99 ps. The macro inputs need 50 ps of hold after the edge (55 ps
+with the 10% macro derate), so a macro clocked with its registers needed
+hold cells on every data, address and mask pin. The registers that drive
+a macro sit behind unit gates and arrive later than that leaf, so against
+them the lead is larger. In run route-8 the register of each macro's
+worst hold path was clocked 75 to 105 ps after the macro at the fast
+corner, and that of its worst setup path 151 to 247 ps after it at the
+slow corner. The lead moves time between the SRAM paths as follows:
 
 * Register to macro input (``ce_in``, ``we_in``, address, data, mask):
-  setup loses the lead, hold gains it. These paths had the most setup
-  slack in the block, at least 173 ps at the slow corner.
+  setup loses the lead at the slow corner, hold gains it at the fast one.
 * Macro output to register: setup gains the lead, hold loses it against a
   clock-to-output of 218 ps.
 * Gate enable: the gate needs its enable before its own clock edge, which
   is the lead plus the gate's delay ahead of the registers, so an enable
   path has that much less time than a register input.
+
+The table gives the gated clocks at the macro pins and the worst slack
+of the macro inputs in run route-8, with extracted parasitics.
+
+.. table:: Gated clocks and macro inputs (run route-8)
+
+   ======================  ===============  ================  ================
+   Memory                  Clock latency    Input setup at    Input hold at
+                           SS / FF (ps)     SS (ps)           FF (ps)
+   ======================  ===============  ================  ================
+   Soft-bit buffer A       198.2 / 102.9    +302.4            +66.8
+   Soft-bit buffer B       195.2 / 100.5    +438.1            +50.2
+   Channel-LLR bank        170.7 / 86.6     +557.3            +65.0
+   Path LLR bank 0 to 3    207.4 to 221.9   +30.8 to +46.5    +41.6 to +74.6
+                           / 105.9 to 112.5
+   Occupancy map           196.8 / 101.9    +298.5            +51.6
+   SFC table               217.9 / 111.3    +586.5            +27.3
+   ======================  ===============  ================  ================
+
+The path banks' write data, which the processing elements compute from
+the registered operands of a bank step, have the least setup slack of
+the macro inputs, and path bank 3's is the block's worst setup path
+(+30.8 ps in the flow's report, against +36.1 ps on the carry chain of
+DMRS search). At the slow corner the gates' clock pins have at most
+25.6 ps of slew but the channel bank's gate, 64.5 ps on the net of the
+decoder's unit gate, and the macros' clock pins at most 50.1 ps.
 
 The leaf loop runs from and to the leaf unit's registers. It passes
 through no macro and no gate enable, so the gates do not touch it.
@@ -239,13 +273,16 @@ other gate, so the shift clock reaches the macros as it did in release
 enables make, and their contents are not kept across a shift. When
 ``scan_en`` falls, each gate follows its enable from the next edge.
 
-The SRAM gates have no reset term, since nothing behind them is reset. In
-reset every access enable is cleared by the synchronous reset, so the
-macros see no edge, except the occupancy map. The sequencer's reset state
-is its clear state, which writes zeros to word 0 in each reset cycle, as
-in release 1.1, and clears all 256 words after release. The four-state
-reset check holds each SRAM gate's enable to a known value in reset and
-every other gate to open.
+The SRAM gates hold open for no reset of their own: their enables carry
+the reset only through the unit enables of the decoder and the map
+engine, and the access enables are cleared by the synchronous reset. An
+access whose enable is high when reset is asserted still takes place at
+the first reset edge, as in release 1.1. From then on the macros see no
+edge in reset, except the occupancy map. The sequencer's reset state is
+its clear state, which writes zeros to word 0 in each reset cycle, as in
+release 1.1, and clears all 256 words after release. The four-state reset
+check holds each SRAM gate's enable to a known value in reset and every
+other gate to open.
 
 6 Reset
 =======
@@ -589,3 +626,35 @@ its last branches and a hop between levels goes from a later clock arrival
 to an earlier one. The stage then traces every chain from its scan input
 and stops if a chain differs from the new order.
 
+The order leaves hops of three kinds: within one leaf, which share all of
+the tree, between the subtrees of one net, whose clocks arrive within
+about 1 ps of each other, and from a subtree to the flip-flops of the net
+above it, which arrive earlier. At the tree of run gates-1 no scan hop
+had negative hold slack at the fast corner in mode ``shift``, so no hop
+needs a lock-up latch, and none is used. The hold cells that release 1.1
+put on scan inputs came from the margin of hold repair, 15 ps after the
+tree and 10 ps after global route, against hops of 4 to 15 ps. Both
+margins are 5 ps in this release. Between the tree and the routed
+extraction of release 1.1 the hold slack of the scan inputs moved by
+-2.5 ps at the 1st percentile, and that of the other register inputs by
+-3.7 ps, and the ECO stage still repairs hold to 5 ps on the extracted
+routes.
+
+.. table:: Hold cells by the pins that they delay (final layout)
+
+   ======================  ==============  ==============
+   Pins                    Release 1.1     Run route-8
+                           (clean-2)
+   ======================  ==============  ==============
+   Scan inputs             1,421           115
+   Other register inputs   607             625
+   SRAM inputs             1,180           0
+   Other                   20              43
+   Total                   3,228           783
+   ======================  ==============  ==============
+
+Of the cells on the other register inputs, 299 serve the west stream's
+input registers, whose input delay of 0 ps at the fast corner is the
+specification's limit, and 287 serve registers of the map engine. The chains' flip-flop to flip-flop distance is
+30.7 mm against 35.0 mm in release 1.1, with 1,471 hops between leaves
+against 1,678.

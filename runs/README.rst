@@ -38,6 +38,18 @@ macros against the core of 22,882 um2.
    clean-2a  5f59c2c, clean clone     whole sign-off   +31.5    0      +12.5    0         0    10,230 um2, 59.5%
              away from the limits
    clean-2   5f59c2c, clean checkout  whole sign-off   +31.5    0      +12.5    0         0    10,230 um2, 59.5%
+   gates-1   SRAM gates behind unit   global route     +26.8    0      +13.6    4         n/a  10,284 um2, 59.3%
+             gates, tree scan order
+   gates-2   gates climbing their     global route     -16.6    -51.6  +10.9    n/a       n/a  11,092 um2, 62.8%
+             unit's subtree
+   gates-3   3a68fa2, gates on        global route     +22.8    0      +12.0    5         n/a  10,208 um2, 59.0%
+             clk_core, 50 ps lead
+   gates-4   gates-3 with the leaf    global route     +27.5    0      +8.4     5         n/a  10,179 um2, 58.8%
+             order, 5 ps margins
+   route-7   e2ac850                  whole sign-off   +57.6    0      +7.7     3         0    10,026 um2, 58.7%
+   gates-5   nearest branch, buffer   global route     +25.4    0      +8.2     n/a       n/a  10,156 um2, 58.7%
+             at the pins, repeater
+   gates-6   lead of 50 to 70 ps      GDS              +30.8    0      +8.0     n/a       0    10,119 um2, 58.6%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -58,6 +70,12 @@ release 1.1, each made with ``make signoff`` in a fresh clone with an
 empty build folder. clean-2a was a first attempt at clean-2 whose
 ``lock`` check had nothing to compare; both are described in
 clean-2.rst.
+
+The gates and scan-order runs of release 1.2 are described in gates.rst,
+with their hold cells by kind. Their area is the flow's own cell area,
+fillers left out, and the figures of gates-1 to gates-6 are the flow's.
+gates-2 was stopped after global route. route-7's whole sign-off failed
+``mutants`` and the power goal, both on their pending rows.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
