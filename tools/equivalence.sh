@@ -46,6 +46,12 @@ cp -r "$SYNTH_DIR/hints" "$work/inputs/hints"
 
 # The RTL reads past the end of some arrays, where the reference holds x, so an x of the
 # reference may take any value.
+#
+# Each SRAM's clock gate clocks only its macro, a box, and eqcheck finds no partner of
+# its own for such a gate in the reference and ends INCONCLUSIVE on its control rule.
+# The rule is off, and controls: plain stands in for it: every clock of the netlist must
+# pass through buffers and clock gates alone, so no logic can add a pulse. A netlist with
+# one gate turned into an AND gate fails so.
 
 cat > "$work/job.yaml" <<YAML
 input_paths:
@@ -59,6 +65,8 @@ golden_x: dont_care
 coarse_cells: true
 clock: [clk_core]
 constants: {scan_en: 0}
+control_rule: off
+controls: plain
 hints: ['inputs/hints']
 threads: $THREADS
 budget_wall_s: 1800
