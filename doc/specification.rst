@@ -258,9 +258,10 @@ of the macro inputs in run route-8, with extracted parasitics.
 
 The path banks' write data, which the processing elements compute from
 the registered operands of a bank step, have the least setup slack of
-the macro inputs, and path bank 3's is the block's worst setup path
-(+30.8 ps in the flow's report, against +36.1 ps on the carry chain of
-DMRS search). At the slow corner the gates' clock pins have at most
+the macro inputs, and in the flow's report path bank 3's is the block's
+worst setup path (+30.8 ps, against +36.1 ps on the carry chain of DMRS
+search). The sign-off, on its own extraction, puts that carry chain
+first, at +42.0 ps. At the slow corner the gates' clock pins have at most
 25.6 ps of slew but the channel bank's gate, 64.5 ps on the net of the
 decoder's unit gate, and the macros' clock pins at most 50.1 ps.
 
@@ -599,7 +600,8 @@ access cycles the expectation is as follows.
    Path LLR bank (each)    0.347        0.158        1.0       0.190
    ======================  ===========  ===========  ========  ========
 
-Gating saves 7.0 mW, so the block is expected at about 15.3 mW. The
+Gating saves 7.0 mW, so the block is expected at about 15.3 mW. Run
+route-8 measured 15.20 mW, the nine macros' own rows 1.86 mW of it. The
 target for this release is 11.0 mW, half of release 1.1. It cannot be
 reached by gating, nor by any other change to the logic: the added macro
 figures (10.50 mW) and the macros' leakage (1.16 mW) alone come to
