@@ -39,7 +39,10 @@ clean-2) was counted by the same script.
    gates-6   as gates-5, lead of 50 to 70 ps  +26.4 +7.7   783     115     625    0      43     10,119
    ========  ===============================  ===========  ======  ======  =====  =====  =====  ======
 
-Area is the flow's cell area with fillers left out. Every run but gates-2
+Setup and hold are func at SS and FF. Setup in mode shift stayed between
+928 and 1,064 ps at the slow corner in every run (961 ps in clean-2), so
+the new order costs nothing that matters at 10 ns. Area is the
+flow's cell area with fillers left out. Every run but gates-2
 ended global route with 3 to 5 gcell edges over, which the router clears,
 as it cleared 1.1's 6.
 

@@ -73,6 +73,23 @@ from 8.85 to 1.86 mW, against 1.86 mW expected (specification, section
 12.2). The internal, switching and leakage groups do not hold the added
 figure.
 
+.. table:: Each macro's row of power/instances.tsv (mW, leakage included)
+
+   ======================  ==========  ==========  ==========
+   Macro                   clean-2     route-8     Expected
+   ======================  ==========  ==========  ==========
+   Soft-bit buffer A       2.550       0.141       0.141
+   Soft-bit buffer B       2.550       0.141       0.141
+   Channel-LLR bank        0.476       0.164       0.164
+   Path LLR bank (each)    0.477       0.288       0.288
+   Occupancy map           0.683       0.131       0.131
+   SFC table               0.683       0.130       0.130
+   Nine macros             8.853       1.859       1.86
+   ======================  ==========  ==========  ==========
+
+The expected figures are those of ``tests/power/expected_power.py`` from
+the access cycles of the RTL run (specification, section 12.2).
+
 The worst setup path of the sign-off is again the carry chain of DMRS
 search, ``u_config.energy_threshold[0]`` to
 ``u_dmrs_search.u_energy.remainder[30]``, at +42.0 ps. In the flow's final
