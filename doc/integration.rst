@@ -9,11 +9,14 @@ Siaya-COT integration datasheet
 Siaya-COT is delivered as a hard block of 180.954 x 130.14 um on ASAP7,
 with one clock (``clk_core``, 900 MHz), one asynchronous reset and eight
 scan chains. The modem places two instances, one per unlicensed carrier.
-Every figure below names the run that gave it: clean-2, the release run
-of Siaya-COT 1.1, which built the layout and views of commit 5f59c2c from
+Every figure below names the run that gave it: clean-3, the release run
+of Siaya-COT 1.2, which built the layout and views of commit b771308 from
 a clean checkout. Release 1.1 placed every signal pin at a fixed
-position; the abstract changed once, from release 1.0, and does not
-follow later netlists.
+position; the abstract changed once, from release 1.0, and release 1.2's
+is equal to 1.1's pin by pin, which ``make handoff-check`` checks. Release
+1.2 draws less power and leaves the ports, their budgets and their
+function as in 1.1; the pin delays below moved by about 11 ps with the
+block's mean clock arrival.
 
 The views are built by ``make handoff`` from the final layout into
 ``handoff/`` under the flow folder, with a manifest that gives each
@@ -119,30 +122,30 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 ``m_axis_tready`` at 61.596 um.
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
-given against the clock edge at ``clk_core`` in run clean-2, for mode
+given against the clock edge at ``clk_core`` in run clean-3, for mode
 func at SS, and in parentheses at FF. The budgets behind them are 430 ps
 for the west stream and the DRS report and 555 ps for the strobes and the
 east stream, counted from the mean clock arrival at the registers.
 
-.. table:: Pins (run clean-2)
+.. table:: Pins (run clean-3)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 89.964             Clock
    rst_core_n           north  M5     x 90.972             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 737.29 (608.14), min 257.11 (151.12)
+   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 748.20 (612.09), min 267.79 (155.89)
    s_axis_tlast         west   M4     y 39.564             As s_axis_tdata
-   s_axis_tready        west   M4     y 39.756             Output max 172.89 (278.88), min -307.29 (-178.14)
+   s_axis_tready        west   M4     y 39.756             Output max 162.21 (274.11), min -318.20 (-182.09)
    s_axis_tuser[7:0]    west   M4     y 39.948 to 41.292   As s_axis_tdata
    s_axis_tvalid        west   M4     y 41.484             As s_axis_tdata
-   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 862.29 (733.14), min as s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 873.20 (737.09), min as s_axis_tdata
    tim_slot_stb         west   M4     y 42.636             As tim_slot_num
    tim_sym_stb          west   M4     y 42.828             As tim_slot_num
    drs_tdata[31:0]      west   M4     y 43.932 to 49.884   As s_axis_tdata
    drs_tready           west   M4     y 50.076             As s_axis_tready
    drs_tvalid           west   M4     y 50.268             As s_axis_tdata
-   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 297.89 (403.88), min as s_axis_tready
+   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 287.21 (399.11), min as s_axis_tready
    m_axis_tlast         east   M4     y 61.404             As m_axis_tdata
    m_axis_tready        east   M4     y 61.596             As tim_slot_num
    m_axis_tvalid        east   M4     y 61.788             As m_axis_tdata
@@ -157,27 +160,33 @@ are not connected inside the block.
 Clock
 =====
 
-.. table:: Clock at the port registers (run clean-2, mode func)
+.. table:: Clock at the port registers (run clean-3, mode func)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          211.6 to    128.0 to
-                                   265.2 ps    161.3 ps
-   Insertion delay, late           250.3 to    149.1 to
-                                   311.4 ps    187.2 ps
-   Skew at the port registers      61.1 ps     38.1 ps
-   Load of clk_core                2.44 fF     2.90 fF
-   Mean arrival, all registers     284.9 ps    166.5 ps
+   Insertion delay, early          220.3 to    131.3 to
+                                   271.7 ps    164.4 ps
+   Insertion delay, late           259.2 to    152.9 to
+                                   323.2 ps    192.7 ps
+   Skew at the port registers      64.0 ps     39.8 ps
+   Load of clk_core                2.81 fF     3.27 fF
+   Mean arrival, all registers     303.0 ps    174.8 ps
    ==============================  ==========  ==========
 
 The port registers are the 175 registers that an input reaches or an
 output comes from, scan and reset aside. Their skew is the spread of the
 late arrivals, OCV included. The mean arrival over all registers is the
-sign-off figure of run clean-2, whose skew over all registers was
-22.4 ps. The load of ``clk_core`` is the pin capacitance of the func
+sign-off figure of run clean-3, whose skew over all registers was
+40.0 ps. The load of ``clk_core`` is the pin capacitance of the func
 view. The top must balance its own registers that talk to the block
 against these insertion delays, which the Liberty views already hold.
+
+Inside the block each SRAM's clock is gated, so that a macro is clocked
+only in the cycles in which it is accessed, and its clock leads the
+registers by 50 to 70 ps at the fast corner (block specification,
+section 5.1). All of this stays inside the block and its views; the top
+sees one clock pin.
 
 Reset
 =====
@@ -199,9 +208,14 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 4 hold 1,427 flip-flops and chains 5 to 7 hold 1,426
-(run clean-2).
-``scan_en`` high selects shift and opens every clock gate; it must be
-low in functional operation. Shift runs at up to 100 MHz (10 ns), with
+(run clean-3).
+The flip-flops of each chain follow the block's clock tree depth first,
+so a chain serves a region of the core along the tree, with both ends at
+its scan ports.
+``scan_en`` high selects shift and opens every clock gate, those of the
+SRAMs too; it must be low in functional operation. The SRAMs are in no
+chain, but they take whatever accesses the shifting enables make, so
+their contents, the SFC table among them, are not kept across a shift. Shift runs at up to 100 MHz (10 ns), with
 2,000 ps budgets on ``scan_in`` and ``scan_out`` against the mean clock
 arrival. The two reset synchronizer stages are the only flip-flops
 outside the chains.
@@ -213,7 +227,7 @@ The block's supply pins are its vertical M9 straps, joined inside by
 horizontal M8 straps. The top joins its grid to the M9 straps, in line
 with them.
 
-.. table:: Supply straps (run clean-2)
+.. table:: Supply straps (runs clean-2 and clean-3)
 
    ==================  =====================================================
    Item                Value
@@ -225,20 +239,29 @@ with them.
    M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
    ==================  =====================================================
 
-.. table:: Power and drop (run clean-2, sign-off)
+.. table:: Power and drop (run clean-3, sign-off)
 
    ====================================  ===================================
    Figure                                Value
    ====================================  ===================================
-   Power at the workload                 22.32 mW, of which 19.35 mW in the SRAMs
-   Static drop of the block              1.00% (7.0 mV) of 0.7 V
+   Power at the workload                 15.20 mW (22.32 mW in release 1.1)
+   Of it, the SRAMs as the sign-off      12.36 mW: 1.86 mW from their views
+   counts them                           and 10.50 mW added for the macros
+   Clock network                         2.18 mW
+   Static drop of the block              0.94% (6.6 mV) of 0.7 V
    Drop budget, block and top together   2% (14 mV)
-   Left for the top's grid               1.00% (7.0 mV) at each strap
+   Left for the top's grid               1.06% (7.4 mV) at each strap
    ====================================  ===================================
 
-The block's drop was computed with every M9 strap held at the supply
-along its whole length. The top's grid must therefore reach each strap
-with at most 7.0 mV of drop of its own, since the two drops add.
+The sign-off adds 1.5 mW for each 256-word macro and 1.0 mW for each
+smaller one at all times, for the drop analysis. Each SRAM is clocked only
+in the cycles in which it is accessed, so a top that counts the macros by
+their activity will find the block near 4.9 mW at the workload (block
+specification, section 12). In mode shift every SRAM is clocked in every
+shift cycle. The block's drop was computed with every M9 strap held at
+the supply along its whole length. The top's grid must therefore reach
+each strap with at most 7.4 mV of drop of its own, since the two drops
+add.
 
 Layers over the block
 =====================
@@ -267,5 +290,5 @@ The delays of the pin table are the lines of each SDC, and the reference
 pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
 of every pin from the hand-off views. The four views agreed with the
-final layout's own port timing within 0.64 ps in run clean-2, against
+final layout's own port timing within 0.77 ps in run clean-3, against
 the 2 ps that ``make handoff-check`` allows.

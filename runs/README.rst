@@ -51,6 +51,7 @@ macros against the core of 22,882 um2.
              at the pins, repeater
    gates-6   lead of 50 to 70 ps      GDS              +30.8    0      +8.0     n/a       0    10,119 um2, 58.6%
    route-8   218560f, buffered gates  whole sign-off   +42.0    0      +7.7     3         0    10,011 um2, 58.6%
+   clean-3   b771308, clean checkout  whole sign-off   +42.0    0      +7.7     3         0    10,011 um2, 58.6%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -75,9 +76,10 @@ clean-2.rst.
 The gates and scan-order runs of release 1.2 are described in gates.rst,
 with their hold cells by kind. Their area is the flow's own cell area,
 fillers left out, and the figures of gates-1 to gates-6 are the flow's.
-gates-2 was stopped after global route. The whole sign-offs of route-7
-and route-8 failed ``mutants`` and the power goal, both on their pending
-rows, and passed every other check that applies.
+gates-2 was stopped after global route. The whole sign-offs of route-7,
+route-8 and clean-3 failed ``mutants`` and the power goal, both on their
+pending rows, and passed every other check that applies. clean-3 is the
+release run of release 1.2; its DEF is route-8's.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
