@@ -1,10 +1,12 @@
 # Siaya-COT sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells
+cells = 100000                 # with size_ratio 1.0: at most 100,000 synthesized cells, twice the planned 50,000
 
 [limits]
 ir_drop_pct = 2.0              # static drop per rail
+size_ratio = 1.0
+typical_view_derate_percent = 35   # typical-only SRAM views: the kit's cells are 1.31 to 1.42 times slower at SS than at TT
 
 [routing]
 top_layer = "M7"               # M1 to M7 for signals
