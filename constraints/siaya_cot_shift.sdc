@@ -21,10 +21,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM and register file views are typical only, so they get twice the cell derate.
+# The SRAM and register file views are typical only, while the kit's own cells are 1.31 to
+# 1.42 times slower at SS than at TT, so the macros are derated by 35%, early and late.
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 0.65 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.35 -cell_delay [get_lib_cells */$macro]
 }
 
 # -----------------------------------------------------------------------------
@@ -66,6 +67,7 @@ set_false_path -hold -to   $functional_outputs
 
 # Reset
 # rst_core_n is asynchronous at the pin and only reaches the two-flop synchronizer, so its
-# assertion is bounded to one functional period and its release needs no removal check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+# assertion is bounded to the shorter functional period of the two speed grades (1 GHz),
+# and its release needs no removal check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

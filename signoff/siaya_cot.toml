@@ -81,14 +81,20 @@ names  = ["drs_tdata[4]",  "drs_tdata[5]",  "drs_tdata[6]",  "drs_tdata[7]",
 reason = "reserved bits of the DRS report, which the interface specification ignores"
 
 # -----------------------------------------------------------------------------
-# Release 1.2 targets
+# Release 1.3 targets of the primary grade
 # -----------------------------------------------------------------------------
-# Power at the workload at most half of release 1.1's 22.32 mW (run clean-2), and
-# routed wire length at most 3% above release 1.1's 470,172 um.
+# Power at the workload at most 15.67 mW: the 10.50 mW of power.macro_mw figures, which
+# the sign-off adds to every macro at all times, plus 5.17 mW above them (release 1.2's
+# 4.70 mW above them, run clean-3, plus 10%). Routed wire length at most 3% above release
+# 1.1's 470,172 um, and cell area at most 10,500 um2 (release 1.2: 10,011 um2).
 [[goal]]
 figure = "power_mw"
-max    = 11.0
+max    = 15.67
 
 [[goal]]
 figure = "wire_length_um"
 max    = 484277
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 10500
