@@ -20,8 +20,9 @@ One record per configured subband leaves on the east stream exactly
 slots that no occasion reports are reported at their end.
 
 The block is one level, hardened flat on ASAP7, with one clock
-(``clk_core``, 900 MHz), one asynchronous reset (``rst_core_n``), nine SRAM
-macros and about 50,000 standard cells. The modem carries two copies, one
+(``clk_core``, 900 MHz, or 1 GHz in the faster speed grade of section 14),
+one asynchronous reset (``rst_core_n``), nine SRAM macros and about 50,000
+standard cells. The modem carries two copies, one
 per unlicensed carrier.
 
 The ports, packets, records and ordering rules are given in the Siaya-COT
@@ -69,7 +70,7 @@ write mask. A read of the word that is written in the same cycle takes
 the written half from a registered write-through path in the wrapper,
 because the macro has no write-to-read arc.
 
-The macros have typical-only Liberty. Sign-off derates them by 10%, and
+The macros have typical-only Liberty. Sign-off derates them by 35%, and
 every figure that rests on them is an estimate. The platform's
 simulation models are unusable (two ship none, the register file model
 has other ports, and the others OR each write into the stored word), so
@@ -166,8 +167,8 @@ payload and syndrome flip-flops stay at 128 + 24.
 5 Clocking
 ==========
 
-``clk_core`` is the only clock, at 1,111 ps in mode ``func`` and 10 ns in
-mode ``shift`` on the same pin. One tree runs from the pin at the middle
+``clk_core`` is the only clock, at 1,111 ps in mode ``func`` (1,000 ps in
+the 1 GHz grade) and 10 ns in mode ``shift`` on the same pin. One tree runs from the pin at the middle
 of the north edge. Clock gates for DMRS search, rate recovery, the decoder
 and the map engine's datapath are instantiated through the gate wrapper,
 and gates for register banks (configuration, frozen masks, partial sums)
@@ -221,8 +222,8 @@ clock leads the nearest register leaf by 50 to 70 ps at the fast corner,
 or else by the least lead over 50 ps, and the tree stage stops if no
 branch does. A branch more than 50 um away feeds the gate through a
 repeater halfway, since the wire alone took the gate's clock slew to
-99 ps. The macro inputs need 50 ps of hold after the edge (55 ps
-with the 10% macro derate), so a macro clocked with its registers needed
+99 ps. The macro inputs need 50 ps of hold after the edge, which the
+macro derate does not scale, so a macro clocked with its registers needed
 hold cells on every data, address and mask pin. The registers that drive
 a macro sit behind unit gates and arrive later than that leaf, so against
 them the lead is larger. In run route-8 the register of each macro's
@@ -325,11 +326,12 @@ After release the map engine clears all 256 map words in 256 cycles, and
 ================
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV on cells
-and nets and 10% on the macros. Every input except ``m_axis_tready`` is
+and nets and 35% on the macros. Every input except ``m_axis_tready`` is
 captured by a flip-flop with no logic in front of it, and every output is
 driven by a flip-flop. The west stream and the DRS report therefore leave
 1,111 - 430 - 33 = 648 ps for wire and setup, and ``m_axis_tready``
-leaves 1,111 - 555 - 33 = 523 ps to reach the east slice's load enables.
+leaves 1,111 - 555 - 33 = 523 ps to reach the east slice's load enables
+(537 and 412 ps in the 1 GHz grade, section 14.1).
 No combinational path crosses the block.
 
 The leaf loop is single-cycle with no exception and is reported as the
@@ -660,3 +662,123 @@ input registers, whose input delay of 0 ps at the fast corner is the
 specification's limit, and 287 serve registers of the map engine. The chains' flip-flop to flip-flop distance is
 30.7 mm against 35.0 mm in release 1.1, with 1,471 hops between leaves
 against 1,678.
+
+14 Speed grades
+===============
+
+The block is sold in two speed grades from one layout: the same GDS,
+abstract and netlist. The 900 MHz grade is the primary one and holds every
+limit of the requirements. The 1 GHz grade serves the modem's faster
+product. The grades differ only in the functional period. Uncertainty,
+on-chip variation, the macro derate, the shift clock and every port budget
+are the same in picoseconds, because the demapper, the timing unit and the
+scheduler sit where they are.
+
+.. table:: Speed grades
+
+   =========  ===========  ===============================  ===========================
+   Grade      Period       Sign-off configuration           Mode func constraints
+   =========  ===========  ===============================  ===========================
+   900 MHz    1,111 ps     ``siaya_cot`` (primary)          ``siaya_cot_func.sdc``
+   1 GHz      1,000 ps     ``siaya_cot_1ghz``               ``siaya_cot_1ghz_func.sdc``
+   =========  ===========  ===============================  ===========================
+
+Both grades share the mode shift constraints, which bound the reset to the
+shorter period. The 1 GHz grade's design description, func constraints and
+sign-off configuration are written from the primary grade's by a script,
+and a check fails when a committed copy differs from what it writes.
+
+14.1 Budgets
+------------
+
+Both grades derate the macros by 35%, early and late, because their views
+are typical only and the kit's own cells are 1.31 to 1.42 times slower at
+SS than at TT. A read's clock-to-output was signed off 46 to 70 ps
+optimistic under the earlier 10%. At 1 GHz the west stream and the DRS
+report leave 1,000 - 430 - 33 = 537 ps for wire and setup, and
+``m_axis_tready`` leaves 1,000 - 555 - 33 = 412 ps to reach the east
+slice's load enables (648 and 523 ps at 900 MHz).
+
+Power is judged at the typical corner on the workload run, with the
+period of the grade. The sign-off adds the macro figures at all times
+(10.50 mW at 900 MHz, 11.67 mW at 1 GHz), whatever the design does, so
+the power targets are set on what lies above them.
+
+.. table:: Power targets of release 1.3 (mW)
+
+   =========  ==============  ============  ==========  =======================================
+   Grade      Macro figures   Above them    In all      Basis
+   =========  ==============  ============  ==========  =======================================
+   900 MHz    10.50           5.17          15.67       Release 1.2's 4.70 plus 10%
+   1 GHz      11.67           5.59          17.26       1.2's dynamic power at 1 GHz with its
+                                                        leakage kept (5.08), plus 10%
+   =========  ==============  ============  ==========  =======================================
+
+The 900 MHz bound is the one that binds the layout. Cell area is held to
+10,500 um2 (release 1.2: 10,011 um2), SLVT cells to 32%, hold cells to
+1,000 and routed wire to 484,277 um.
+
+14.2 Release 1.2 at 1 GHz
+-------------------------
+
+The final layout of release 1.2 (run route-8) was timed again by the
+sign-off under the release 1.3 constraints (run grade-0). At 900 MHz the
+35% derate moved no worst figure: setup +42.0 ps at SS and hold +7.7 ps at
+FF, as before, and the worst SRAM read kept 519 ps. At 1 GHz setup failed
+at 608 endpoints, by -69.0 ps at worst. The failing paths fall into the
+classes below. Skew is the capture minus the launch clock network delay
+on the class's worst path, before the reconvergence credit.
+
+.. table:: Setup at SS at 1 GHz, release 1.2 layout (run grade-0)
+
+   =====================================  =========  ===========  ==========
+   Class                                  Failing    Worst (ps)   Skew (ps)
+   =====================================  =========  ===========  ==========
+   Leaf loop                              103        -61.8        -57.3
+   SRAM reads                             0          +408.1       +58.9
+   SRAM writes                            254        -66.1        -135.0
+   DMRS carry chain                       8          -69.0        -47.2
+   ``m_axis_tready`` into the east slice  0          +13.8        -97.7
+   Other ports                            0          +116.6       -51.4
+   Clock gate enables                     0          +115.0       -91.8
+   Other register paths                   243        -67.2        -58.4
+   =====================================  =========  ===========  ==========
+
+The SRAM writes carry the lead of the SRAM gates (section 5.1): path bank
+3's write data is launched 320 ps after the clock edge at SS and captured
+at the macro at 185 ps. The other classes miss by about the 111 ps that
+the faster clock takes from release 1.2's margin of some 42 to 50 ps.
+
+14.3 Plan
+---------
+
+The faster grade is closed in the layout, with no timing exception and no
+change to the RTL. The steps are taken in this order, each only as far as
+the paths of the previous one show a need.
+
+1. Synthesis and every repair stage work to the 1 GHz constraints. The
+   900 MHz grade's checks are the same paths with 111 ps more, so closing
+   the faster grade closes both. Repair sizes cells and swaps them to
+   SLVT where a path needs it. Expected gain: the 70 ps that the classes
+   miss by, at a few hundred more SLVT cells (4.5% in release 1.2) and
+   1 to 2% more cell area.
+2. SLVT cells stay within 32% of the cells, counted by the own check.
+   Leakage at the typical corner was 0.09 mW outside the macros in
+   release 1.2, so even a tenfold rise would stay within the 0.47 mW that
+   the 900 MHz power bound leaves.
+3. The SRAM gates keep their lead of 50 to 70 ps over the nearest leaf at
+   FF, because the macro inputs need 50 ps of hold after the edge (the
+   derate does not scale the check). Should repair leave SRAM writes failing, the lead
+   would be cut by 10 ps, which gains about 20 ps of setup at SS and costs
+   10 ps of hold at FF on the macro inputs.
+4. Useful skew and placement bounds only for a class that repair leaves
+   failing: a delay on the capture leaf of the leaf loop or the DMRS
+   energy registers, and a region for DMRS search beside its
+   configuration registers.
+5. A change to the RTL only where a path report shows that nothing else
+   closes it. It must keep the function, pass the locked testbench
+   unchanged, stay cycle-exact at the ports and keep the leaf loop
+   single-cycle.
+
+The review of this plan, its findings and the runs that cover them are
+given in the design review document.
