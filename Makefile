@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 include tools/tools.mk
 include flow/config.mk
 
-FLOW_DIR      := build/flow
+FLOW_DIR      ?= build/flow
 SYNTH_DIR     := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR     := $(FLOW_DIR)/place
@@ -311,22 +311,52 @@ drc-unjudged:
 	grep -q "^FAIL window .*M3.S.1" $(DRC_UNJUDGED_DIR)_spoiled.log
 	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
 
+# Each speed grade has a sign-off configuration of its own, the primary one first, and
+# each run gets a folder of its own.
+GRADES        := $(DESIGN_TOP) $(DESIGN_TOP)_1ghz
+grade_suffix   = $(patsubst $(DESIGN_TOP)%,%,$(1))
+
 early: $(PLACE_DIR)/placed.def
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $< --out $(FLOW_DIR)/early
+	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade).toml -j $(THREADS) --early $< \
+	    --out $(FLOW_DIR)/early$(call grade_suffix,$(grade)) &&) true
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # A run empties its folder, so the timing run between layouts has a folder of its own.
 signoff-timing: $(FINAL_GDS)
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --only slack,electrical \
-	    --out $(SIGNOFF_OUT)/timing
+	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade).toml -j $(THREADS) \
+	    --only slack,electrical --out $(SIGNOFF_OUT)/timing$(call grade_suffix,$(grade)) &&) true
 
-# The whole sign-off writes its figures to runs/signoff.csv, against which the next one's
-# check 'record' compares.
+# The whole sign-off of each grade, one after the other, writes its figures to
+# runs/signoff.csv, against which the next one's check 'record' compares.
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT)/full
+	status=0; $(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade).toml -j $(THREADS) --record \
+	    --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(grade)) || status=1;) exit $$status
 	$(MAKE) checks
+
+# Setup at SS and hold at FF by path class, on the sign-off's own database and
+# parasitics of each grade's whole run.
+GRADE_PATHS_RUN = QT_QPA_PLATFORM=offscreen timeout 1200 $(VIEWER_TOOL) -no_init -exit -threads $(THREADS) \
+                  scripts/grade_paths.tcl
+
+.PHONY: grade-paths
+grade-paths:
+	@for grade in $(GRADES); do \
+	    suffix=$${grade#$(DESIGN_TOP)}; run=$(SIGNOFF_OUT)/full$$suffix; \
+	    sdc=$$([ -z "$$suffix" ] && echo $(GRADE_SDC_900MHZ) || echo $(GRADE_SDC_1GHZ)); \
+	    test -s $$run/layout/final.odb || { echo "grade-paths: no whole sign-off in $$run"; exit 1; }; \
+	    mkdir -p $(SIGNOFF_OUT)/grade_paths/$$grade; \
+	    for delay in max min; do \
+	        corner=$$([ $$delay = max ] && echo SS || echo FF); \
+	        libs="$$([ $$delay = max ] && echo '$(SLOW_LIB_FILES)' || echo '$(FAST_LIB_FILES)') $(MACRO_LIB_FILES)"; \
+	        GP_DELAY=$$delay GP_DB=$$run/layout/final.odb GP_SPEF=$$run/parasitics/$$corner.spef \
+	        GP_SDC=$$sdc GP_LIBS="$$libs" GP_OUT=$(SIGNOFF_OUT)/grade_paths/$$grade \
+	            $(GRADE_PATHS_RUN) > $(SIGNOFF_OUT)/grade_paths/$$grade.$$delay.log 2>&1 \
+	            || { tail -3 $(SIGNOFF_OUT)/grade_paths/$$grade.$$delay.log; exit 1; }; \
+	    done; \
+	    cat $(SIGNOFF_OUT)/grade_paths/$$grade/classes_*.rpt; \
+	done
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -365,6 +395,9 @@ ci: ci-model ci-function place check equivalence early
 ci-model:
 	python3 tests/model/run.py
 	python3 tests/cases/generate.py --check
+	python3 scripts/grade_1ghz.py --check
+	rm -rf build/grade_spoiled && python3 scripts/grade_1ghz.py --spoil build/grade_spoiled
+	! python3 scripts/grade_1ghz.py --check --root build/grade_spoiled
 
 ci-function:
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \

@@ -7,8 +7,12 @@
 # -----------------------------------------------------------------------------
 export DESIGN_TOP        := siaya_cot
 export RTL_FILES         ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export SDC_FUNC          := constraints/siaya_cot_func.sdc
+# One layout serves both speed grades. Synthesis and every repair work to the 1 GHz grade,
+# whose paths are the 900 MHz grade's with 111 ps less.
+export SDC_FUNC          := constraints/siaya_cot_1ghz_func.sdc
 export SDC_SHIFT         := constraints/siaya_cot_shift.sdc
+export GRADE_SDC_900MHZ  := constraints/siaya_cot_func.sdc
+export GRADE_SDC_1GHZ    := constraints/siaya_cot_1ghz_func.sdc
 
 # -----------------------------------------------------------------------------
 # Platform

@@ -7,15 +7,25 @@ RUN_NAME         ?= unrecorded
 HANDOFF_DIR      := $(FLOW_DIR)/handoff
 HANDOFF_WORK     := $(FLOW_DIR)/handoff_work
 HANDOFF_CHECK    := $(FLOW_DIR)/handoff_check
-HANDOFF_MODES    := func shift
+HANDOFF_MODES    := func func_1ghz shift
 HANDOFF_CORNERS  := ss ff
 CORNER_NAME_ss   := slow
 CORNER_NAME_ff   := fast
 DIE_SIZE         := 180.954 130.14
 
+# Each mode's SDC. Mode func_1ghz is mode func of the 1 GHz speed grade.
+SOURCE_SDC_func       := $(GRADE_SDC_900MHZ)
+SOURCE_SDC_func_1ghz  := $(GRADE_SDC_1GHZ)
+SOURCE_SDC_shift      := $(SDC_SHIFT)
+
 # Ports bounded with set_max_delay -ignore_clock_latency in each mode's SDC
-LATENCY_FREE_func  := rst_core_n scan_in* scan_out*
-LATENCY_FREE_shift := rst_core_n s_axis_* drs_* tim_* m_axis_*
+LATENCY_FREE_func      := rst_core_n scan_in* scan_out*
+LATENCY_FREE_func_1ghz := $(LATENCY_FREE_func)
+LATENCY_FREE_shift     := rst_core_n s_axis_* drs_* tim_* m_axis_*
+
+# A view is named MODE_CORNER
+view_corner       = $(lastword $(subst _, ,$(1)))
+view_mode         = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
 # Largest gap allowed between a view's port slack and the layout's, in ps
 VIEW_TOLERANCE   := 2
@@ -35,7 +45,8 @@ views:   handoff
 # -----------------------------------------------------------------------------
 # Signature
 # -----------------------------------------------------------------------------
-handoff_INPUTS   = $(FINAL_DB) $(FINAL_GDS) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl flow/views.tcl \
+handoff_INPUTS   = $(FINAL_DB) $(FINAL_GDS) $(foreach mode,$(HANDOFF_MODES),$(SOURCE_SDC_$(mode))) \
+                   flow/handoff_sdc.tcl flow/views.tcl \
                    flow/abstract.tcl
 handoff_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
 handoff_VERSION  = $(PNR_VERSION)
@@ -72,8 +83,8 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_WORK)/started
 # Each SDC resolves the port budgets on the layout with one corner loaded, as sign-off
 # does, since the reference pin and its latency differ between the corners.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_WORK)/started
-	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(CORNER_NAME_$(word 2,$(subst _, ,$*))) \
-	HANDOFF_SOURCE_SDC=constraints/$(DESIGN_TOP)_$(word 1,$(subst _, ,$*)).sdc HANDOFF_SDC=$@ \
+	HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(CORNER_NAME_$(call view_corner,$*)) \
+	HANDOFF_SOURCE_SDC=$(SOURCE_SDC_$(call view_mode,$*)) HANDOFF_SDC=$@ \
 	    $(PNR_RUN) -log $(HANDOFF_WORK)/$*_sdc.log flow/handoff_sdc.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/$*_sdc.log; exit 1; }
 	@grep -h "^Reference:" $(HANDOFF_WORK)/$*_sdc.log
@@ -83,7 +94,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_WORK)/started
 # port driver's delay to every arc.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc
 	grep -v "^set_driving_cell" $< > $(HANDOFF_WORK)/$*_view.sdc
-	VIEW_CORNER=$(CORNER_NAME_$(word 2,$(subst _, ,$*))) VIEW_SDC=$(HANDOFF_WORK)/$*_view.sdc \
+	VIEW_CORNER=$(CORNER_NAME_$(call view_corner,$*)) VIEW_SDC=$(HANDOFF_WORK)/$*_view.sdc \
 	VIEW_LIBRARY=$(DESIGN_TOP)_$* VIEW_FILE=$@ \
 	    $(PNR_RUN) -log $(HANDOFF_WORK)/$*_view.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/$*_view.log; exit 1; }
@@ -148,14 +159,14 @@ $(HANDOFF_CHECK)/liberty.pass: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
 $(HANDOFF_CHECK)/%/layout.slack: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
 	@mkdir -p $(@D)
 	CHECK_STEP=layout CHECK_OUT=$(@D) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.sdc \
-	CHECK_CELL_LIBERTY="$(call corner_libs,$(word 2,$(subst _, ,$*)))" \
-	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(word 2,$(subst _, ,$*)).spef $(CHECK_VIEW_ENV) \
+	CHECK_CELL_LIBERTY="$(call corner_libs,$(call view_corner,$*))" \
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call view_corner,$*).spef $(CHECK_VIEW_ENV) \
 	    $(PNR_RUN) scripts/check_views.tcl > $(@D)/layout.log 2>&1 || { grep "^FAIL\|Error" $(@D)/layout.log; exit 1; }
 
 # $(call check_model,VIEW,LIBERTY,FOLDER)
 check_model = CHECK_STEP=model CHECK_OUT=$(3) CHECK_LIBERTY=$(2) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1).sdc \
-              CHECK_CELL_LIBERTY="$(call corner_libs,$(word 2,$(subst _, ,$(1))))" \
-              CHECK_LATENCY_FREE="$(LATENCY_FREE_$(word 1,$(subst _, ,$(1))))" \
+              CHECK_CELL_LIBERTY="$(call corner_libs,$(call view_corner,$(1)))" \
+              CHECK_LATENCY_FREE="$(LATENCY_FREE_$(call view_mode,$(1)))" \
               CHECK_TOLERANCE=$(VIEW_TOLERANCE) $(CHECK_VIEW_ENV) $(TIMER_RUN) scripts/check_views.tcl
 
 $(HANDOFF_CHECK)/%/model.pass: $(HANDOFF_CHECK)/%/layout.slack

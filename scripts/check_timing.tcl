@@ -7,17 +7,19 @@ source [file join [file dirname [info script]] check_common.tcl]
 set clock_name   clk_core
 set leaf_group   leaf_loop
 set corner       [required_env CHECK_CORNER]
-set mode         [required_env CHECK_MODE]
+# A mode may name its speed grade after a hyphen (func-1ghz); the SDC gives its period.
+set mode_name    [required_env CHECK_MODE]
+set mode         [lindex [split $mode_name -] 0]
 set spef         [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set clocks       [expr {[info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) ne "" ?
                         $::env(CHECK_CLOCKS) : ($spef eq "" ? "ideal" : "propagated")}]
-set where        "$corner $mode"
+set where        "$corner $mode_name"
 
 if {$clocks ni {ideal propagated}} {
     fail_run "CHECK_CLOCKS must be ideal or propagated, not '$clocks'"
 }
 if {$mode ni {func shift}} {
-    fail_run "CHECK_MODE must be func or shift, not '$mode'"
+    fail_run "CHECK_MODE must be func or shift, with a grade or not, not '$mode_name'"
 }
 
 # -----------------------------------------------------------------------------
@@ -64,7 +66,7 @@ if {$spef ne ""} {
 }
 
 set checks [expr {$mode eq "func" ? {leaf_loop clock_tree clock_slew} : {clock_tree clock_slew}}]
-set report [open_report "Timing at corner $corner, mode $mode, $clocks clocks, $parasitics" $checks]
+set report [open_report "Timing at corner $corner, mode $mode_name, $clocks clocks, $parasitics" $checks]
 
 # -----------------------------------------------------------------------------
 # Leaf loop

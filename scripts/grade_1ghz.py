@@ -9,8 +9,10 @@
 # and signoff/siaya_cot.toml, so the two grades cannot drift apart. The configuration keeps
 # every setting of the primary one and replaces its targets with the grade's own.
 #
-#   grade_1ghz.py            write the three files
-#   grade_1ghz.py --check    fail if a committed file differs from what it would write
+#   grade_1ghz.py                       write the three files
+#   grade_1ghz.py --check [--root DIR]  fail if a file differs from what it would write
+#   grade_1ghz.py --spoil DIR           copy the six files to DIR, with the 1 GHz period
+#                                       in design_1ghz.json changed, for --check to fail on
 #
 # Every substitution must match the expected number of times, so a changed source file
 # stops the script instead of giving a half-converted copy.
@@ -94,27 +96,45 @@ def grade_toml(text):
     return text + GRADE_TARGETS
 
 
+SOURCES = ["constraints/siaya_cot_func.sdc", "design.json", "signoff/siaya_cot.toml"]
+OUTPUTS = ["constraints/siaya_cot_1ghz_func.sdc", "design_1ghz.json", "signoff/siaya_cot_1ghz.toml"]
+WRITERS = [grade_sdc, grade_design, grade_toml]
+
+
+def spoil(target):
+    for name in SOURCES + OUTPUTS:
+        (target / name).parent.mkdir(parents=True, exist_ok=True)
+        (target / name).write_text((ROOT / name).read_text())
+    design = target / "design_1ghz.json"
+    text = design.read_text()
+    if '"period_ns": 1.0,' not in text:
+        sys.exit("grade_1ghz: no 1 GHz period in design_1ghz.json to spoil")
+    design.write_text(text.replace('"period_ns": 1.0,', '"period_ns": 1.1,'))
+    print(f"grade_1ghz: spoiled copy in {target}")
+
+
 def main():
-    check = sys.argv[1:] == ["--check"]
-    if sys.argv[1:] not in ([], ["--check"]):
-        sys.exit("usage: grade_1ghz.py [--check]")
-    outputs = {
-        ROOT / "constraints/siaya_cot_1ghz_func.sdc":
-            grade_sdc((ROOT / "constraints/siaya_cot_func.sdc").read_text()),
-        ROOT / "design_1ghz.json":
-            grade_design((ROOT / "design.json").read_text()),
-        ROOT / "signoff/siaya_cot_1ghz.toml":
-            grade_toml((ROOT / "signoff/siaya_cot.toml").read_text()),
-    }
+    args = sys.argv[1:]
+    if len(args) == 2 and args[0] == "--spoil":
+        spoil(Path(args[1]))
+        return
+    root = ROOT
+    if len(args) == 3 and args[:2] == ["--check", "--root"]:
+        root = Path(args[2])
+        args = ["--check"]
+    if args not in ([], ["--check"]):
+        sys.exit("usage: grade_1ghz.py [--check [--root DIR] | --spoil DIR]")
+    check = args == ["--check"]
     stale = []
-    for path, text in outputs.items():
+    for source, output, writer in zip(SOURCES, OUTPUTS, WRITERS):
+        text = writer((root / source).read_text())
         if check:
-            if not path.exists() or path.read_text() != text:
-                stale.append(path.relative_to(ROOT))
+            if not (root / output).exists() or (root / output).read_text() != text:
+                stale.append(output)
         else:
-            path.write_text(text)
+            (root / output).write_text(text)
     if stale:
-        print("grade_1ghz: FAIL, not as generated: " + ", ".join(map(str, stale)))
+        print(f"grade_1ghz: FAIL in {root}, not as generated: " + ", ".join(stale))
         sys.exit(1)
     print("grade_1ghz: " + ("PASS, all three files as generated" if check else "wrote all three files"))
 
