@@ -40,8 +40,9 @@ CHECK_OUTLINE       ?=
 
 # Corners, modes and the Liberty of each corner
 CHECK_CORNERS       := slow typical fast
-CHECK_MODES         := func shift
-CHECK_SDC_func      := $(SDC_FUNC)
+CHECK_MODES         := func func-1ghz shift
+CHECK_SDC_func      := $(GRADE_SDC_900MHZ)
+CHECK_SDC_func-1ghz := $(GRADE_SDC_1GHZ)
 CHECK_SDC_shift     := $(SDC_SHIFT)
 CORNER_TAG_slow     := SS
 CORNER_TAG_typical  := TT
@@ -207,9 +208,9 @@ SPOILED_OUTLINE     := 0.0 0.0 100.0 100.0
 
 database-checks-spoiled:
 	rm -rf $(SPOILED_DIR) && mkdir -p $(SPOILED_DIR)
-	sed -e 's/-period 1111/-period 700/' -e 's/-hold  8 /-hold  150 /' $(SDC_FUNC) > $(SPOILED_DIR)/tight.sdc
+	sed -e 's/-period 1111/-period 700/' -e 's/-hold  8 /-hold  150 /' $(CHECK_SDC_func) > $(SPOILED_DIR)/tight.sdc
 	echo 'set_max_transition -clock_path 20 [get_clocks clk_core]' >> $(SPOILED_DIR)/tight.sdc
-	sed '/^create_clock/d' $(SDC_FUNC) > $(SPOILED_DIR)/no_clock.sdc
+	sed '/^create_clock/d' $(CHECK_SDC_func) > $(SPOILED_DIR)/no_clock.sdc
 	CHECK_DB=$(CHECK_DB) CHECK_LEFS="$(CHECK_LEFS)" SPOILED_DB=$(SPOILED_DB) $(CHECK_PNR) \
 	    scripts/spoil_database.tcl > $(SPOILED_DIR)/spoil.log 2>&1 || { tail -5 $(SPOILED_DIR)/spoil.log; exit 1; }
 	$(call timing_run,$(CHECK_DB),$(SPOILED_DIR)/slow_func.rpt,slow,func,$(SPOILED_DIR)/tight.sdc,propagated)
