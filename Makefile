@@ -114,14 +114,16 @@ route_INPUTS         = $(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/
 route_SETTINGS       = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE
 route_VERSION        = $(PNR_VERSION)
 
-eco_INPUTS           = $(ROUTED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/eco.tcl flow/report_timing.tcl
+eco_INPUTS           = $(ROUTED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/eco.tcl flow/report_timing.tcl \
+                       flow/parasitics.tcl flow/extract.tcl $(TIMER_HOOK)
 eco_SETTINGS         = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
-                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT
+                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT TECH_LEF SC_LEFS MACRO_LEFS
 eco_VERSION          = $(PNR_VERSION)
 
-final_INPUTS         = $(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/final.tcl flow/report_timing.tcl
+final_INPUTS         = $(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/final.tcl flow/report_timing.tcl \
+                       flow/parasitics.tcl flow/extract.tcl $(TIMER_HOOK)
 final_SETTINGS       = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
-                       FILL_CELLS TAP_CELL
+                       FILL_CELLS TAP_CELL TECH_LEF SC_LEFS MACRO_LEFS
 final_VERSION        = $(PNR_VERSION)
 
 gds_INPUTS           = $(FINAL_DEF) flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \

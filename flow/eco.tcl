@@ -4,14 +4,15 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
 
 set block [ord::get_db_block]
 set out   $::env(STAGE_DIR)
 
 proc extract_to {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
+    set def [file rootname $spef].def
+    write_def $def
+    read_routed_parasitics $def $spef
 }
 
 proc worst_of {side} {

@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
 
 set out $::env(STAGE_DIR)
 set top $::env(DESIGN_TOP)
@@ -25,10 +26,9 @@ write_abstract_lef $out/$top.lef
 # -----------------------------------------------------------------------------
 # ASAP7 has one set of extraction rules, so the SPEF of each corner holds the same
 # wires. The files are kept apart for the readers that take one a corner.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner {slow typical fast} {
-    write_spef $out/$top.$corner.spef
+read_routed_parasitics $out/$top.def $out/$top.slow.spef
+foreach corner {typical fast} {
+    file copy -force $out/$top.slow.spef $out/$top.$corner.spef
 }
-read_spef $out/$top.slow.spef
 
 source $::env(FLOW_SCRIPTS)/report_timing.tcl
