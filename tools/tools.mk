@@ -32,6 +32,10 @@ VIEWER_TOOL    := openroad
 VIEWER_VERSION = $(VIEWER_TOOL) -version
 VIEWER_RUN     = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Routed parasitics are extracted by OpenROAD from the DEF, as the sign-off extracts them.
+# The router's stages call it themselves, before and after the ECO repair.
+export EXTRACT_RUN = $(VIEWER_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
 # The GDS is streamed by KLayout's Python module.
 GDS_TOOL       := $(or $(PYTHON_EXE),python3)
 GDS_VERSION    = $(GDS_TOOL) -c 'import klayout; print("klayout", klayout.__version__)'
@@ -52,6 +56,9 @@ export SIGNOFF_DIR := /opt/signoff
 # -----------------------------------------------------------------------------
 # The tree builder spends skew on timing unless a bound is given.
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SLEW)
+
+# Timer settings, sourced by the ECO and final stages with the routed parasitics
+export TIMER_HOOK := tools/timer.tcl
 
 # The router ends each pass of detailed routing with this message and the count of
 # markers left.
