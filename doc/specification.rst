@@ -738,8 +738,8 @@ on the class's worst path, before the reconvergence credit.
    SRAM reads                             0          +408.1       +58.9
    SRAM writes                            254        -66.1        -135.0
    DMRS carry chain                       8          -69.0        -47.2
-   ``m_axis_tready`` into the east slice  0          +13.8        -97.7
-   Other ports                            0          +116.6       -51.4
+   ``m_axis_tready`` into the east slice  0          +13.7        -97.7
+   Other ports                            0          +116.5       -51.4
    Clock gate enables                     0          +115.0       -91.8
    Other register paths                   243        -67.2        -58.4
    =====================================  =========  ===========  ==========

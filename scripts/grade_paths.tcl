@@ -47,7 +47,12 @@ foreach lib [need GP_LIBS] {
     read_liberty $lib
 }
 read_db [need GP_DB]
-set sdc [need GP_SDC]
+set sdc  [need GP_SDC]
+set spef [need GP_SPEF]
+
+# The port budgets take their reference pin from the clock arrivals when the SDC is read,
+# so the wires are read before it, and again after it as the sign-off does.
+read_spef $spef
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -55,7 +60,7 @@ foreach clock [all_clocks] { set_propagated_clock $clock }
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef [need GP_SPEF]
+read_spef $spef
 # The SDC is in the Liberty's ps; everything after it reads and writes ns, as the sign-off does.
 set_cmd_units -time ns
 
