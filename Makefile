@@ -62,7 +62,7 @@ images:      $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
 # -----------------------------------------------------------------------------
 # Signatures
 # -----------------------------------------------------------------------------
-synth_INPUTS         = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+synth_INPUTS         = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 synth_SETTINGS       = DESIGN_TOP RTL_FILES SLOW_LIB_FILES MACRO_LIB_FILES SYNTH_UNITS SYNTH_DONT_USE \
                        CLOCK_GATE_CELL SYNTH_GATE_MIN_BITS SYNTH_EFFORT THREADS
 synth_VERSION        = $(SYNTH_VERSION)
@@ -401,9 +401,13 @@ ci-model:
 	rm -rf build/grade_spoiled && python3 scripts/grade_1ghz.py --spoil build/grade_spoiled
 	! python3 scripts/grade_1ghz.py --check --root build/grade_spoiled
 
+# The 1 GHz grade runs the same RTL and testbench, with the period of its own design
+# description.
 ci-function:
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_1ghz.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff/ci_1ghz
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -23,9 +23,12 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM and register file views are typical only, while the kit's own cells are 1.31 to
 # 1.42 times slower at SS than at TT, so the macros are derated by 35%, early and late.
+# Their setup checks are derated late by as much, since they would grow alike. Their hold
+# checks keep the view's figure, because an early derate would shorten them.
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64} {
     set_timing_derate -early 0.65 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late  1.35 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late  1.35 -cell_check [get_lib_cells */$macro]
 }
 
 # -----------------------------------------------------------------------------

@@ -7,12 +7,15 @@
 # -----------------------------------------------------------------------------
 export DESIGN_TOP        := siaya_cot
 export RTL_FILES         ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# One layout serves both speed grades. Synthesis and every repair work to the 1 GHz grade,
-# whose paths are the 900 MHz grade's with 111 ps less.
+# One layout serves both speed grades. Placement and every repair work to the 1 GHz grade,
+# whose paths are the 900 MHz grade's with 111 ps less. Synthesis maps for the primary
+# grade: mapped for 1 GHz the netlist had 951 more cells and placed with 6% more wire,
+# which broke the 900 MHz grade's bound on routed wire (runs grade-1 and grade-3).
 export SDC_FUNC          := constraints/siaya_cot_1ghz_func.sdc
 export SDC_SHIFT         := constraints/siaya_cot_shift.sdc
 export GRADE_SDC_900MHZ  := constraints/siaya_cot_func.sdc
 export GRADE_SDC_1GHZ    := constraints/siaya_cot_1ghz_func.sdc
+export SYNTH_SDC         := $(GRADE_SDC_900MHZ)
 
 # -----------------------------------------------------------------------------
 # Platform
