@@ -37,7 +37,7 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits $env(SYNTH_GATE_MIN_BITS)
 
-read_sdc -read_dir $env(SIGNOFF_DIR) $env(SDC_FUNC)
+read_sdc -read_dir $env(SIGNOFF_DIR) $env(SYNTH_SDC)
 
 # -----------------------------------------------------------------------------
 # Build
