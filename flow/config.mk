@@ -113,7 +113,9 @@ export SCAN_CHAINS       := 8
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY     := 0.62
+# At 0.62 the placer spread the 1 GHz repair's cells and wire grew past the 900 MHz grade's
+# bound; 0.66 took 5.5% off the global route with the same overflow (run grade-5).
+export PLACE_DENSITY     := 0.66
 # Repair may resize the scan flip-flops but keeps them LVT, and adds no flip-flop or gate.
 export PLACE_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL \
                             DHL* DLL* ICG*
