@@ -173,6 +173,91 @@ covers it. Bench cases are runs of the top-level testbench
      - none
      - None needed: the gate enables keep at least 189 ps of setup at SS and 145 ps of hold at FF (gates-4).
      - Sign-off ``slack``
+   * - L1
+     - Limits of release 1.3: the size check allowed 1.5 times the setting ``cells``, so a delay-mapped synthesis could reach 150,000 cells.
+     - serious
+     - Both grades' limits set a size ratio of 1.0 (at most 100,000 synthesized cells).
+     - Sign-off ``size`` in the whole run of each grade
+   * - L2
+     - Limits of release 1.3: a 1 GHz power bound that scaled the leakage with the clock could never bind.
+     - serious
+     - 1 GHz bound 5.59 mW above its macro figures (1.2's dynamic power at 1 GHz with its leakage kept, plus 10%); the 900 MHz bound, 5.17 mW above them, binds the layout (specification, section 14.1).
+     - Power goals of both configurations
+   * - L3
+     - Limits of release 1.3: the typical-only SRAM views were derated by 10% where the kit's cells are 1.31 to 1.42 times slower at SS, so a read was signed off 46 to 70 ps optimistic.
+     - serious
+     - Both grades derate the macros by 35%, early and late; SRAM path figures are estimates in the integration datasheet.
+     - Sign-off ``sdc`` and every SRAM path at SS in both grades (run grade-0 re-timed release 1.2 under it)
+   * - L4
+     - Limits of release 1.3: the drop budget was spent twice, and the 1 GHz grade's active macros draw 10/9 of the 900 MHz figures.
+     - serious
+     - The 1 GHz limits scale the macro figures by 10/9; the datasheet gives the top's share from the larger of the two grades' drops.
+     - Sign-off ``ir`` of both grades; integration datasheet, section Power
+   * - L5
+     - Restating release 1.2's missed power target after the fact would rewrite a recorded result.
+     - minor
+     - The 1.2 row stays a miss against 11.0 mW, with its cause and its figure above the macro figures (4.70 mW against half of 1.1's 11.82 mW).
+     - README, release history
+   * - L6
+     - The bench and the power workload take the period from the design description, and the power check needs the SDC's period within 1%.
+     - minor
+     - The 1 GHz configuration has its own design description at 1.000 ns, written with its SDC and configuration by ``scripts/grade_1ghz.py``.
+     - Sign-off ``bench`` and ``power`` of the 1 GHz configuration; CI compares the written files
+   * - L7
+     - ``m_axis_tready`` reaches the east slice's load enables in the same cycle and was estimated at -16.5 ps at 1 GHz.
+     - minor
+     - A class of its own in the measure (run grade-0: +13.7 ps at 1 GHz on release 1.2's layout).
+     - Port paths in both grades' sign-off; ``make grade-paths``
+   * - V1
+     - Closing the faster grade does not close both: the first layout at 1 GHz (grade-1) routed 487,074 um against the 900 MHz grade's bound of 484,277 um, 18,676 um of the growth on M5 to M7.
+     - serious
+     - Synthesis maps for the primary grade and the layout is placed and repaired at 1 GHz (grade-3: 6% less global-route wire). Every trial is judged on the primary grade's goals as well as on slack.
+     - Sign-off ``routing`` and ``goals`` of the primary grade (route-10, clean-4)
+   * - V2
+     - The 35% derate moved every macro read arc by 54.5 ps: the occupancy map's read hold at SS fell from +70.4 to +15.9 ps, the block's worst hold at SS, and the SRAM gates' lead is bounded only by input hold at FF.
+     - minor
+     - Section 14.2 corrected; the lead is bounded by the map reads' hold at SS as well as by the macro inputs' hold at FF (sections 5.1 and 14.3).
+     - Sign-off ``slack`` hold at SS in both modes and grades
+   * - V3
+     - The 35% derate covered the macro arcs but not their setup checks: path bank 3's write still took a 50.0 ps setup time, 15.5 to 21 ps optimistic on the plan's own premise.
+     - minor
+     - Both func SDCs and the shift SDC derate the macros' setup checks late by 35%; hold checks keep the view's figure, since an early derate would shorten them.
+     - SRAM write paths at SS in both grades (setup time 67.5 ps), ``make grade-paths``
+   * - V4
+     - The plan's power argument was wrong: a tenfold rise of the 0.09 mW cell leakage exceeds the 0.47 mW left under the 900 MHz bound.
+     - minor
+     - The plan rests on the measured trials and runs the power check of both grades on each (grade-1: 15.31 and 16.87 mW).
+     - Sign-off ``power`` of both grades
+   * - V5
+     - The plan expected a few hundred more SLVT cells; grade-1 had 1,541 more (6.8%).
+     - minor
+     - Estimate replaced by the measured share.
+     - Own check of the SLVT share
+   * - V6
+     - The fallback of a 10 ps cut in the SRAM gates' lead would take three gates below the tree stage's 50 ps floor, and the stage would stop.
+     - minor
+     - Fallback restated as a lower ``MACRO_CLOCK_LEAD`` bounded by the measured input hold at FF and the read hold at SS. Not needed: no SRAM path failed.
+     - Tree stage log; hold of macro inputs at FF and map reads at SS
+   * - V7
+     - ``m_axis_tready`` ends at a clock gate's enable, whose clock arrives about 100 ps before the mean register arrival that its budget counts from, so the real room at 1 GHz is about 310 ps, not 412 ps.
+     - minor
+     - Section 14.1 gives the room against the gate's clock; the class stays apart in every measure.
+     - Sign-off setup of ``m_axis_tready`` at SS in both grades
+   * - V8
+     - Neither mode times ``scan_en``: both hold it by case analysis, so its fall at the scan flip-flops and gate test pins before the first functional edge is unchecked, as in release 1.2.
+     - minor
+     - Left open and listed in the README's known limits; timing ``scan_en`` from its port in a mode of its own would change the constraints of both grades.
+     - None (open)
+   * - V9
+     - The specification and the datasheet still gave a 10% macro derate and one period, and section 5.1 claimed that the derate scaled the macro hold check.
+     - minor
+     - Sections 1, 3, 5, 5.1 and 8 and the datasheet updated to 35% and both grades.
+     - Reading of the documents; sign-off ``sdc`` of both grades
+   * - V10
+     - The class script looked up bus ports with escaped brackets and stopped on the first bus port (STA-0511).
+     - minor
+     - Bus ports and macro pins are looked up unescaped where the escaped name finds nothing.
+     - ``make grade-paths`` on route-10 and clean-4
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
@@ -210,3 +295,16 @@ behave as in release 1.1, the register file's two clock pins differ by
 0.6 ps, and every macro input kept at least 15.9 ps of hold at FF and
 every macro output 113 ps. It did not run detailed routing, power, the
 scan shift check or the gate-level simulation; those ran in route-7.
+
+The limits of release 1.3 carry the fixes of a review of the speed-grade
+plan made by reading and arithmetic, with no tool run (rows L1 to L7). The
+plan of the block specification, section 14, was then reviewed apart
+from its making, against the requirements, the limits, run grade-0 and
+the first layout at 1 GHz (grade-1), with sign-off runs of its own (power
+and drop at 1 GHz, routing, the constraint checks) and the class script
+on both grades (rows V1 to V10). The review found the layout closing
+both grades' timing, hold at FF positive after the Vt swap, the leaf loop
+at +64.6 ps at SS at 1 GHz and the port budgets met, and recomputed the
+power bounds, the macro figures and the port arithmetic. It did not run
+DRC, LVS, equivalence, the gate-level simulation or the hand-off views on
+the trial; those ran in route-10 and clean-4.

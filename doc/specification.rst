@@ -697,7 +697,12 @@ SS than at TT. A read's clock-to-output was signed off 46 to 70 ps
 optimistic under the earlier 10%. At 1 GHz the west stream and the DRS
 report leave 1,000 - 430 - 33 = 537 ps for wire and setup, and
 ``m_axis_tready`` leaves 1,000 - 555 - 33 = 412 ps to reach the east
-slice's load enables (648 and 523 ps at 900 MHz).
+slice's load enables (648 and 523 ps at 900 MHz). That enable is a clock
+gate's, whose clock arrives about 100 ps before the mean register arrival
+that the budget counts from, so the room is about 310 ps less the gate's
+setup time. The macros' setup checks are derated late by 35% too, since a
+typical-only view's setup time would grow alike. Their hold checks keep
+the view's 50 ps, because an early derate would shorten them.
 
 Power is judged at the typical corner on the workload run, with the
 period of the grade. The sign-off adds the macro figures at all times
@@ -723,8 +728,10 @@ The 900 MHz bound is the one that binds the layout. Cell area is held to
 
 The final layout of release 1.2 (run route-8) was timed again by the
 sign-off under the release 1.3 constraints (run grade-0). At 900 MHz the
-35% derate moved no worst figure: setup +42.0 ps at SS and hold +7.7 ps at
-FF, as before, and the worst SRAM read kept 519 ps. At 1 GHz setup failed
+worst setup at SS and hold at FF stayed at +42.0 and +7.7 ps, but every
+macro read arc grew by 54.5 ps: the worst SRAM read fell from 573.6 to
+519.1 ps, and the occupancy map's read hold at SS from +70.4 to +15.9 ps,
+now the block's worst hold at SS. At 1 GHz setup failed
 at 608 endpoints, by -69.0 ps at worst. The failing paths fall into the
 classes below. Skew is the capture minus the launch clock network delay
 on the class's worst path, before the reconvergence credit.
@@ -756,21 +763,22 @@ The faster grade is closed in the layout, with no timing exception and no
 change to the RTL. The steps are taken in this order, each only as far as
 the paths of the previous one show a need.
 
-1. Synthesis and every repair stage work to the 1 GHz constraints. The
-   900 MHz grade's checks are the same paths with 111 ps more, so closing
-   the faster grade closes both. Repair sizes cells and swaps them to
-   SLVT where a path needs it. Expected gain: the 70 ps that the classes
-   miss by, at a few hundred more SLVT cells (4.5% in release 1.2) and
-   1 to 2% more cell area.
-2. SLVT cells stay within 32% of the cells, counted by the own check.
-   Leakage at the typical corner was 0.09 mW outside the macros in
-   release 1.2, so even a tenfold rise would stay within the 0.47 mW that
-   the 900 MHz power bound leaves.
+1. Placement and every repair stage work to the 1 GHz constraints. The
+   900 MHz grade's timing checks are the same paths with 111 ps more,
+   but its other bounds (power, cell area, routed wire, hold cells) are
+   its own, and every trial is judged on them as well as on slack.
+   Repair sizes cells and swaps them to SLVT where a path needs it.
+   Expected gain: the 70 ps that the classes miss by, at 1 to 2% more
+   cell area.
+2. SLVT cells stay within 32% of the cells, counted by the own check, and
+   the power check of both grades runs on each trial, since the 900 MHz
+   bound leaves only 0.47 mW over release 1.2.
 3. The SRAM gates keep their lead of 50 to 70 ps over the nearest leaf at
-   FF, because the macro inputs need 50 ps of hold after the edge (the
-   derate does not scale the check). Should repair leave SRAM writes failing, the lead
-   would be cut by 10 ps, which gains about 20 ps of setup at SS and costs
-   10 ps of hold at FF on the macro inputs.
+   FF, because the macro inputs need 50 ps of hold after the edge, and the
+   map reads keep positive hold at SS. Should repair leave SRAM writes
+   failing, ``MACRO_CLOCK_LEAD`` would be lowered, bounded by the measured
+   input hold at FF and read hold at SS. At SS the lead is about 1.93
+   times that at FF.
 4. Useful skew and placement bounds only for a class that repair leaves
    failing: a delay on the capture leaf of the leaf loop or the DMRS
    energy registers, and a region for DMRS search beside its
@@ -782,3 +790,18 @@ the paths of the previous one show a need.
 
 The review of this plan, its findings and the runs that cover them are
 given in the design review document.
+
+14.4 Result
+-----------
+
+Step 1 closed both grades' timing in the first layout (run grade-1): at
+1 GHz setup +38.2 ps at SS and hold +7.9 ps at FF, with 4,429 SLVT cells
+(6.8%) against 2,888, power 15.31 mW at 900 MHz and 16.87 mW at 1 GHz.
+Its routed wire, 487,074 um, broke the 900 MHz grade's bound of
+484,277 um. Synthesis had mapped for 1 GHz too, which gave 951 more cells
+and 2.8% more wire at placement. With synthesis mapping for the primary
+grade and placement and repair at 1 GHz (run grade-3), the global route
+took 596,032 um against 633,881 um and closed at 1 GHz with +21.4 ps in
+the flow's estimate. Lowering the repair margins instead (grade-2) saved
+only 2.3%. Steps 3 to 5 were not needed. The figures of the final layout
+are those of the release run in the README.
