@@ -108,3 +108,10 @@ sign-off passed. This own check is weaker than the sign-off's: it accepts
 any rule that the deck marks anywhere in the judged windows, not only
 the rules that the sign-off counts as stock. It took 32 minutes on four
 jobs.
+
+On release 1.3's layout (run route-11, whose DEF is clean-4's) ``make
+drc-unjudged`` judged the same 24 windows against the 54 that route-11's
+sign-off of the 900 MHz grade judged::
+
+   DRC_UNJUDGED PASS: 24 unjudged windows, 0 failing, 54 judged windows as the reference
+   drc-unjudged spoiled: failed as it must, on M3.S.1

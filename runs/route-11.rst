@@ -90,6 +90,10 @@ SRAM gates' lead at SS, and their setup now takes the macros' setup time
 derated to 67.5 ps. The worst hold at FF is +8.2 ps on a scan hop in the
 decoder; the macro inputs keep +28.6 ps.
 
+The flow's final report gave +27.9 ps of setup at SS at 1 GHz and +8.2
+ps of hold at FF, against the sign-off's +29.6 and +8.2 ps (runs record
+correlation).
+
 The own checks passed in both grades: the leaf loop at SS, TT and FF in
 modes func, func-1ghz and shift, the clock tree and slew, utilization
 58.8%, 5,344 SLVT cells of 63,674 (8.4%), 609 hold cells, the four-state
