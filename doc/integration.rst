@@ -7,16 +7,35 @@ Siaya-COT integration datasheet
 ===============================
 
 Siaya-COT is delivered as a hard block of 180.954 x 130.14 um on ASAP7,
-with one clock (``clk_core``, 900 MHz), one asynchronous reset and eight
-scan chains. The modem places two instances, one per unlicensed carrier.
-Every figure below names the run that gave it: clean-3, the release run
-of Siaya-COT 1.2, which built the layout and views of commit b771308 from
-a clean checkout. Release 1.1 placed every signal pin at a fixed
-position; the abstract changed once, from release 1.0, and release 1.2's
-is equal to 1.1's pin by pin, which ``make handoff-check`` checks. Release
-1.2 draws less power and leaves the ports, their budgets and their
-function as in 1.1; the pin delays below moved by about 11 ps with the
-block's mean clock arrival.
+with one clock (``clk_core``), one asynchronous reset and eight scan
+chains. The modem places two instances, one per unlicensed carrier. The
+block is sold in two speed grades from one layout: the same GDS,
+abstract, netlist and parasitics serve ``clk_core`` at 900 MHz (the
+primary grade) and at 1 GHz. Every figure below names the run that gave
+it: clean-4, the release run of Siaya-COT 1.3, which built the layout and
+views from a clean checkout and signed off both grades. Release 1.1
+placed every signal pin at a fixed position; the abstract changed once,
+from release 1.0, and release 1.3's is equal to 1.1's pin by pin, which
+``make handoff-check`` checks. The ports, their budgets and their
+function are as in release 1.1; the pin delays below moved by about 7 ps
+with the block's mean clock arrival.
+
+.. table:: Speed grades
+
+   =========  ===========  ===================================  ======================
+   Grade      clk_core     Views of mode func                   Views of mode shift
+   =========  ===========  ===================================  ======================
+   900 MHz    1,111 ps     siaya_cot_func_ss,                   siaya_cot_shift_ss,
+                           siaya_cot_func_ff                    siaya_cot_shift_ff
+   1 GHz      1,000 ps     siaya_cot_func_1ghz_ss,              The same
+                           siaya_cot_func_1ghz_ff
+   =========  ===========  ===================================  ======================
+
+A top that runs ``clk_core`` at 1 GHz must use the 1 GHz views of mode
+func, whose SDC sets the 1,000 ps period. The port budgets, uncertainty
+and derates are the same in both grades, so the two grades' func views
+differ only in the period and in the one-period bounds on the scan and
+reset ports. The shift views (100 MHz) serve both.
 
 The views are built by ``make handoff`` from the final layout into
 ``handoff/`` under the flow folder, with a manifest that gives each
@@ -38,7 +57,7 @@ Views
    siaya_cot.v                 Final netlist, without taps and fillers
    siaya_cot_ss.spef           Parasitics of the final layout at SS
    siaya_cot_ff.spef           Parasitics of the final layout at FF
-   siaya_cot_MODE_CORNER.lib   Liberty model, modes func and shift, SS and FF
+   siaya_cot_MODE_CORNER.lib   Liberty model, modes func, func_1ghz and shift, SS and FF
    siaya_cot_MODE_CORNER.sdc   Constraints of the mode, port budgets as delays
    MANIFEST                    Size, SHA-256, commit and run of every file
    ==========================  ==================================================
@@ -48,7 +67,7 @@ views have no layout. Their cells are present and empty.
 
 Each Liberty view was written with one corner loaded, from the SDC of its
 mode without its driving cells. Its setup and hold arcs include the
-block's own derates (5% on cells and nets, 10% on the SRAMs). Its
+block's own derates (5% on cells and nets, 35% on the SRAMs). Its
 clock-to-output arcs do not, so the top must derate the block's cell as
 it derates its own cells (5%). The func views carry the scan ports too,
 but the SDC bounds those with ``set_max_delay -ignore_clock_latency``,
@@ -122,30 +141,31 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 ``m_axis_tready`` at 61.596 um.
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
-given against the clock edge at ``clk_core`` in run clean-3, for mode
-func at SS, and in parentheses at FF. The budgets behind them are 430 ps
-for the west stream and the DRS report and 555 ps for the strobes and the
-east stream, counted from the mean clock arrival at the registers.
+given against the clock edge at ``clk_core`` in run clean-4, for mode
+func at SS, and in parentheses at FF. They are the same in both grades.
+The budgets behind them are 430 ps for the west stream and the DRS report
+and 555 ps for the strobes and the east stream, counted from the mean
+clock arrival at the registers.
 
-.. table:: Pins (run clean-3)
+.. table:: Pins (run clean-4)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 89.964             Clock
    rst_core_n           north  M5     x 90.972             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 748.20 (612.09), min 267.79 (155.89)
+   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 755.82 (619.13), min 271.27 (161.54)
    s_axis_tlast         west   M4     y 39.564             As s_axis_tdata
-   s_axis_tready        west   M4     y 39.756             Output max 162.21 (274.11), min -318.20 (-182.09)
+   s_axis_tready        west   M4     y 39.756             Output max 158.73 (268.46), min -325.82 (-189.13)
    s_axis_tuser[7:0]    west   M4     y 39.948 to 41.292   As s_axis_tdata
    s_axis_tvalid        west   M4     y 41.484             As s_axis_tdata
-   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 873.20 (737.09), min as s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 880.82 (744.13), min as s_axis_tdata
    tim_slot_stb         west   M4     y 42.636             As tim_slot_num
    tim_sym_stb          west   M4     y 42.828             As tim_slot_num
    drs_tdata[31:0]      west   M4     y 43.932 to 49.884   As s_axis_tdata
    drs_tready           west   M4     y 50.076             As s_axis_tready
    drs_tvalid           west   M4     y 50.268             As s_axis_tdata
-   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 287.21 (399.11), min as s_axis_tready
+   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 283.73 (393.46), min as s_axis_tready
    m_axis_tlast         east   M4     y 61.404             As m_axis_tdata
    m_axis_tready        east   M4     y 61.596             As tim_slot_num
    m_axis_tvalid        east   M4     y 61.788             As m_axis_tdata
@@ -160,25 +180,25 @@ are not connected inside the block.
 Clock
 =====
 
-.. table:: Clock at the port registers (run clean-3, mode func)
+.. table:: Clock at the port registers (run clean-4, mode func, both grades)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          220.3 to    131.3 to
-                                   271.7 ps    164.4 ps
-   Insertion delay, late           259.2 to    152.9 to
-                                   323.2 ps    192.7 ps
-   Skew at the port registers      64.0 ps     39.8 ps
-   Load of clk_core                2.81 fF     3.27 fF
-   Mean arrival, all registers     303.0 ps    174.8 ps
+   Insertion delay, early          230.1 to    138.8 to
+                                   279.5 ps    169.0 ps
+   Insertion delay, late           270.9 to    161.5 to
+                                   328.8 ps    196.3 ps
+   Skew at the port registers      58.0 ps     34.8 ps
+   Load of clk_core                2.38 fF     2.84 fF
+   Mean arrival, all registers     298.6 ps    175.4 ps
    ==============================  ==========  ==========
 
 The port registers are the 175 registers that an input reaches or an
 output comes from, scan and reset aside. Their skew is the spread of the
 late arrivals, OCV included. The mean arrival over all registers is the
-sign-off figure of run clean-3, whose skew over all registers was
-40.0 ps. The load of ``clk_core`` is the pin capacitance of the func
+sign-off figure of run clean-4, whose skew over all registers was
+28.5 ps. The load of ``clk_core`` is the pin capacitance of the func
 view. The top must balance its own registers that talk to the block
 against these insertion delays, which the Liberty views already hold.
 
@@ -208,7 +228,7 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 4 hold 1,427 flip-flops and chains 5 to 7 hold 1,426
-(run clean-3).
+(run clean-4).
 The flip-flops of each chain follow the block's clock tree depth first,
 so a chain serves a region of the core along the tree, with both ends at
 its scan ports.
@@ -239,29 +259,31 @@ with them.
    M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
    ==================  =====================================================
 
-.. table:: Power and drop (run clean-3, sign-off)
+.. table:: Power and drop by grade (run clean-4, sign-off)
 
-   ====================================  ===================================
-   Figure                                Value
-   ====================================  ===================================
-   Power at the workload                 15.20 mW (22.32 mW in release 1.1)
-   Of it, the SRAMs as the sign-off      12.36 mW: 1.86 mW from their views
-   counts them                           and 10.50 mW added for the macros
-   Clock network                         2.18 mW
-   Static drop of the block              0.94% (6.6 mV) of 0.7 V
-   Drop budget, block and top together   2% (14 mV)
-   Left for the top's grid               1.06% (7.4 mV) at each strap
-   ====================================  ===================================
+   ====================================  ===================  ===================
+   Figure                                900 MHz              1 GHz
+   ====================================  ===================  ===================
+   Power at the workload                 15.44 mW             17.01 mW
+   Macro figures added by the sign-off   10.50 mW             11.67 mW
+   Power above those figures             4.94 mW              5.34 mW
+   Clock network                         2.38 mW              2.64 mW
+   Static drop of the block              0.63% (4.4 mV)       0.70% (4.9 mV)
+   ====================================  ===================  ===================
 
 The sign-off adds 1.5 mW for each 256-word macro and 1.0 mW for each
-smaller one at all times, for the drop analysis. Each SRAM is clocked only
-in the cycles in which it is accessed, so a top that counts the macros by
-their activity will find the block near 4.9 mW at the workload (block
-specification, section 12). In mode shift every SRAM is clocked in every
-shift cycle. The block's drop was computed with every M9 strap held at
-the supply along its whole length. The top's grid must therefore reach
-each strap with at most 7.4 mV of drop of its own, since the two drops
-add.
+smaller one at 900 MHz (10/9 of that at 1 GHz) at all times, for the drop
+analysis. Each SRAM is clocked only in the cycles in which it is
+accessed, so a top that counts the macros by their activity will find the
+block at about the power above those figures plus 0.15 mW at the workload
+(block specification, section 12). In mode shift every SRAM is clocked in
+every shift cycle.
+
+The drop budget of block and top together is 2% of 0.7 V (14 mV). The
+block's drop was computed with every M9 strap held at the supply along
+its whole length, and the larger of the two grades' drops is 4.9 mV at
+1 GHz, so the top's grid must reach each strap with at most 9.1 mV of drop
+of its own in either grade, since the two drops add.
 
 Layers over the block
 =====================
@@ -278,10 +300,22 @@ Estimates
 The following figures are estimates:
 
 - Every timing figure on an SRAM path, and the SRAM power, because the
-  kit's SRAM views are typical only. Sign-off derates them by 10%.
+  kit's SRAM views are typical only. Sign-off derates them by 35%, early
+  and late. The worst SRAM paths of run clean-4 are given below.
 - The SS and FF parasitics, which are identical, because ASAP7 has one
   set of extraction rules.
 - The power at the workload, which is taken at the typical corner.
+
+.. table:: Worst SRAM paths, estimates (run clean-4, ps of slack)
+
+   ==============================  ==========  ==========
+   Path                            900 MHz     1 GHz
+   ==============================  ==========  ==========
+   SRAM read to register, SS       +530.5      +419.5
+   Register to SRAM input, SS      +165.1      +54.1
+   Register to SRAM input, hold    +28.6       +28.6
+   at FF
+   ==============================  ==========  ==========
 
 Regenerating the figures
 ========================
@@ -289,6 +323,6 @@ Regenerating the figures
 The delays of the pin table are the lines of each SDC, and the reference
 pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
-of every pin from the hand-off views. The four views agreed with the
-final layout's own port timing within 0.77 ps in run clean-3, against
+of every pin from the hand-off views. The six views agreed with the
+final layout's own port timing within 0.69 ps in run clean-4, against
 the 2 ps that ``make handoff-check`` allows.

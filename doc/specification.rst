@@ -244,18 +244,18 @@ of the macro inputs in run route-8, with extracted parasitics.
 
 .. table:: Gated clocks and macro inputs (run route-8)
 
-   ======================  ===============  ================  ================
-   Memory                  Clock latency    Input setup at    Input hold at
-                           SS / FF (ps)     SS (ps)           FF (ps)
-   ======================  ===============  ================  ================
-   Soft-bit buffer A       198.2 / 102.9    +302.4            +66.8
-   Soft-bit buffer B       195.2 / 100.5    +438.1            +50.2
-   Channel-LLR bank        170.7 / 86.6     +557.3            +65.0
-   Path LLR bank 0 to 3    207.4 to 221.9   +30.8 to +46.5    +41.6 to +74.6
+   ======================  ================  ================  ================
+   Memory                  Clock latency     Input setup at    Input hold at
+                           SS / FF (ps)      SS (ps)           FF (ps)
+   ======================  ================  ================  ================
+   Soft-bit buffer A       198.2 / 102.9     +302.4            +66.8
+   Soft-bit buffer B       195.2 / 100.5     +438.1            +50.2
+   Channel-LLR bank        170.7 / 86.6      +557.3            +65.0
+   Path LLR bank 0 to 3    207.4 to 221.9    +30.8 to +46.5    +41.6 to +74.6
                            / 105.9 to 112.5
-   Occupancy map           196.8 / 101.9    +298.5            +51.6
-   SFC table               217.9 / 111.3    +586.5            +27.3
-   ======================  ===============  ================  ================
+   Occupancy map           196.8 / 101.9     +298.5            +51.6
+   SFC table               217.9 / 111.3     +586.5            +27.3
+   ======================  ================  ================  ================
 
 The path banks' write data, which the processing elements compute from
 the registered operands of a bank step, have the least setup slack of
@@ -591,16 +591,16 @@ access cycles the expectation is as follows.
 
 .. table:: Expected macro power at the workload (mW)
 
-   ======================  ===========  ===========  ========  ========
-   Memory                  1.1 internal Gated        Added     Saving
-                                        internal     figure
-   ======================  ===========  ===========  ========  ========
-   Soft-bit buffer (each)  2.421        0.012        1.5       2.409
-   Occupancy map           0.554        0.002        1.5       0.553
-   SFC table               0.554        0.001        1.0       0.554
-   Channel-LLR bank        0.347        0.035        1.0       0.312
-   Path LLR bank (each)    0.347        0.158        1.0       0.190
-   ======================  ===========  ===========  ========  ========
+   ======================  ============  ===========  ========  ========
+   Memory                  1.1 internal  Gated        Added     Saving
+                                         internal     figure
+   ======================  ============  ===========  ========  ========
+   Soft-bit buffer (each)  2.421         0.012        1.5       2.409
+   Occupancy map           0.554         0.002        1.5       0.553
+   SFC table               0.554         0.001        1.0       0.554
+   Channel-LLR bank        0.347         0.035        1.0       0.312
+   Path LLR bank (each)    0.347         0.158        1.0       0.190
+   ======================  ============  ===========  ========  ========
 
 Gating saves 7.0 mW, so the block is expected at about 15.3 mW. Run
 route-8 measured 15.20 mW, the nine macros' own rows 1.86 mW of it. The
@@ -803,5 +803,10 @@ and 2.8% more wire at placement. With synthesis mapping for the primary
 grade and placement and repair at 1 GHz (run grade-3), the global route
 took 596,032 um against 633,881 um and closed at 1 GHz with +21.4 ps in
 the flow's estimate. Lowering the repair margins instead (grade-2) saved
-only 2.3%. Steps 3 to 5 were not needed. The figures of the final layout
-are those of the release run in the README.
+only 2.3%. The same netlist family still placed 4% apart between two
+nearly equal netlists (route-10), so the placement density went from 0.62
+to 0.66, which took 5.5% off the global route (grade-5). The final layout
+(runs route-11 and clean-4) routed 459,541 um and closed at 1 GHz with
++29.6 ps of setup at SS (the ``m_axis_tready`` class) and +8.2 ps of hold
+at FF, with 5,344 SLVT cells (8.4%), 15.44 mW at 900 MHz and 17.01 mW at
+1 GHz. Steps 3 to 5 were not needed.

@@ -52,6 +52,22 @@ macros against the core of 22,882 um2.
    gates-6   lead of 50 to 70 ps      GDS              +30.8    0      +8.0     n/a       0    10,119 um2, 58.6%
    route-8   218560f, buffered gates  whole sign-off   +42.0    0      +7.7     3         0    10,011 um2, 58.6%
    clean-3   b771308, clean checkout  whole sign-off   +42.0    0      +7.7     3         0    10,011 um2, 58.6%
+   grade-0   route-8 under the 1.3    sign-off timing  -69.0    -13.7  +7.7     n/a       n/a  10,011 um2, 58.6%
+             constraints                               (1 GHz)  ns
+   grade-1   synthesis and repair at  sign-off timing  +38.2    0      +7.9     6         0    10,134 um2, 59.1%
+             1 GHz                    and power
+   grade-2   grade-1, repair margins  global route     +24.3    0      +7.9     n/a       n/a  10,228 um2, 59.0%
+             0 ps
+   grade-3   synthesis for 900 MHz    GDS              +30.4    0      +7.6     1         0    10,158 um2, 58.8%
+   route-9   grade-1 in the work      whole sign-off,  +38.2    0      +7.9     6         0    10,134 um2, 59.1%
+             tree                     stopped
+   route-10  c29a134, macro setup     global route     +31.9    0      +8.2     1         n/a  10,242 um2, 59.1%
+             checks derated
+   grade-4   route-10 placed to the   global route     +25.9    0      +8.2     n/a       n/a  n/a
+             900 MHz constraints
+   grade-5   route-10, density 0.66   GDS              +27.9    0      +8.2     1         0    10,172 um2, 58.8%
+   route-11  41b2ddf                  whole sign-off   +29.6    0      +8.2     1         0    10,064 um2, 58.8%
+   clean-4   ea7e9c3, clean checkout  whole sign-off   +29.6    0      +8.2     1         0    10,064 um2, 58.8%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -81,6 +97,12 @@ route-8 and clean-3 failed ``mutants`` and the power goal, both on their
 pending rows, and passed every other check that applies. clean-3 is the
 release run of release 1.2; its DEF is route-8's.
 
+The runs of release 1.3 give setup at 1 GHz, the tighter grade, and are
+described in grade.rst (grade-0 to grade-5, route-9 and route-10),
+correlation.rst, route-11.rst and clean-4.rst. The area of grade-0,
+grade-1 and route-9 is the sign-off's; that of the other trials the
+flow's. route-11 and clean-4 signed off both grades; their DEF is grade-5's.
+
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
 described in pins.rst. Their slack is the flow's own at global route.
@@ -100,5 +122,5 @@ DEF, scaled to 1,200 pixels and titled with ImageMagick::
 
 The trial synthesis that chose ``LIST_SIZE`` is recorded in
 list_size.rst, and ``signoff.csv`` holds the figures of the last whole
-sign-off, route-6, written by its ``--record`` for the next run's check
-``record``.
+sign-off of each grade, written by its ``--record`` for the next run's
+check ``record``.

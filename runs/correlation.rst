@@ -66,7 +66,7 @@ grades.
 
    ==================  =========  ========  ========  =========  ========  ========
    Class               900 MHz                        1 GHz
-   ------------------  ----------------------------   ----------------------------
+   ------------------  -----------------------------  -----------------------------
    \                   Sign-off   Before    After     Sign-off   Before    After
    ==================  =========  ========  ========  =========  ========  ========
    Setup WNS at SS     +42.0      +30.8     +41.9     -69.0      -80.2     -69.1

@@ -30,7 +30,7 @@ at SS. At 1 GHz setup failed::
 
    ==================  ========  =========  =========  ========  ========  ======  ======
    Class               1 GHz                900 MHz    Worst path clocks (ps)
-   ------------------  -------------------  ---------  -------------------------------
+   ------------------  -------------------  ---------  ----------------------------------
    \                   Failing   Worst      Worst      Launch    Capture   Skew    Credit
    ==================  ========  =========  =========  ========  ========  ======  ======
    Leaf loop           103       -61.8      +49.2      320.9     263.6     -57.3   32.6

@@ -36,7 +36,7 @@ if {$session eq "single"} {
     # The port budgets take their reference pin from the clock arrivals on these wires.
     read_spef [setting CT_SPEF]
 
-    # The helper of the port budgets picks its corner from these.
+    # The port budgets' procedure picks its corner from these.
     foreach {name value} [list SIGNOFF_CORNER [setting CT_CORNER SS] SIGNOFF_ROLE [setting CT_ROLE slow] \
                               SIGNOFF_MODE func] {
         set ::$name $value
