@@ -10,8 +10,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
-# Mode shift selects the scan input of every flip-flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its fall at the end of a shift is timed into every scan
+# flip-flop's enable and every clock gate's test pin. The shift itself, with scan_en high,
+# and the capture that follows are both timed at this period.
 
 # -----------------------------------------------------------------------------
 # On-chip variation
@@ -44,8 +45,8 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Scan chains
-set scan_inputs  [get_ports {scan_in[*]}]
+# Scan chains and their enable
+set scan_inputs  [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max 2000 $scan_inputs
 set_input_delay  {*}$outside -min 0    $scan_inputs

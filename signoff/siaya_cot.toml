@@ -66,6 +66,13 @@ from   = ["rst_core_n"]
 modes  = ["shift"]
 reason = "the same pin and synchronizer while the chains shift; its stages are on no chain"
 
+[[crossing]]
+scheme = "other"
+from   = ["s_axis_tdata", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid", "drs_tdata", "drs_tvalid",
+          "tim_sym_stb", "tim_slot_stb", "tim_slot_num", "m_axis_tready"]
+modes  = ["shift"]
+reason = "mode shift leaves scan_en free, so the functional inputs reach their registers' data pins, but they carry no data while the chains shift and have no budget in that mode; their capture is timed in mode func"
+
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
