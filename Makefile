@@ -18,7 +18,7 @@ CHECK_DIR     := $(FLOW_DIR)/check
 CTS_DIR       := $(FLOW_DIR)/cts
 GROUTE_DIR    := $(FLOW_DIR)/groute
 ROUTE_DIR     := $(FLOW_DIR)/route
-ECO_DIR       := $(FLOW_DIR)/eco
+REPAIR_DIR    := $(FLOW_DIR)/repair
 FINAL_DIR     := $(FLOW_DIR)/final
 SIGNOFF_OUT   := build/signoff
 
@@ -32,13 +32,13 @@ export PLACED_DB     := $(PLACE_DIR)/placed.odb
 export CTS_DB        := $(CTS_DIR)/cts.odb
 export GROUTE_DB     := $(GROUTE_DIR)/groute.odb
 export ROUTED_DB     := $(ROUTE_DIR)/routed.odb
-export ECO_DB        := $(ECO_DIR)/eco.odb
+export REPAIR_DB     := $(REPAIR_DIR)/repair.odb
 export FINAL_DIR
 export FINAL_DB      := $(FINAL_DIR)/$(DESIGN_TOP).odb
 FINAL_DEF            := $(FINAL_DIR)/$(DESIGN_TOP).def
 FINAL_GDS            := $(FINAL_DIR)/$(DESIGN_TOP).gds
 
-.PHONY: all synth floorplan place reports image check equivalence early cts groute route eco \
+.PHONY: all synth floorplan place reports image check equivalence early cts groute route repair \
         final gds views images signoff signoff-timing clean FORCE
 .DELETE_ON_ERROR:
 
@@ -54,7 +54,7 @@ equivalence: $(FLOW_DIR)/equivalence/placed.pass
 cts:         $(CTS_DB)
 groute:      $(GROUTE_DB)
 route:       $(ROUTED_DB)
-eco:         $(ECO_DB)
+repair:      $(REPAIR_DB)
 final:       $(FINAL_DB)
 gds:         $(FINAL_GDS)
 images:      $(FLOW_DIR)/cts.png $(FLOW_DIR)/final.png
@@ -75,9 +75,10 @@ floorplan_SETTINGS   = CORE_WIDTH CORE_HEIGHT CORE_MARGIN BUFFER_COLUMN_X DECODE
                        PDN_M8_WIDTH PDN_M8_ROWS PDN_MACRO_PITCH SCAN_CHAINS
 floorplan_VERSION    = $(PNR_VERSION)
 
-place_INPUTS         = $(FLOORPLAN_DB) $(SDC_FUNC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
+place_INPUTS         = $(FLOORPLAN_DB) $(SDC_FUNC) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl \
+                       flow/spares.tcl
 place_SETTINGS       = PLACE_DENSITY PLACE_DONT_USE ROUTING_LAYERS CLOCK_LAYERS SCAN_CHAINS PIN_LAYER_H \
-                       PIN_LAYER_V TAP_CELL
+                       PIN_LAYER_V TAP_CELL MACRO_HALO SPARE_PITCH SPARE_CLUSTER SPARE_TIE
 place_VERSION        = $(PNR_VERSION)
 
 reports_INPUTS       = $(PLACED_DB) $(SDC_FUNC) flow/common.tcl flow/report_place.tcl
@@ -114,13 +115,13 @@ route_INPUTS         = $(GROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/
 route_SETTINGS       = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE
 route_VERSION        = $(PNR_VERSION)
 
-eco_INPUTS           = $(ROUTED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/eco.tcl flow/report_timing.tcl \
+repair_INPUTS        = $(ROUTED_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/repair.tcl flow/report_timing.tcl \
                        flow/parasitics.tcl flow/extract.tcl $(TIMER_HOOK)
-eco_SETTINGS         = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
-                       ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFER_PERCENT TECH_LEF SC_LEFS MACRO_LEFS
-eco_VERSION          = $(PNR_VERSION)
+repair_SETTINGS      = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
+                       REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN HOLD_BUFFER_PERCENT TECH_LEF SC_LEFS MACRO_LEFS
+repair_VERSION       = $(PNR_VERSION)
 
-final_INPUTS         = $(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/final.tcl flow/report_timing.tcl \
+final_INPUTS         = $(REPAIR_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/load.tcl flow/final.tcl flow/report_timing.tcl \
                        flow/parasitics.tcl flow/extract.tcl $(TIMER_HOOK)
 final_SETTINGS       = FAST_LIB_FILES CLOCK_WIRE_LAYER ROUTING_LAYERS CLOCK_LAYERS PLACE_DONT_USE \
                        FILL_CELLS TAP_CELL TECH_LEF SC_LEFS MACRO_LEFS
@@ -154,8 +155,8 @@ $(FLOW_DIR)/equivalence.sig: $(PLACED_DB) $(SYNTH_NETLIST)
 $(FLOW_DIR)/cts.sig:         $(PLACED_DB)
 $(FLOW_DIR)/groute.sig:      $(CTS_DB)
 $(FLOW_DIR)/route.sig:       $(GROUTE_DB)
-$(FLOW_DIR)/eco.sig:         $(ROUTED_DB)
-$(FLOW_DIR)/final.sig:       $(ECO_DB)
+$(FLOW_DIR)/repair.sig:      $(ROUTED_DB)
+$(FLOW_DIR)/final.sig:       $(REPAIR_DB)
 $(FLOW_DIR)/gds.sig:         $(FINAL_DB)
 $(FLOW_DIR)/cts_image.sig:   $(CTS_DB)
 $(FLOW_DIR)/final_image.sig: $(FINAL_DB)
@@ -215,20 +216,21 @@ $(ROUTED_DB): $(FLOW_DIR)/route.sig
 	@grep -h "$(ROUTE_DONE_MESSAGE)" $(ROUTE_DIR)/route.log | tail -1 | tee $(ROUTE_DIR)/markers.txt
 	@grep -q "= 0\.$$" $(ROUTE_DIR)/markers.txt || { echo "markers left after detailed routing"; exit 1; }
 
-# The ECO stage repairs what the extracted wires leave and routes the touched nets again.
-$(ECO_DB): $(FLOW_DIR)/eco.sig
-	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
-	STAGE_DIR=$(ECO_DIR) STAGE_INPUT=$(ROUTED_DB) STAGE_PARASITICS=extracted \
-	    $(PNR_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -h "^ECO:" $(ECO_DIR)/eco.log
-	@cat $(ECO_DIR)/timing.rpt
+# The repair stage mends what the extracted wires leave and routes the touched nets again.
+$(REPAIR_DB): $(FLOW_DIR)/repair.sig
+	@rm -rf $(REPAIR_DIR) && mkdir -p $(REPAIR_DIR)
+	STAGE_DIR=$(REPAIR_DIR) STAGE_INPUT=$(ROUTED_DB) STAGE_PARASITICS=extracted \
+	    $(PNR_RUN) -log $(REPAIR_DIR)/repair.log flow/repair.tcl > /dev/null \
+	    || { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
+	@grep -h "^Repair:" $(REPAIR_DIR)/repair.log
+	@cat $(REPAIR_DIR)/timing.rpt
 
 # -----------------------------------------------------------------------------
 # Final database and GDS
 # -----------------------------------------------------------------------------
 $(FINAL_DB): $(FLOW_DIR)/final.sig
 	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
-	STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(ECO_DB) STAGE_PARASITICS=extracted \
+	STAGE_DIR=$(FINAL_DIR) STAGE_INPUT=$(REPAIR_DB) STAGE_PARASITICS=extracted \
 	    $(PNR_RUN) -log $(FINAL_DIR)/final.log flow/final.tcl > /dev/null \
 	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	@cat $(FINAL_DIR)/timing.rpt

@@ -123,6 +123,17 @@ export ROUTING_LAYERS    := M2-M7
 export CLOCK_LAYERS      := M4-M7
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Clusters stand on a diagonal grid of this step in um, so that every point of the core
+# lies within one step of a grid point, Manhattan. Each holds the smallest cell of every
+# function listed in the main threshold flavour, outside PLACE_DONT_USE, and one tie cell
+# that holds all their inputs.
+export SPARE_PITCH       := 11.5
+export SPARE_CLUSTER     := inverter 2 buffer 2 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1
+export SPARE_TIE         := tielo
+
+# -----------------------------------------------------------------------------
 # Corners
 # -----------------------------------------------------------------------------
 # Repair and reports time both modes at the slow and the fast corner, macros in both.
@@ -163,8 +174,8 @@ export ANTENNA_MARGIN    := 10
 # -----------------------------------------------------------------------------
 # Routed database
 # -----------------------------------------------------------------------------
-export ECO_SETUP_MARGIN  := 5
-export ECO_HOLD_MARGIN   := 5
+export REPAIR_SETUP_MARGIN := 5
+export REPAIR_HOLD_MARGIN  := 5
 
 # -----------------------------------------------------------------------------
 # Final database and GDS

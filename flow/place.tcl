@@ -27,6 +27,12 @@ source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Legalization below puts them on free sites with the rest.
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
+# -----------------------------------------------------------------------------
 # Ports and electrical repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement

@@ -9,10 +9,11 @@ set db      [ord::get_db]
 set block   [ord::get_db_block]
 set swapped 0
 
-# Every cell with an SLVT twin takes it, which is far over the SLVT limit.
+# Every cell with an SLVT twin takes it, which is far over the SLVT limit. The database
+# refuses to swap the spare cells, which are marked dont-touch, so they stay.
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $name -> base]} {
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $name -> base] || [$inst isDoNotTouch]} {
         continue
     }
     set twin [$db findMaster ${base}_ASAP7_75t_SL]

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : timing repair on the routed database, rerouted in place
+# repair.tcl : timing repair on the routed database, rerouted in place
 # =============================================================================
 
 set ::clock_tree_built 1
@@ -47,14 +47,14 @@ proc net_pins {} {
 extract_to $out/routed.spef
 set before_setup [worst_of max]
 set before_hold  [worst_of min]
-puts [format "ECO: routed worst setup %.1f ps, worst hold %.1f ps" $before_setup $before_hold]
+puts [format "Repair: routed worst setup %.1f ps, worst hold %.1f ps" $before_setup $before_hold]
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # Only new, resized and moved cells change place. Their nets lose their wires and are
 # routed again from the incremental guides.
-if {$before_setup < $::env(ECO_SETUP_MARGIN) || $before_hold < $::env(ECO_HOLD_MARGIN)} {
+if {$before_setup < $::env(REPAIR_SETUP_MARGIN) || $before_hold < $::env(REPAIR_HOLD_MARGIN)} {
     set before [net_pins]
     set locked {}
     foreach inst [$block getInsts] {
@@ -65,8 +65,8 @@ if {$before_setup < $::env(ECO_SETUP_MARGIN) || $before_hold < $::env(ECO_HOLD_M
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
     foreach name $locked {
         set inst [$block findInst $name]
@@ -95,16 +95,16 @@ if {$before_setup < $::env(ECO_SETUP_MARGIN) || $before_hold < $::env(ECO_HOLD_M
         }
         incr touched
     }
-    puts "ECO: $touched nets touched"
+    puts "Repair: $touched nets touched"
 
     global_route -end_incremental
     detailed_route -output_drc $out/drc.rpt -verbose 1
 
-    extract_to $out/eco.spef
-    puts [format "ECO: repaired worst setup %.1f ps, worst hold %.1f ps" [worst_of max] [worst_of min]]
+    extract_to $out/repair.spef
+    puts [format "Repair: repaired worst setup %.1f ps, worst hold %.1f ps" [worst_of max] [worst_of min]]
 }
 
-write_db  $out/eco.odb
-write_def $out/eco.def
+write_db  $out/repair.odb
+write_def $out/repair.def
 
 source $::env(FLOW_SCRIPTS)/report_timing.tcl
