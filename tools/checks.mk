@@ -159,13 +159,15 @@ scan-spoiled-shift:
 # Database figures
 # -----------------------------------------------------------------------------
 DATABASE_DIR        := $(CHECKS_DIR)/database
-DESIGN_RUNS         := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(corner)_$(mode))) structure
+DESIGN_RUNS         := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(corner)_$(mode))) structure \
+                       spares
 run_corner           = $(word 1,$(subst _, ,$*))
 run_mode             = $(word 2,$(subst _, ,$*))
 
-# $(call timing_run,DATABASE,REPORT,CORNER,MODE,SDC,CLOCKS) and
-# $(call structure_run,DATABASE,REPORT,OUTLINE). The exit status is kept beside the
-# report, so that a crash still counts when the runs are gathered.
+# $(call timing_run,DATABASE,REPORT,CORNER,MODE,SDC,CLOCKS),
+# $(call structure_run,DATABASE,REPORT,OUTLINE) and $(call spares_run,DATABASE,REPORT).
+# The exit status is kept beside the report, so that a crash still counts when the runs
+# are gathered.
 define timing_run
 	@rm -f $(2) $(basename $(2)).status
 	@echo "check_timing.tcl at $(3) $(4) on $(1)"
@@ -183,6 +185,15 @@ define structure_run
 	    echo $$status > $(basename $(2)).status
 endef
 
+# Spare cells are told by function from the slow corner's Liberty.
+define spares_run
+	@rm -f $(2) $(basename $(2)).status
+	@echo "check_spares.tcl on $(1)"
+	@status=0; CHECK_DB=$(1) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(call corner_libs,slow)" CHECK_REPORT=$(2) \
+	    $(CHECK_PNR) scripts/check_spares.tcl > $(basename $(2)).log 2>&1 || status=$$?; \
+	    echo $$status > $(basename $(2)).status
+endef
+
 database-checks: $(foreach run,$(DESIGN_RUNS),$(DATABASE_DIR)/design/$(run).status)
 	python3 scripts/database_summary.py --output $(DATABASE_DIR)/design/summary.rpt \
 	    $(foreach run,$(DESIGN_RUNS),$(DATABASE_DIR)/design/$(run).rpt)
@@ -190,6 +201,10 @@ database-checks: $(foreach run,$(DESIGN_RUNS),$(DATABASE_DIR)/design/$(run).stat
 $(DATABASE_DIR)/design/structure.status: CHECK_FORCE
 	@mkdir -p $(@D)
 	$(call structure_run,$(CHECK_DB),$(@D)/structure.rpt,$(CHECK_OUTLINE))
+
+$(DATABASE_DIR)/design/spares.status: CHECK_FORCE
+	@mkdir -p $(@D)
+	$(call spares_run,$(CHECK_DB),$(@D)/spares.rpt)
 
 $(DATABASE_DIR)/design/%.status: CHECK_FORCE
 	@mkdir -p $(@D)
@@ -202,8 +217,11 @@ $(DATABASE_DIR)/design/%.status: CHECK_FORCE
 #   utilization  a frozen outline that is not the core
 #   slvt_share   database copy with every cell turned SLVT
 #   hold_cells   the same copy with a thousand hold cells added
+#   spares       database copy without the spare cluster nearest the middle of the core,
+#                and with one spare input off its tie net
 SPOILED_DIR         := $(DATABASE_DIR)/spoiled
 SPOILED_DB          := $(SPOILED_DIR)/slvt$(suffix $(CHECK_DB))
+SPOILED_SPARES_DB   := $(SPOILED_DIR)/spares$(suffix $(CHECK_DB))
 SPOILED_OUTLINE     := 0.0 0.0 100.0 100.0
 
 database-checks-spoiled:
@@ -216,12 +234,19 @@ database-checks-spoiled:
 	$(call timing_run,$(CHECK_DB),$(SPOILED_DIR)/slow_func.rpt,slow,func,$(SPOILED_DIR)/tight.sdc,propagated)
 	$(call timing_run,$(CHECK_DB),$(SPOILED_DIR)/fast_func.rpt,fast,func,$(SPOILED_DIR)/no_clock.sdc,)
 	$(call structure_run,$(SPOILED_DB),$(SPOILED_DIR)/structure.rpt,$(SPOILED_OUTLINE))
+	CHECK_DB=$(CHECK_DB) CHECK_LEFS="$(CHECK_LEFS)" SPOILED_DB=$(SPOILED_SPARES_DB) $(CHECK_PNR) \
+	    scripts/spoil_spares.tcl > $(SPOILED_DIR)/spoil_spares.log 2>&1 \
+	    || { tail -5 $(SPOILED_DIR)/spoil_spares.log; exit 1; }
+	$(call spares_run,$(SPOILED_SPARES_DB),$(SPOILED_DIR)/spares.rpt)
 	! python3 scripts/database_summary.py --output $(SPOILED_DIR)/summary.rpt \
-	    $(SPOILED_DIR)/slow_func.rpt $(SPOILED_DIR)/fast_func.rpt $(SPOILED_DIR)/structure.rpt
+	    $(SPOILED_DIR)/slow_func.rpt $(SPOILED_DIR)/fast_func.rpt $(SPOILED_DIR)/structure.rpt \
+	    $(SPOILED_DIR)/spares.rpt
 	grep -q "^LEAF_LOOP FAIL"                  $(SPOILED_DIR)/summary.rpt
 	grep -q "^CLOCK_SLEW FAIL"                 $(SPOILED_DIR)/summary.rpt
 	grep -q "^RUN FAIL: fast_func: no report"  $(SPOILED_DIR)/summary.rpt
 	grep -q "^UTILIZATION FAIL"                $(SPOILED_DIR)/summary.rpt
 	grep -q "^SLVT_SHARE FAIL"                 $(SPOILED_DIR)/summary.rpt
 	grep -q "^HOLD_CELLS FAIL"                 $(SPOILED_DIR)/summary.rpt
+	grep -q "^SPARE_DISTANCE FAIL"             $(SPOILED_DIR)/summary.rpt
+	grep -q "^SPARE_INPUTS FAIL"               $(SPOILED_DIR)/summary.rpt
 	@echo "database-checks spoiled: every check failed as it must"
