@@ -114,11 +114,13 @@ occasion with no DMRS beat takes the slot that is current at its first
 beat.
 
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
-owns its soft-bit buffer until its report is sent. One case differs: an
-occasion of two beats whose first beat waits in the west slice for a
-free buffer (section 3.7) can transfer its tlast beat before the block
-takes it. Cycle 0 is then the edge at which the block takes the tlast
-beat, so the report comes more than 48,000 cycles after the handshake.
+owns its soft-bit buffer until its report is sent. In the cases of
+section 3.8 the tlast beat can transfer before the block takes it. Cycle
+0 is then the edge at which the block takes the tlast beat, so the report
+comes more than 48,000 cycles after the handshake. The requirements hold
+the report to exactly 48,000 cycles after the handshake, so these cases
+are a defect of the base logic. The metal-only ECO of the block
+specification, section 16, removes them.
 
 An occasion has at least two beats. After the tlast handshake of an
 occasion, ``s_axis_tready`` is sampled low at edges 2 to 63, so the next
@@ -234,6 +236,56 @@ are taken; ``s_axis_tready`` is then low.
   cycles while the Gold sequence is seeded and advanced.
 - Every beat waits while the stream is held after an occasion's tlast
   (section 3.2).
+
+3.8 Early tlast transfers
+-------------------------
+
+``s_axis_tready`` is registered and every west input passes a capture
+flip-flop, so the ready value sampled at edge n + 2 is decided in cycle n.
+At that time the beat of edge n + 1 is seen only on the port pins, and
+the beat of edge n + 2 not at all. A tlast beat is taken at the edge after
+its handshake only if the slice is then empty, the outlet is free and,
+for the first beat of an occasion, a soft-bit buffer is free. The table
+lists every way in which the base logic lets a tlast beat transfer while
+one of these fails, with the tlast handshake at edge T and the delay of
+its take as measured at 900 MHz with a seeding of 118 cycles.
+
+.. table:: Early tlast transfers of the base logic
+
+   ===================  ======================================================  =============  ============  ==============
+   Trigger              Sequence                                                Take delay     Legal source  With the ECO
+   ===================  ======================================================  =============  ============  ==============
+   Buffer wait          Two pending occasions own both buffers. A two-beat      Up to about    Yes           Held at the
+                        occasion transfers its first beat at edge T - 1, which  48,000 cycles                port
+                        waits for a buffer, and its tlast beat at T
+   Seeding, first       Both buffers free. A DMRS beat transfers at T - 1 (or   118, up to     Yes           Held at the
+   symbol               T - 2) and is taken, which starts the seeding of the    1,024                        port
+                        Gold sequence. The tlast beat waits in the slice
+   Seeding after the    A tlast at T0, a DMRS beat at T0 + 1, and the tlast     56, up to      Yes           Held at the
+   hold                 beat of its occasion at T = T0 + 64 while that DMRS     1,024                        port
+                        beat's seeding runs
+   Second slice entry   The last beat of a configuration packet waits alone,    As the wait    Yes           Held at the
+                        and ready rises every other cycle. The first DMRS beat  behind it                    port
+                        of the next occasion enters behind it, and its seeding
+                        holds the tlast beat
+   Seeding, later       A later DMRS symbol of one or two beats: its first      118, up to     Yes           Held at the
+   symbol               beat at T - 1 or T - 2 starts a seeding while the       1,024                        port
+                        tlast beat is already on its way
+   Configuration and    A configuration beat waits for the map update with the  None of its    Yes           No change
+   abort                slice full, so the occasion behind it transfers only    own
+                        when the slice drains (see second slice entry). An
+                        abort needs a configuration beat inside an occasion
+   Reserved beats       Taken whenever the outlet is free, so they delay a      As seeding     Yes           As seeding
+                        tlast beat only through a seeding
+   Reserved beat        A reserved beat whose ``tuser[5:2]`` equals the index   112, up to     Yes           Not covered
+   before a later       of the next DMRS symbol is the last beat taken before   1,024
+   symbol               that symbol's first beat, which is followed within two
+                        beats by the tlast beat
+   Beat at edge 1       The beat after a tlast still transfers. As a tlast it   As the buffer  No            No change
+                        would end an occasion of one beat                       wait
+   Reset and map clear  ``s_axis_tready`` is low in reset and until the clear   None           Yes           No change
+                        is done, and reset empties the slice
+   ===================  ======================================================  =============  ============  ==============
 
 4 DRS report
 ============

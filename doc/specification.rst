@@ -319,8 +319,14 @@ After release the map engine clears all 256 map words in 256 cycles, and
    Mode    Period   scan_en     Use
    ======  =======  ==========  ==================================================
    func    1111 ps  0           Functional operation
-   shift   10 ns    1           Scan shift through eight chains
+   shift   10 ns    Free        Scan shift through eight chains, and the exit from it
    ======  =======  ==========  ==================================================
+
+Mode func holds ``scan_en`` at 0 by case analysis. Mode shift leaves it
+free, with the scan ports' budget of 2,000 ps, so that the shift with
+``scan_en`` high, the fall of ``scan_en`` into every scan flip-flop's
+enable and every clock gate's test pin, and the capture that follows are
+all timed at 100 MHz. The functional ports carry no data in that mode.
 
 8 Timing budgets
 ================
@@ -641,7 +647,7 @@ tree and 10 ps after global route, against hops of 4 to 15 ps. Both
 margins are 5 ps in this release. Between the tree and the routed
 extraction of release 1.1 the hold slack of the scan inputs moved by
 -2.5 ps at the 1st percentile, and that of the other register inputs by
--3.7 ps, and the ECO stage still repairs hold to 5 ps on the extracted
+-3.7 ps, and the repair stage still repairs hold to 5 ps on the extracted
 routes.
 
 .. table:: Hold cells by the pins that they delay (final layout)
@@ -662,6 +668,11 @@ input registers, whose input delay of 0 ps at the fast corner is the
 specification's limit, and 287 serve registers of the map engine. The chains' flip-flop to flip-flop distance is
 30.7 mm against 35.0 mm in release 1.1, with 1,471 hops between leaves
 against 1,678.
+
+The exit from shift is timed in mode shift since release 1.4: ``scan_en``
+is an input with the scan ports' budget there, and its buffer tree reaches
+11,413 scan enables and 1,319 clock gate test pins. Release 1.3 held it at
+1 by case analysis in mode shift, so that no path of it was timed.
 
 14 Speed grades
 ===============
@@ -810,3 +821,138 @@ to 0.66, which took 5.5% off the global route (grade-5). The final layout
 +29.6 ps of setup at SS (the ``m_axis_tready`` class) and +8.2 ps of hold
 at FF, with 5,344 SLVT cells (8.4%), 15.44 mW at 900 MHz and 17.01 mW at
 1 GHz. Steps 3 to 5 were not needed.
+
+15 Spare cells
+==============
+
+Since release 1.4 the layout carries clusters of spare gates, so that a
+functional change after tape-out can be made in the metal layers alone.
+Each cluster holds eleven gates and one tie cell. The tie cell's output holds every
+input of the cluster low, and the gate outputs are left open. The cells
+are of the LVT flavour, which holds most of the cell area because every
+flip-flop is LVT, and each is the smallest cell of its function outside
+the placement's don't-use list. No flip-flop is spared.
+
+The cells of one cluster are listed below.
+
+.. table:: Cluster
+
+   ========  =======================  =====  ==========
+   Function  Cell                     Count  Area (um2)
+   ========  =======================  =====  ==========
+   INV       ``INVx1_ASAP7_75t_L``        2       0.087
+   BUF       ``BUFx2_ASAP7_75t_L``        2       0.146
+   NAND2     ``NAND2x1_ASAP7_75t_L``      2       0.175
+   NOR2      ``NOR2x1_ASAP7_75t_L``       2       0.175
+   AOI21     ``AOI21x1_ASAP7_75t_L``      1       0.117
+   OAI21     ``OAI21x1_ASAP7_75t_L``      1       0.117
+   XOR2      ``XOR2x2_ASAP7_75t_L``       1       0.160
+   TIELO     ``TIELOx1_ASAP7_75t_L``      1       0.044
+   Total                                 12       1.021
+   ========  =======================  =====  ==========
+
+The XOR2 gate is the x2 cell because it is smaller than the x1 cell.
+A cluster takes two rows and is 1.9 um wide. No function of the cluster
+needs its inputs high, so no TIEHI cell is used.
+
+The placement stage adds the clusters after the incremental global
+placement that follows scan stitching, before the ports are buffered and
+the design is repaired. The stage's legalization then puts them on free
+sites with the other cells. Every spare cell, tie cell and tie net is
+marked dont-touch once it is wired, so that repair at the later stages
+neither resizes nor removes it. The mark is kept in the database and is
+lost in a DEF.
+
+15.1 Reach
+----------
+
+The distance from a cell to a cluster is the Manhattan distance from the
+cell's centre to the centre of the cluster member that lies farthest
+from it. A cluster within that distance therefore offers every one of its
+functions within it. Every standard cell other than taps, fillers and
+spares must have a full cluster within 15 um. A wire of 15 um on M2 or M3
+adds about 3.1 fF to the net that it joins.
+
+The clusters stand on a diagonal grid. Grid points lie at most one pitch
+apart in x and y on a lattice that spans the core from edge to edge, and
+every other point is left out. Every point of the core then lies within
+one pitch of a grid point, with half the points that a square grid needs
+for the same reach. A grid point over a macro or its halo is dropped.
+Rows that are then more than one pitch from every cluster, sampled every
+2 um along every other row, get clusters of their own beside the macro.
+Each cluster is placed at the free two-row spot nearest to its point.
+
+The pitch is 11.5 um, which gives grid steps of 11.17 um in x and
+10.66 um in y on the core. The remaining 3.5 um of the bound is left for
+the extent of the cluster itself (about 1.2 um from its centre to its
+farthest member), the 2 um sampling of the rows beside the macros, and
+the legalization of later stages, which moved spare cells by up to
+2.6 um.
+
+The figures of the base layout of run base-1 are given in the following
+table.
+
+.. table:: Spare cells in the layout
+
+   ================================  ==============
+   Item                              Value
+   ================================  ==============
+   Clusters on the grid              88
+   Clusters beside macros            27
+   Spare cells                       1,380
+   Spare area                        117.4 um2
+   Share of the standard-cell area   1.15% (final)
+   Largest distance, placement       13.04 um
+   Largest distance, final layout    13.10 um
+   ================================  ==============
+
+15.2 Names
+----------
+
+A cluster is named after the row and site of its lower-left corner when
+it was placed, counted from the lower-left corner of the core. Its cells
+are named ``spare_<row>_<site>_<function>_<n>`` (for example
+``spare_78_2319_nand2_2``) and its tie net ``spare_<row>_<site>_tie``.
+Function names are ``inverter``, ``buffer``, ``nand2``, ``nor2``,
+``aoi21``, ``oai21``, ``xor2`` and ``tielo``. Later legalization may move
+a cell by a few sites, so the name gives the cluster's place only
+approximately.
+
+A change that uses a spare gate takes its inputs off the tie net and
+connects them and its output to the design. The database refuses to
+disconnect a pin of a marked cell or net, so the change must lift the
+dont-touch mark of the gate and of its tie net first, and set it again
+on the tie net afterwards.
+
+15.3 Own check
+--------------
+
+The own spare check reads a placed or final database with the slow
+corner's Liberty and tells each spare's function from its cell's Liberty
+function. It must pass on the placed and the final database, and it must
+fail on a spoiled copy without the cluster nearest the middle of the core
+and with one spare input off its tie net. Its bounds are listed below.
+
+.. table:: Bounds of the spare check
+
+   ===============  ====================================================
+   Check            Bound
+   ===============  ====================================================
+   SPARE_CELLS      Every cluster holds an INV, BUF, NAND2, NOR2, AOI21,
+                    OAI21 and XOR2 gate and one tie cell, and each name
+                    matches its cell's function
+   SPARE_PLACES     Every spare placed in the core, clear of the macros
+                    and their 2 um halo
+   SPARE_AREA       0.5% to 2% of the standard-cell area, spares included
+   SPARE_DISTANCE   A full cluster within 15 um of every standard cell
+   SPARE_INPUTS     Every spare input on a net driven by a spare tie
+                    cell, which feeds spare cells alone
+   SPARE_OUTPUTS    Every gate output open
+   SPARE_KEPT       Every spare and tie net marked dont-touch (not
+                    judged on a DEF)
+   SPARE_HOLD       No spare counted among the hold cells
+   ===============  ====================================================
+
+The structure check counts the instances named ``hold*`` as hold cells,
+so spares never raise that count. They are counted in the standard-cell
+area, the utilization and the SLVT share like any other cell.
