@@ -316,9 +316,11 @@ drc-unjudged:
 	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
 
 # Each speed grade has a sign-off configuration of its own, the primary one first, and
-# each run gets a folder of its own.
-GRADES        := $(DESIGN_TOP) $(DESIGN_TOP)_1ghz
-grade_suffix   = $(patsubst $(DESIGN_TOP)%,%,$(1))
+# so has the ECO of each grade. Each run gets a folder of its own.
+GRADES          := $(DESIGN_TOP) $(DESIGN_TOP)_1ghz
+CONFIGS         := $(GRADES) $(addsuffix _eco,$(GRADES))
+SIGNOFF_CONFIGS ?= $(CONFIGS)
+grade_suffix     = $(patsubst $(DESIGN_TOP)%,%,$(1))
 
 early: $(PLACE_DIR)/placed.def
 	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade).toml -j $(THREADS) --early $< \
@@ -332,11 +334,12 @@ signoff-timing: $(FINAL_GDS)
 	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade).toml -j $(THREADS) \
 	    --only slack,electrical --out $(SIGNOFF_OUT)/timing$(call grade_suffix,$(grade)) &&) true
 
-# The whole sign-off of each grade, one after the other, writes its figures to
-# runs/signoff.csv, against which the next one's check 'record' compares.
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST)
-	status=0; $(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade).toml -j $(THREADS) --record \
-	    --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(grade)) || status=1;) exit $$status
+# The whole sign-off of each configuration, one after the other, writes its figures to
+# runs/signoff.csv, against which the next one's check 'record' compares. The base comes
+# first, then the ECO on it.
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST) eco
+	status=0; $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_TOOL) run signoff/$(config).toml -j $(THREADS) \
+	    --record --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(config)) || status=1;) exit $$status
 	$(MAKE) checks
 
 # Setup at SS and hold at FF by path class, on the sign-off's own database and
@@ -402,16 +405,26 @@ ci-model:
 	python3 scripts/grade_1ghz.py --check
 	rm -rf build/grade_spoiled && python3 scripts/grade_1ghz.py --spoil build/grade_spoiled
 	! python3 scripts/grade_1ghz.py --check --root build/grade_spoiled
+	python3 scripts/eco_configs.py --check
+	rm -rf build/eco_spoiled && python3 scripts/eco_configs.py --spoil build/eco_spoiled
+	! python3 scripts/eco_configs.py --check --root build/eco_spoiled
 
 # The 1 GHz grade runs the same RTL and testbench, with the period of its own design
-# description.
-ci-function:
+# description. The ECO of each grade runs its patched copy.
+ci-function: eco-src
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_1ghz.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff/ci_1ghz
+	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade)_eco.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff/ci$(call grade_suffix,$(grade))_eco &&) true
 
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 include flow/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Functional ECO
+# -----------------------------------------------------------------------------
+include eco/eco.mk
