@@ -25,7 +25,7 @@ CHECKS_DIR          := build/checks
 CELL_MODEL_DIR      := $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELL_MODELS     := $(foreach model,$(wildcard $(CELL_MODEL_DIR)/*_RVT_*.v),-v $(model))
 MACRO_MODELS        := $(sort $(wildcard models/*.v))
-CHECK_RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_LEFS           = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
 # Netlists and database under check, and a SPEF a corner once the design is routed
@@ -159,8 +159,10 @@ scan-spoiled-shift:
 # Database figures
 # -----------------------------------------------------------------------------
 DATABASE_DIR        := $(CHECKS_DIR)/database
+# The spare check judges the base's provision; a layout that has used spares leaves it out.
+SPARE_RUNS          ?= spares
 DESIGN_RUNS         := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(corner)_$(mode))) structure \
-                       spares
+                       $(SPARE_RUNS)
 run_corner           = $(word 1,$(subst _, ,$*))
 run_mode             = $(word 2,$(subst _, ,$*))
 
