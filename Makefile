@@ -340,7 +340,7 @@ signoff-timing: $(FINAL_GDS)
 signoff: $(FINAL_GDS) $(SYNTH_NETLIST) eco
 	status=0; $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_TOOL) run signoff/$(config).toml -j $(THREADS) \
 	    --record --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(config)) || status=1;) exit $$status
-	$(MAKE) checks
+	$(MAKE) checks eco-checks
 
 # Setup at SS and hold at FF by path class, on the sign-off's own database and
 # parasitics of each grade's whole run.

@@ -138,3 +138,22 @@ ECO_CHECK_VARS = LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
 .PHONY: eco-checks
 eco-checks: $(ECO_LAYOUT)/timing/timing.rpt $(ECO_NETLIST)
 	$(MAKE) -f tools/checks.mk $(ECO_CHECK_VARS) checks
+
+# -----------------------------------------------------------------------------
+# The defect on the base
+# -----------------------------------------------------------------------------
+# The base's RTL, synthesized and final netlists run the ECO's case, which must fail on
+# the late reports of the new occasions. The sign-off's bench and gate-level simulation
+# run it, and every late report is listed.
+ECO_DEFECT_DIR := $(ECO_DIR)/defect
+
+.PHONY: eco-defect
+eco-defect: $(ECO_SRC)/applied $(FINAL_GDS) $(SYNTH_NETLIST)
+	python3 scripts/eco_configs.py --defect $(ECO_DEFECT_DIR)
+	! $(SIGNOFF_TOOL) run $(ECO_DEFECT_DIR)/siaya_cot_defect.toml -j $(THREADS) --only bench,gatesim \
+	    --out $(ECO_DEFECT_DIR)/run > $(ECO_DEFECT_DIR)/run.log 2>&1
+	grep -q "^FAIL  bench" $(ECO_DEFECT_DIR)/run.log
+	grep -q "^FAIL  gatesim" $(ECO_DEFECT_DIR)/run.log
+	@for log in $(ECO_DEFECT_DIR)/run/bench/run.*.log $(ECO_DEFECT_DIR)/run/gatesim/*/run.*.seed1.log; do \
+	    echo "$$log:"; grep "report latency" $$log || { echo "no late report in $$log"; exit 1; }; \
+	done

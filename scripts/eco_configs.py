@@ -13,6 +13,8 @@
 #   eco_configs.py --check [--root DIR]  fail if a file differs from what it would write
 #   eco_configs.py --spoil DIR           copy the eight files to DIR, with the patched RTL
 #                                        path in design_eco.json changed, for --check
+#   eco_configs.py --defect DIR          a configuration of the base with the ECO's case
+#                                        alone, on which the bench must fail
 import json
 import sys
 from pathlib import Path
@@ -131,6 +133,21 @@ OUTPUTS = ["design_eco.json", "design_1ghz_eco.json", "signoff/siaya_cot_eco.tom
 WRITERS = [eco_design, eco_design, eco_toml(False), eco_toml(True)]
 
 
+def defect(target):
+    """The base RTL and netlists with the ECO's case: the run that must fail"""
+    target.mkdir(parents=True, exist_ok=True)
+    design = json.loads((ROOT / "design.json").read_text())
+    design["bench"]["plusargs"] = [f"{CASE_RUN} +case_dir={CASE_DIR}"]
+    design["bench"]["data"] = design["bench"]["data"] + [CASE_DIR]
+    (target / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    text = (ROOT / "signoff/siaya_cot.toml").read_text()
+    text = text.replace('design  = "design.json"', f'design  = "{target}/design.json"')
+    text = text[:text.find("# -----------------------------------------------------------------------------\n"
+                           "# Release 1.3 targets")]
+    (target / "siaya_cot_defect.toml").write_text(text)
+    print(f"eco_configs: base configuration with the ECO's case in {target}")
+
+
 def spoil(target):
     for name in SOURCES + OUTPUTS:
         (target / name).parent.mkdir(parents=True, exist_ok=True)
@@ -148,12 +165,15 @@ def main():
     if len(args) == 2 and args[0] == "--spoil":
         spoil(Path(args[1]))
         return
+    if len(args) == 2 and args[0] == "--defect":
+        defect(Path(args[1]))
+        return
     root = ROOT
     if len(args) == 3 and args[:2] == ["--check", "--root"]:
         root = Path(args[2])
         args = ["--check"]
     if args not in ([], ["--check"]):
-        sys.exit("usage: eco_configs.py [--check [--root DIR] | --spoil DIR]")
+        sys.exit("usage: eco_configs.py [--check [--root DIR] | --spoil DIR | --defect DIR]")
     check = args == ["--check"]
     stale = []
     for source, output, writer in zip(SOURCES, OUTPUTS, WRITERS):
