@@ -246,8 +246,8 @@ covers it. Bench cases are runs of the top-level testbench
    * - V8
      - Neither mode times ``scan_en``: both hold it by case analysis, so its fall at the scan flip-flops and gate test pins before the first functional edge is unchecked, as in release 1.2.
      - minor
-     - Left open and listed in the README's known limits; timing ``scan_en`` from its port in a mode of its own would change the constraints of both grades.
-     - None (open)
+     - Release 1.4: mode shift leaves ``scan_en`` free with the scan ports' budget, so its fall is timed into 11,413 scan enables and 1,319 clock gate test pins; the functional inputs, which now reach their registers in that mode, have a crossing entry of their own there.
+     - Sign-off of the base (run base-1): ``scan_en`` setup +6,636.5 ps at SS, hold +41.1 ps at FF, ``crossings``, ``sdc`` and ``constrained`` passed
    * - V9
      - The specification and the datasheet still gave a 10% macro derate and one period, and section 5.1 claimed that the derate scaled the macro hold check.
      - minor
@@ -258,6 +258,61 @@ covers it. Bench cases are runs of the top-level testbench
      - minor
      - Bus ports and macro pins are looked up unescaped where the escaped name finds nothing.
      - ``make grade-paths`` on route-10 and clean-4
+   * - E1
+     - The early tlast transfer has a second trigger that needs no buffer wait: an occasion [DMRS beat, soft-bit beat with tlast] with both buffers free. The tlast beat transfers at the next edge and waits about 110 cycles in the slice while the Gold sequence is seeded, so its report leaves about 48,110 cycles after its last soft bit. A fix in the take rules acts a cycle late, because ``s_axis_tready`` is registered.
+     - serious
+     - The triggers were listed from the RTL first (interface specification, section 3.8), and the fix is a rule on the next state of ``s_axis_tready`` that reads the west pins (section 3.9 of the ECO's copy). One occasion for each trigger.
+     - Bench ``close_occasions`` of the ECO (occasions K to R), failing on the base at RTL
+   * - E2
+     - The bench allows twelve runs and all twelve are taken, so a thirteenth run for the new occasions fails the design and bench checks of both ECO configurations.
+     - serious
+     - The occasions join ``close_occasions``; the ECO's case patch extends its generator, which writes the stimulus and expected data in the patched copy. The locked case files stay as they are.
+     - ``design`` and ``bench`` of both ECO configurations
+   * - E3
+     - A spare flip-flop kept from resizing stops the tree builder, one off the chains breaks full scan, and a frozen exception for an unused flop fails the frozen check.
+     - serious
+     - No spare flip-flop. Frozen exceptions only for the nets that the ECO changes.
+     - Base sign-off (scan, clocks); ``frozen`` of both ECO configurations
+   * - E4
+     - A plain incremental detailed route on the routed database moves neighbouring nets and clock trunks, and holding M1 needs ``layers`` in the frozen table, which sees the vias at the spare pins.
+     - serious
+     - Only the ECO's nets are routed, with every other net held as special wiring in a session from the DEF, and spliced back; M1 is held through ``layers`` with the touched nets excepted; the timing is compared endpoint by endpoint with the base.
+     - ``frozen`` (base_layers, layers, clock_tree) and timing of both ECO configurations; the ECO's endpoint comparison
+   * - E5
+     - The ECO configurations carried the locked limits but not the base's bounds on power, wire and cell area, so the layout that ships would go unchecked against them.
+     - minor
+     - The ECO configurations repeat the base's goals beside their own.
+     - ``goals`` of both ECO configurations
+   * - E6
+     - The ready rule changes port cycles in a locked case (``close_occasions``), while the documents said that port cycles were unchanged.
+     - minor
+     - The interface specification, the model and the integration datasheet name the changed handshake cycles.
+     - Bench of the ECO
+   * - E7
+     - The kit may lack a cell of a listed spare function.
+     - minor
+     - The spare script picks each function's cell from the libraries by its Liberty function, and stops if one is missing.
+     - Placement stage log; own spare check
+   * - T1
+     - The first form of the fix left one trigger that release 1.3 allowed: a later DMRS symbol of one or two beats just before the tlast (occasion P, 48,211 cycles on the base), and forbade it by a new source rule, which narrowed the interface.
+     - minor
+     - The rule compares the symbol on the pins with that of the last beat taken and holds the edge after a captured DMRS beat, so no source rule is needed; 20 gates instead of 10.
+     - Occasion P of the ECO's ``close_occasions`` at 48,000; the random west-slice benches of the fix, 0 late takes in 3,600 occasions
+   * - T2
+     - The acceptance text said that no beat transfers while both buffers are owned; the beat at edge 1 after a tlast still does and waits in the slice.
+     - minor
+     - Interface specification, section 3.7 of the ECO's copy, names the exception.
+     - Reading; a reset in the middle of each new stall, simulated at 40 points, reported at 48,000
+   * - T3
+     - The gate form of the first fix read a net for ``dmrs_take`` that does not exist alone in the netlist, and the nearest net differs from it for a tlast on a DMRS beat, so the equivalence check could fail.
+     - minor
+     - The final rule reads no ``dmrs_take``; every net is found by query and the ECO netlist is proved equal to the patched RTL.
+     - Equivalence of the ECO (the project's and the sign-off's ``equiv``, ``rtl``)
+   * - T4
+     - A reserved beat whose ``tuser[5:2]`` equals the next symbol's index, taken just before a later symbol's first beat, hides that symbol from the rule; a tlast within two beats then waits for the seeding (48,112 cycles).
+     - minor
+     - Left open and listed: loading ``dmrs_symbol`` on DMRS takes alone would close it, at about 12 more spare gates and a ``dmrs_take`` net that the netlist lacks.
+     - None (open); the case was shown in a probe of the fix's review, not in the bench
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
@@ -295,6 +350,16 @@ behave as in release 1.1, the register file's two clock pins differ by
 0.6 ps, and every macro input kept at least 15.9 ps of hold at FF and
 every macro output 113 ps. It did not run detailed routing, power, the
 scan shift check or the gate-level simulation; those ran in route-7.
+
+The plan of release 1.4 (spare cells, the exit from shift and a
+metal-only fix of the early tlast transfers) was reviewed by reading, with
+no tool run (rows E1 to E7). The list of early tlast transfers and the
+fix were then reviewed by a reviewer who had no part in them, against the
+requirements, the interface specification and the west slice's RTL, with
+simulations of their own (a random bench of the west slice, directed cases
+at the top and the locked bench): rows T1 to T3. The extended fix was not
+reviewed afresh; the reviewer's benches were run on it, and they found
+the case of row T4.
 
 The limits of release 1.3 carry the fixes of a review of the speed-grade
 plan made by reading and arithmetic, with no tool run (rows L1 to L7). The

@@ -223,6 +223,38 @@ stages. After release the block clears its 256 map words, and
 clear. The first configuration packet can be sent once
 ``s_axis_tready`` is high.
 
+West stream
+===========
+
+The layout that ships carries the metal-only ECO of release 1.4 (block
+specification, section 16). It holds an occasion's tlast beat at the
+port until the block can take it at once, so that the report leaves
+exactly 48,000 cycles after the tlast handshake. Two kinds of port
+cycle differ from release 1.3; everything else at the ports, streaming at
+one beat a cycle included, is unchanged.
+
+.. table:: West handshakes that differ from release 1.3
+
+   ==============================  ==============================================  ==============================================
+   Situation                       Release 1.3                                     Release 1.4 (ECO)
+   ==============================  ==============================================  ==============================================
+   Both soft-bit buffers owned by  Up to two beats of any kind transfer and wait   ``s_axis_tready`` is low; the first beat of
+   pending occasions, between      in the block, and a two-beat occasion's tlast   the next occasion transfers at edge 47,998 of
+   occasions                       can transfer before the block takes it          the older occasion at the earliest
+   A DMRS beat that may start a    ``s_axis_tready`` is high at the next two       ``s_axis_tready`` is low at the next two edges
+   symbol (the first of its        edges, and the beats that transfer then wait    and through the seeding; the next beat
+   occasion, or a new symbol       in the block while the Gold sequence is         transfers at the second edge after the seeding
+   index)                          seeded                                          ends, 2 cycles later than in release 1.3
+   ==============================  ==============================================  ==============================================
+
+``s_axis_tvalid`` and ``s_axis_tuser[7:2]`` now also reach the
+``s_axis_tready`` flip-flop through the ECO's gates, within the same
+430 ps input budget. A source that obeys the interface specification
+needs no change. One sequence still delays a report: a reserved beat
+whose ``tuser[5:2]`` equals the index of the next DMRS symbol, taken
+just before that symbol's first beat when the occasion ends within two
+beats of it (interface specification, section 3.8).
+
 Scan
 ====
 
@@ -233,7 +265,10 @@ The flip-flops of each chain follow the block's clock tree depth first,
 so a chain serves a region of the core along the tree, with both ends at
 its scan ports.
 ``scan_en`` high selects shift and opens every clock gate, those of the
-SRAMs too; it must be low in functional operation. The SRAMs are in no
+SRAMs too; it must be low in functional operation. Since release 1.4 its
+fall at the end of a shift is timed, with the same 2,000 ps budget as the
+scan ports, into every scan flip-flop's enable and every clock gate's
+test pin. The SRAMs are in no
 chain, but they take whatever accesses the shifting enables make, so
 their contents, the SFC table among them, are not kept across a shift. Shift runs at up to 100 MHz (10 ns), with
 2,000 ps budgets on ``scan_in`` and ``scan_out`` against the mean clock
@@ -293,6 +328,26 @@ routes no signal there on those layers. M8 and M9 hold only the block's
 supply straps and the metal around their vias, which are pins of the
 abstract. The top may route its own supply on M9 in line with the
 block's straps. Its signals should stay off M8 and M9 over the block.
+
+Spare cells
+===========
+
+The base layout carries 115 clusters of spare gates for later changes in
+metal alone. Each cluster holds two inverters (``INVx1``), two buffers
+(``BUFx2``), two NAND2 and two NOR2 gates (``x1``), one AOI21 and one
+OAI21 (``x1``), one XOR2 (``XOR2x2``), all LVT, and one ``TIELOx1`` that
+holds every input low; their outputs are open. Every standard cell has a
+full cluster within 13.1 um (Manhattan, to its farthest member), and the
+spares take 117.4 um2, 1.15% of the cell area (run base-1). Cells are
+named ``spare_<row>_<site>_<function>_<n>`` and each cluster's tie net
+``spare_<row>_<site>_tie``; the ECO of release 1.4 used 20 gates of 7
+clusters near the west slice (its run record lists them).
+
+A change reads the base's final database, lifts the dont-touch mark of
+the gates that it uses and of their tie net, moves their inputs from the
+tie net to the design's nets, connects their outputs, and routes only the
+nets whose pins changed with every other net held (block specification,
+section 16). The spares are in no scan chain and hold no state.
 
 Estimates
 =========

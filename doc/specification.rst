@@ -956,3 +956,70 @@ and with one spare input off its tie net. Its bounds are listed below.
 The structure check counts the instances named ``hold*`` as hold cells,
 so spares never raise that count. They are counted in the standard-cell
 area, the utilization and the SLVT share like any other cell.
+
+16 Metal-only functional ECO
+============================
+
+Release 1.4 ships the base layout of section 15 with one functional change
+made in the metal layers alone, as after a tape-out. The change holds an
+occasion's tlast beat at the port until the block can take it at once,
+so that its report leaves exactly 48,000 cycles after the tlast handshake
+in every case of the interface specification, section 3.8, but one (a
+reserved beat that hides the start of a later DMRS symbol). The RTL of
+the block is frozen as release 1.3's. The change is kept as patches that
+the build applies to a copy of the tree: the RTL of the west slice, the
+reference model's cycle-0 rule, six new occasions of the case
+``close_occasions`` and the interface specification's ready rule
+(section 3.9 of the patched copy).
+
+16.1 Fix
+--------
+
+``s_axis_tready`` is registered, and every west input passes a capture
+flip-flop, so the ready value sampled at edge n + 2 is decided in cycle n,
+while the beat of edge n + 1 is seen only on the port pins. A change of
+the take rules would act a cycle late. The fix is a rule on the next
+state of ``s_axis_tready`` instead: three terms lower it while the outlet
+is held for seeding, while both soft-bit buffers are owned between
+occasions, and for the two edges after a DMRS beat that may start a
+symbol. The last term compares ``s_axis_tuser[5:2]`` on the pins with the
+symbol of the last beat taken, so it needs no flip-flop. The fix costs 2
+cycles of the west stream at the start of each DMRS symbol and none
+elsewhere. Its gate form is 20 two-input gates.
+
+16.2 Mapping and routing
+------------------------
+
+The ECO script reads the base's final database and finds every net that
+the fix reads by query from register pins and ports: the old next state
+at the ``s_axis_tready`` register's D pin, the west pins behind their
+input buffers, and the outputs of ``buf_busy``, ``occ_open``,
+``occ_dmrs_seen``, ``dmrs_symbol``, ``west_user_q``, ``west_valid_q`` and
+``west_ready_q``. Where the netlist holds only the inverse of a signal
+(the flip-flops have ``QN`` alone), the gate table uses that polarity. The
+fix's gates are mapped onto the spare gates whose distance to their input
+nets and their load is least, with a branch on a flip-flop's net counted
+four times, so that no flip-flop output gains a long branch. Each used
+spare's inputs leave its tie net, and the register's D pin moves to the
+fix's output. No cell is added, removed, moved or resized.
+
+Only the nets whose pins changed are routed again: the new nets, the nets
+that gained or lost a pin and the tie nets of the used clusters. A session
+started from the DEF turns every other net into fixed special wiring,
+shape by shape, routes the changed nets alone on M2 to M7, and their
+wiring is then spliced into the base DEF. Every other net, every cell and
+the fill stay byte for byte as in the base, which the sign-off's frozen
+check holds (base layers, clock tree, ports, pins, pin order, outline and
+M1 with the changed nets excepted). The timing of the ECO is compared
+with the base's endpoint by endpoint, on the same extraction.
+
+16.3 Sign-off
+-------------
+
+The ECO of each grade has a configuration of its own, with the grade's
+limits unchanged, the patched RTL and its synthesized netlist for the
+equivalence checks, the frozen table on the base and the base's goals on
+power, wire and cell area, and goals of its own: no cell added, removed,
+moved or resized, and no net rerouted beyond the ECO's. The new occasions
+fail on the base's RTL and netlists (``make eco-defect``) and pass on the
+ECO.
