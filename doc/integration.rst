@@ -17,8 +17,13 @@ views from a clean checkout and signed off both grades. Release 1.1
 placed every signal pin at a fixed position; the abstract changed once,
 from release 1.0, and release 1.3's is equal to 1.1's pin by pin, which
 ``make handoff-check`` checks. The ports, their budgets and their
-function are as in release 1.1; the pin delays below moved by about 7 ps
-with the block's mean clock arrival.
+function are as in release 1.1, but for the west handshakes that the ECO
+of release 1.4 changes (section West stream); the pin delays below moved
+by about 7 ps with the block's mean clock arrival. Release 1.4's base
+layout (run base-1) and its ECO (run eco-1) have been signed off, but its
+release run and its views have not been made yet, so the views and the
+figures below are release 1.3's unless a section names a run of release
+1.4.
 
 .. table:: Speed grades
 
@@ -318,7 +323,9 @@ The drop budget of block and top together is 2% of 0.7 V (14 mV). The
 block's drop was computed with every M9 strap held at the supply along
 its whole length, and the larger of the two grades' drops is 4.9 mV at
 1 GHz, so the top's grid must reach each strap with at most 9.1 mV of drop
-of its own in either grade, since the two drops add.
+of its own in either grade, since the two drops add. On the base layout
+of release 1.4 (run base-1) the block's drop is 4.8 mV at 900 MHz and
+5.3 mV at 1 GHz, which leaves the top 8.7 mV.
 
 Layers over the block
 =====================

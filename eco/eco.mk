@@ -157,3 +157,29 @@ eco-defect: $(ECO_SRC)/applied $(FINAL_GDS) $(SYNTH_NETLIST)
 	@for log in $(ECO_DEFECT_DIR)/run/bench/run.*.log $(ECO_DEFECT_DIR)/run/gatesim/*/run.*.seed1.log; do \
 	    echo "$$log:"; grep "report latency" $$log || { echo "no late report in $$log"; exit 1; }; \
 	done
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# -----------------------------------------------------------------------------
+# The ECO layout is the one that ships. Its views are built and checked by the rules of
+# the final layout, from a folder that holds its database, netlist, parasitics and GDS.
+ECO_FINAL      := $(ECO_DIR)/final
+ECO_HANDOFF    = HANDOFF_DB=$(ECO_FINAL)/$(DESIGN_TOP).odb HANDOFF_GDS=$(ECO_FINAL)/$(DESIGN_TOP).gds \
+                 HANDOFF_SOURCE=$(ECO_FINAL) HANDOFF_STEM=eco_handoff HANDOFF_DIR=$(ECO_DIR)/handoff \
+                 HANDOFF_WORK=$(ECO_DIR)/handoff_work HANDOFF_CHECK=$(ECO_DIR)/handoff_check
+
+$(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DEF) $(ECO_GDS) $(ECO_LAYOUT)/timing/timing.rpt eco/database.tcl
+	@rm -rf $(ECO_FINAL) && mkdir -p $(ECO_FINAL)
+	cp $(ECO_DEF) $(ECO_GDS) $(ECO_LAYOUT)/$(DESIGN_TOP).v $(ECO_FINAL)/
+	for corner in slow typical fast; do \
+	    cp $(ECO_LAYOUT)/timing/$(DESIGN_TOP).spef $(ECO_FINAL)/$(DESIGN_TOP).$$corner.spef; \
+	done
+	DATABASE_DEF=$(ECO_DEF) DATABASE_OUT=$@ $(PNR_RUN) -log $(ECO_FINAL)/database.log eco/database.tcl \
+	    > /dev/null || { tail -5 $(ECO_FINAL)/database.log; exit 1; }
+
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff: $(ECO_FINAL)/$(DESIGN_TOP).odb
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
+
+eco-handoff-check: $(ECO_FINAL)/$(DESIGN_TOP).odb
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-check

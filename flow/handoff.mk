@@ -4,9 +4,17 @@
 # Included by the top-level Makefile after its stage rules.
 
 RUN_NAME         ?= unrecorded
-HANDOFF_DIR      := $(FLOW_DIR)/handoff
-HANDOFF_WORK     := $(FLOW_DIR)/handoff_work
-HANDOFF_CHECK    := $(FLOW_DIR)/handoff_check
+HANDOFF_DIR      ?= $(FLOW_DIR)/handoff
+HANDOFF_WORK     ?= $(FLOW_DIR)/handoff_work
+HANDOFF_CHECK    ?= $(FLOW_DIR)/handoff_check
+
+# The layout that the views come from: the final stage's, or another of the same files
+# (the ECO's) with a signature of its own
+HANDOFF_DB       ?= $(FINAL_DB)
+HANDOFF_GDS      ?= $(FINAL_GDS)
+HANDOFF_SOURCE   ?= $(FINAL_DIR)
+HANDOFF_STEM     ?= handoff
+HANDOFF_LAYOUT    = FINAL_DB=$(HANDOFF_DB) FINAL_DIR=$(HANDOFF_SOURCE)
 HANDOFF_MODES    := func func_1ghz shift
 HANDOFF_CORNERS  := ss ff
 CORNER_NAME_ss   := slow
@@ -45,35 +53,39 @@ views:   handoff
 # -----------------------------------------------------------------------------
 # Signature
 # -----------------------------------------------------------------------------
-handoff_INPUTS   = $(FINAL_DB) $(FINAL_GDS) $(foreach mode,$(HANDOFF_MODES),$(SOURCE_SDC_$(mode))) \
+handoff_INPUTS   = $(HANDOFF_DB) $(HANDOFF_GDS) $(foreach mode,$(HANDOFF_MODES),$(SOURCE_SDC_$(mode))) \
                    flow/handoff_sdc.tcl flow/views.tcl \
                    flow/abstract.tcl
 handoff_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
 handoff_VERSION  = $(PNR_VERSION)
 
-$(FLOW_DIR)/handoff.sig: $(FINAL_DB) $(FINAL_GDS)
+eco_handoff_INPUTS   = $(handoff_INPUTS)
+eco_handoff_SETTINGS = $(handoff_SETTINGS)
+eco_handoff_VERSION  = $(handoff_VERSION)
+
+$(FLOW_DIR)/$(HANDOFF_STEM).sig: $(HANDOFF_DB) $(HANDOFF_GDS)
 
 # -----------------------------------------------------------------------------
 # Copies of the final layout
 # -----------------------------------------------------------------------------
-$(HANDOFF_WORK)/started: $(FLOW_DIR)/handoff.sig
+$(HANDOFF_WORK)/started: $(FLOW_DIR)/$(HANDOFF_STEM).sig
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@touch $@
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(HANDOFF_WORK)/started
-	cp $(FINAL_GDS) $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_WORK)/started
-	cp $(FINAL_DIR)/$(DESIGN_TOP).v $@
+	cp $(HANDOFF_SOURCE)/$(DESIGN_TOP).v $@
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(HANDOFF_WORK)/started
-	cp $(FINAL_DIR)/$(DESIGN_TOP).$(CORNER_NAME_$*).spef $@
+	cp $(HANDOFF_SOURCE)/$(DESIGN_TOP).$(CORNER_NAME_$*).spef $@
 
 # -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
 $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_WORK)/started
-	ABSTRACT_LEF=$@ $(PNR_RUN) -log $(HANDOFF_WORK)/abstract.log flow/abstract.tcl > /dev/null \
+	$(HANDOFF_LAYOUT) ABSTRACT_LEF=$@ $(PNR_RUN) -log $(HANDOFF_WORK)/abstract.log flow/abstract.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	@grep -h "^Abstract:" $(HANDOFF_WORK)/abstract.log
 
@@ -84,7 +96,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_WORK)/started
 # does, since the reference pin and its latency differ between the corners.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_WORK)/started
 	HANDOFF_MODE=$(call view_mode,$*) HANDOFF_CORNER=$(CORNER_NAME_$(call view_corner,$*)) \
-	HANDOFF_SOURCE_SDC=$(SOURCE_SDC_$(call view_mode,$*)) HANDOFF_SDC=$@ \
+	HANDOFF_SOURCE_SDC=$(SOURCE_SDC_$(call view_mode,$*)) HANDOFF_SDC=$@ $(HANDOFF_LAYOUT) \
 	    $(PNR_RUN) -log $(HANDOFF_WORK)/$*_sdc.log flow/handoff_sdc.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/$*_sdc.log; exit 1; }
 	@grep -h "^Reference:" $(HANDOFF_WORK)/$*_sdc.log
@@ -95,7 +107,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_WORK)/started
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc
 	grep -v "^set_driving_cell" $< > $(HANDOFF_WORK)/$*_view.sdc
 	VIEW_CORNER=$(CORNER_NAME_$(call view_corner,$*)) VIEW_SDC=$(HANDOFF_WORK)/$*_view.sdc \
-	VIEW_LIBRARY=$(DESIGN_TOP)_$* VIEW_FILE=$@ \
+	VIEW_LIBRARY=$(DESIGN_TOP)_$* VIEW_FILE=$@ $(HANDOFF_LAYOUT) \
 	    $(PNR_RUN) -log $(HANDOFF_WORK)/$*_view.log flow/views.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_WORK)/$*_view.log; exit 1; }
 
@@ -106,7 +118,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	@{ echo "# $(DESIGN_TOP) hand-off views"; \
 	   echo "run     $(RUN_NAME)"; \
 	   echo "commit  $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', work tree modified')"; \
-	   echo "layout  $(FINAL_DB)"; \
+	   echo "layout  $(HANDOFF_DB)"; \
 	   echo ""; \
 	   for file in $(sort $(notdir $^)); do \
 	       printf '%-30s %12s  %s\n' $$file $$(stat -c %s $(HANDOFF_DIR)/$$file) \
@@ -160,7 +172,7 @@ $(HANDOFF_CHECK)/%/layout.slack: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
 	@mkdir -p $(@D)
 	CHECK_STEP=layout CHECK_OUT=$(@D) CHECK_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.sdc \
 	CHECK_CELL_LIBERTY="$(call corner_libs,$(call view_corner,$*))" \
-	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call view_corner,$*).spef $(CHECK_VIEW_ENV) \
+	CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(call view_corner,$*).spef $(CHECK_VIEW_ENV) \
 	    $(PNR_RUN) scripts/check_views.tcl > $(@D)/layout.log 2>&1 || { grep "^FAIL\|Error" $(@D)/layout.log; exit 1; }
 
 # $(call check_model,VIEW,LIBERTY,FOLDER)

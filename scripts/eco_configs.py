@@ -104,6 +104,11 @@ ECO_NETS = ["_2368_", "_2369_", "eco_beat_dmrs", "eco_beat_waits", "eco_buffers_
             "u_ingress._0133_", "u_ingress._0538_", "u_ingress._0665_", "u_ingress._0952_"]
 
 
+# Nets of the list whose M1 shapes the ECO leaves as they were: the frozen check fails an
+# exception that matches no change.
+M1_KEPT = ["u_ingress._0126_"]
+
+
 def eco_toml(grade):
     def writer(text):
         for old, new, count in toml_edits(grade):
@@ -116,7 +121,7 @@ def eco_toml(grade):
         if at < 0:
             sys.exit("eco_configs: the grade's configuration has no release 1.3 targets section")
         rows, row = [], []
-        for net in ECO_NETS:
+        for net in [net for net in ECO_NETS if net not in M1_KEPT]:
             if len(", ".join(row + [f'"{net}"'])) > 78:
                 rows.append(", ".join(row))
                 row = []

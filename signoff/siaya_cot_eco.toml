@@ -107,8 +107,8 @@ except = ["_2368_", "_2369_", "eco_beat_dmrs", "eco_beat_waits", "eco_buffers_bu
           "spare_117_188_tie", "spare_153_313_tie", "spare_157_0_tie",
           "spare_157_2051_tie", "spare_157_809_tie", "spare_177_447_tie",
           "spare_78_0_tie", "u_ingress._0013_", "u_ingress._0014_", "u_ingress._0097_",
-          "u_ingress._0100_", "u_ingress._0124_", "u_ingress._0126_", "u_ingress._0127_",
-          "u_ingress._0133_", "u_ingress._0538_", "u_ingress._0665_", "u_ingress._0952_"]
+          "u_ingress._0100_", "u_ingress._0124_", "u_ingress._0127_", "u_ingress._0133_",
+          "u_ingress._0538_", "u_ingress._0665_", "u_ingress._0952_"]
 reason = "the ECO's nets reach the spare cells' pins on M1 and are routed afresh"
 
 # The ECO adds, removes, moves and resizes no cell, and reroutes only its own nets.
