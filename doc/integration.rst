@@ -12,18 +12,19 @@ chains. The modem places two instances, one per unlicensed carrier. The
 block is sold in two speed grades from one layout: the same GDS,
 abstract, netlist and parasitics serve ``clk_core`` at 900 MHz (the
 primary grade) and at 1 GHz. Every figure below names the run that gave
-it: clean-4, the release run of Siaya-COT 1.3, which built the layout and
-views from a clean checkout and signed off both grades. Release 1.1
-placed every signal pin at a fixed position; the abstract changed once,
-from release 1.0, and release 1.3's is equal to 1.1's pin by pin, which
-``make handoff-check`` checks. The ports, their budgets and their
+it: clean-4 is the release run of Siaya-COT 1.3, base-1 the base layout of
+release 1.4 and eco-1 its ECO, the layout that ships. Release 1.1 placed
+every signal pin at a fixed position; the abstract changed once, from
+release 1.0, and the abstracts of releases 1.3 and 1.4 (base and ECO) are
+byte for byte the same and equal to 1.1's pin by pin, which ``make
+handoff-check`` checks. The ports, their budgets and their
 function are as in release 1.1, but for the west handshakes that the ECO
 of release 1.4 changes (section West stream); the pin delays below moved
 by about 7 ps with the block's mean clock arrival. Release 1.4's base
-layout (run base-1) and its ECO (run eco-1) have been signed off, but its
-release run and its views have not been made yet, so the views and the
-figures below are release 1.3's unless a section names a run of release
-1.4.
+layout (run base-1) and its ECO (run eco-1) have been built and signed
+off in the work tree, and the views of the ECO layout built and checked
+there, but the release run has not been made yet. Each figure below names
+its run; those of run clean-4 are release 1.3's.
 
 .. table:: Speed grades
 
@@ -146,35 +147,35 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 ``m_axis_tready`` at 61.596 um.
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
-given against the clock edge at ``clk_core`` in run clean-4, for mode
-func at SS, and in parentheses at FF. They are the same in both grades.
+given against the clock edge at ``clk_core`` in the views of the ECO
+layout (run eco-1), for mode func at SS, and in parentheses at FF. They are the same in both grades.
 The budgets behind them are 430 ps for the west stream and the DRS report
 and 555 ps for the strobes and the east stream, counted from the mean
 clock arrival at the registers.
 
-.. table:: Pins (run clean-4)
+.. table:: Pins (run eco-1)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 89.964             Clock
    rst_core_n           north  M5     x 90.972             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 755.82 (619.13), min 271.27 (161.54)
+   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 753.03 (616.20), min 271.86 (158.78)
    s_axis_tlast         west   M4     y 39.564             As s_axis_tdata
-   s_axis_tready        west   M4     y 39.756             Output max 158.73 (268.46), min -325.82 (-189.13)
+   s_axis_tready        west   M4     y 39.756             Output max 158.14 (271.22), min -323.03 (-186.20)
    s_axis_tuser[7:0]    west   M4     y 39.948 to 41.292   As s_axis_tdata
    s_axis_tvalid        west   M4     y 41.484             As s_axis_tdata
-   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 880.82 (744.13), min as s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 878.03 (741.20), min as s_axis_tdata
    tim_slot_stb         west   M4     y 42.636             As tim_slot_num
    tim_sym_stb          west   M4     y 42.828             As tim_slot_num
    drs_tdata[31:0]      west   M4     y 43.932 to 49.884   As s_axis_tdata
    drs_tready           west   M4     y 50.076             As s_axis_tready
    drs_tvalid           west   M4     y 50.268             As s_axis_tdata
-   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 283.73 (393.46), min as s_axis_tready
+   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 283.14 (396.22), min as s_axis_tready
    m_axis_tlast         east   M4     y 61.404             As m_axis_tdata
    m_axis_tready        east   M4     y 61.596             As tim_slot_num
    m_axis_tvalid        east   M4     y 61.788             As m_axis_tdata
-   scan_en              south  M5     x 90.492             Static in each mode
+   scan_en              south  M5     x 90.492             Low in mode func; in mode shift as scan_in
    scan_in[7:0]         south  M5     x 11.244 to 167.676  Mode shift only
    scan_out[7:0]        south  M5     x 13.260 to 169.692  Mode shift only
    ===================  =====  =====  ===================  ================================================
@@ -185,25 +186,25 @@ are not connected inside the block.
 Clock
 =====
 
-.. table:: Clock at the port registers (run clean-4, mode func, both grades)
+.. table:: Clock at the port registers (run eco-1, mode func, both grades)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          230.1 to    138.8 to
-                                   279.5 ps    169.0 ps
-   Insertion delay, late           270.9 to    161.5 to
-                                   328.8 ps    196.3 ps
-   Skew at the port registers      58.0 ps     34.8 ps
-   Load of clk_core                2.38 fF     2.84 fF
-   Mean arrival, all registers     298.6 ps    175.4 ps
+   Insertion delay, early          225.6 to    137.2 to
+                                   284.9 ps    170.5 ps
+   Insertion delay, late           266.0 to    159.6 to
+                                   334.4 ps    197.9 ps
+   Skew at the port registers      68.4 ps     38.3 ps
+   Load of clk_core                2.46 fF     2.91 fF
+   Mean arrival, all registers     297.5 ps    172.4 ps
    ==============================  ==========  ==========
 
 The port registers are the 175 registers that an input reaches or an
 output comes from, scan and reset aside. Their skew is the spread of the
 late arrivals, OCV included. The mean arrival over all registers is the
-sign-off figure of run clean-4, whose skew over all registers was
-28.5 ps. The load of ``clk_core`` is the pin capacitance of the func
+sign-off figure of run base-1, whose skew over all registers was
+21.9 ps. The load of ``clk_core`` is the pin capacitance of the func
 view. The top must balance its own registers that talk to the block
 against these insertion delays, which the Liberty views already hold.
 
@@ -265,7 +266,7 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 4 hold 1,427 flip-flops and chains 5 to 7 hold 1,426
-(run clean-4).
+(runs base-1 and eco-1).
 The flip-flops of each chain follow the block's clock tree depth first,
 so a chain serves a region of the core along the tree, with both ends at
 its scan ports.
@@ -386,5 +387,7 @@ The delays of the pin table are the lines of each SDC, and the reference
 pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
 of every pin from the hand-off views. The six views agreed with the
-final layout's own port timing within 0.69 ps in run clean-4, against
-the 2 ps that ``make handoff-check`` allows.
+final layout's own port timing within 0.69 ps in run clean-4 and 0.76 ps
+in run eco-1, against the 2 ps that ``make handoff-check`` allows. ``make
+eco-handoff``, ``make eco-handoff-check`` and ``make eco-handoff-figures``
+do the same for the ECO layout.

@@ -177,9 +177,12 @@ $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DEF) $(ECO_GDS) $(ECO_LAYOUT)/timing/timin
 	DATABASE_DEF=$(ECO_DEF) DATABASE_OUT=$@ $(PNR_RUN) -log $(ECO_FINAL)/database.log eco/database.tcl \
 	    > /dev/null || { tail -5 $(ECO_FINAL)/database.log; exit 1; }
 
-.PHONY: eco-handoff eco-handoff-check
+.PHONY: eco-handoff eco-handoff-check eco-handoff-figures
 eco-handoff: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff
 
 eco-handoff-check: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-check
+
+eco-handoff-figures: $(ECO_FINAL)/$(DESIGN_TOP).odb
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff-figures
