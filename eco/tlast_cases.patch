@@ -98,3 +98,22 @@
 +
 +short_reads = sorted(time for time, occasion, cot in model.log["read"])[10:]
 +require(min(b - a for a, b in zip(short_reads, short_reads[1:])) >= 64, "reports of K to R 64 cycles apart")
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -23,10 +23,14 @@
+                                        48,000 cycles apart, 30 kHz slots
+    basic             53,290   9        Repetition, puncturing, shortening, N = 64 to 512,
+                                        one DCI applied, DRS reports
+-   close_occasions   278,028  65       Four occasions closer than the decode budget,
++   close_occasions   429,400  101      Four occasions closer than the decode budget,
+                                        abandoned candidates, soft-bit stall, then tiny
+                                        CORESETs offered right after a tlast, and a
+-                                       burst edge of the later of two close occasions
++                                       burst edge of the later of two close occasions;
++                                       then six short occasions (K to R), one for each
++                                       way in which a tlast beat can transfer before
++                                       the block takes it, each report checked at
++                                       48,000 cycles after its tlast handshake
+    backpressure      149,292  29       Random east ready, then a dropped report and
+                                        the overflow flag
+    reset             140,558  17       Random start, resets of 16 cycles in mid-occasion,
