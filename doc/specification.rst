@@ -1023,3 +1023,17 @@ power, wire and cell area, and goals of its own: no cell added, removed,
 moved or resized, and no net rerouted beyond the ECO's. The new occasions
 fail on the base's RTL and netlists (``make eco-defect``) and pass on the
 ECO.
+
+16.4 Result
+-----------
+
+The ECO of run eco-1 uses 20 spare gates of 7 clusters, and 48 nets were
+routed again with 65,661 held. Its netlist is equal to the patched RTL,
+and the frozen check finds no cell added, removed, moved or resized and
+no change to the base outside the ECO's nets. On the flow's timing at
+1 GHz the fix's own paths keep +202.9 ps of setup at SS and +16.4 ps of
+hold at FF, from the west pins, and the block's worst slacks move by at
+most 0.2 ps. The new occasions report at exactly 48,000 cycles at RTL and
+at gate level, where the base reports them 118 to 211 cycles late (run
+defect-1). The sign-off of both grades is that of the base, open on the
+mutants bar alone.

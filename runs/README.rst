@@ -70,6 +70,8 @@ macros against the core of 22,882 um2.
    clean-4   ea7e9c3, clean checkout  whole sign-off   +29.6    0      +8.2     1         0    10,064 um2, 58.8%
    base-1    93d0220, spare cells,    whole sign-off   +28.6    0      +7.4     2         0    10,195 um2, 59.4%
              exit from shift timed
+   eco-1     b10ff7f, metal-only ECO  whole sign-off   +28.5    0      +7.4     n/a       0    10,195 um2, 59.4%
+             on base-1
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -108,7 +110,9 @@ flow's. route-11 and clean-4 signed off both grades; their DEF is grade-5's.
 The runs of release 1.4 are described in base-1.rst (the base layout with
 spare cells, both grades signed off), defect-1.rst (the new occasions on
 the base's RTL and netlists) and eco-1.rst (the ECO on base-1). The area
-of base-1 is the sign-off's, spares included.
+of base-1 and eco-1 is the sign-off's, spares included. eco-1 routed
+only its own 48 nets, in a session of its own, so it has no global-route
+overflow of the whole die.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are

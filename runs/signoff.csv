@@ -37,3 +37,41 @@ siaya_cot_1ghz,setup_slack_ns,0.028629
 siaya_cot_1ghz,synth_cells,57187
 siaya_cot_1ghz,timed_endpoints,62851
 siaya_cot_1ghz,wire_length_um,461431
+siaya_cot_1ghz_eco,bench_candidates,32
+siaya_cot_1ghz_eco,bench_cycles,421172
+siaya_cot_1ghz_eco,bench_decode_max_cycles,2123
+siaya_cot_1ghz_eco,bench_occasions,2
+siaya_cot_1ghz_eco,bench_report_latency_max_cycles,48000
+siaya_cot_1ghz_eco,bench_report_latency_min_cycles,48000
+siaya_cot_1ghz_eco,cell_area_um2,10195.3
+siaya_cot_1ghz_eco,core_area_um2,22882.1
+siaya_cot_1ghz_eco,die_area_um2,23549.4
+siaya_cot_1ghz_eco,excepted_endpoints,524
+siaya_cot_1ghz_eco,exceptions,13
+siaya_cot_1ghz_eco,hold_slack_ns,0.007402
+siaya_cot_1ghz_eco,max_delays_ns,11
+siaya_cot_1ghz_eco,period_ns,1
+siaya_cot_1ghz_eco,power_mw,16.9868
+siaya_cot_1ghz_eco,setup_slack_ns,0.02847
+siaya_cot_1ghz_eco,synth_cells,57589
+siaya_cot_1ghz_eco,timed_endpoints,62851
+siaya_cot_1ghz_eco,wire_length_um,461841
+siaya_cot_eco,bench_candidates,32
+siaya_cot_eco,bench_cycles,421172
+siaya_cot_eco,bench_decode_max_cycles,2123
+siaya_cot_eco,bench_occasions,2
+siaya_cot_eco,bench_report_latency_max_cycles,48000
+siaya_cot_eco,bench_report_latency_min_cycles,48000
+siaya_cot_eco,cell_area_um2,10195.3
+siaya_cot_eco,core_area_um2,22882.1
+siaya_cot_eco,die_area_um2,23549.4
+siaya_cot_eco,excepted_endpoints,524
+siaya_cot_eco,exceptions,13
+siaya_cot_eco,hold_slack_ns,0.007402
+siaya_cot_eco,max_delays_ns,12.111
+siaya_cot_eco,period_ns,1.111
+siaya_cot_eco,power_mw,15.4166
+siaya_cot_eco,setup_slack_ns,0.13947
+siaya_cot_eco,synth_cells,57589
+siaya_cot_eco,timed_endpoints,62851
+siaya_cot_eco,wire_length_um,461841
