@@ -300,16 +300,16 @@ with them.
    M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
    ==================  =====================================================
 
-.. table:: Power and drop by grade (run clean-4, sign-off)
+.. table:: Power and drop by grade (run eco-1, sign-off)
 
    ====================================  ===================  ===================
    Figure                                900 MHz              1 GHz
    ====================================  ===================  ===================
-   Power at the workload                 15.44 mW             17.01 mW
+   Power at the workload                 15.42 mW             16.99 mW
    Macro figures added by the sign-off   10.50 mW             11.67 mW
-   Power above those figures             4.94 mW              5.34 mW
-   Clock network                         2.38 mW              2.64 mW
-   Static drop of the block              0.63% (4.4 mV)       0.70% (4.9 mV)
+   Power above those figures             4.92 mW              5.32 mW
+   Clock network                         2.37 mW              2.63 mW
+   Static drop of the block              0.68% (4.8 mV)       0.76% (5.3 mV)
    ====================================  ===================  ===================
 
 The sign-off adds 1.5 mW for each 256-word macro and 1.0 mW for each
@@ -322,11 +322,10 @@ every shift cycle.
 
 The drop budget of block and top together is 2% of 0.7 V (14 mV). The
 block's drop was computed with every M9 strap held at the supply along
-its whole length, and the larger of the two grades' drops is 4.9 mV at
-1 GHz, so the top's grid must reach each strap with at most 9.1 mV of drop
-of its own in either grade, since the two drops add. On the base layout
-of release 1.4 (run base-1) the block's drop is 4.8 mV at 900 MHz and
-5.3 mV at 1 GHz, which leaves the top 8.7 mV.
+its whole length, and the larger of the two grades' drops is 5.3 mV at
+1 GHz (runs base-1 and eco-1), so the top's grid must reach each strap
+with at most 8.7 mV of drop of its own in either grade, since the two
+drops add.
 
 Layers over the block
 =====================
