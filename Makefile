@@ -299,17 +299,24 @@ $(FLOW_DIR)/equivalence/placed.pass: $(FLOW_DIR)/equivalence.sig
 # with an M3 spacing fault added, must fail.
 DRC_UNJUDGED_WINDOWS := 0,0 1,13 2,0 2,13 3,0 3,1 3,2 3,3 3,10 3,11 3,12 3,13 \
                         15,0 15,13 16,13 17,0 17,1 18,0 18,1 18,9 18,10 18,11 18,12 18,13
-DRC_UNJUDGED_DIR     := $(FLOW_DIR)/drc_unjudged
-DRC_UNJUDGED_RUN      = $(GDS_TOOL) scripts/drc_unjudged.py --gds $(FINAL_GDS) \
-                        --deck $(PLATFORM_DIR)/drc/asap7.lydrc --judged $(SIGNOFF_OUT)/full/drc \
+DRC_UNJUDGED_DIR    ?= $(FLOW_DIR)/drc_unjudged
+DRC_UNJUDGED_GDS    ?= $(FINAL_GDS)
+DRC_UNJUDGED_JUDGED ?= $(SIGNOFF_OUT)/full/drc
+DRC_UNJUDGED_RUN      = $(GDS_TOOL) scripts/drc_unjudged.py --gds $(DRC_UNJUDGED_GDS) \
+                        --deck $(PLATFORM_DIR)/drc/asap7.lydrc --judged $(DRC_UNJUDGED_JUDGED) \
                         --windows "$(DRC_UNJUDGED_WINDOWS)" --jobs $(DRC_JOBS)
 DRC_JOBS            ?= $(THREADS)
 
-# The GDS and the sign-off's markers must exist; this target rebuilds neither.
-.PHONY: drc-unjudged
+# The GDS and the sign-off's markers must exist; this target rebuilds neither. The ECO
+# layout is checked the same way, against its own whole sign-off's windows.
+.PHONY: drc-unjudged eco-drc-unjudged
+eco-drc-unjudged:
+	$(MAKE) drc-unjudged DRC_UNJUDGED_GDS=$(ECO_GDS) DRC_UNJUDGED_JUDGED=$(SIGNOFF_OUT)/full_eco/drc \
+	    DRC_UNJUDGED_DIR=$(ECO_DIR)/drc_unjudged
+
 drc-unjudged:
-	@test -s $(FINAL_GDS) || { echo "drc-unjudged: no $(FINAL_GDS), run make gds first"; exit 1; }
-	@ls $(SIGNOFF_OUT)/full/drc/window0.gds > /dev/null || { echo "drc-unjudged: run make signoff first"; exit 1; }
+	@test -s $(DRC_UNJUDGED_GDS) || { echo "drc-unjudged: no $(DRC_UNJUDGED_GDS), run make gds or eco first"; exit 1; }
+	@ls $(DRC_UNJUDGED_JUDGED)/window0.gds > /dev/null || { echo "drc-unjudged: run make signoff first"; exit 1; }
 	$(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR) | tee $(DRC_UNJUDGED_DIR).log
 	! $(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR)_spoiled --spoil > $(DRC_UNJUDGED_DIR)_spoiled.log
 	grep -q "^FAIL window .*M3.S.1" $(DRC_UNJUDGED_DIR)_spoiled.log
