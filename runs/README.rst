@@ -72,6 +72,8 @@ macros against the core of 22,882 um2.
              exit from shift timed
    eco-1     b10ff7f, metal-only ECO  whole sign-off   +28.5    0      +7.4     n/a       0    10,195 um2, 59.4%
              on base-1
+   clean-5   f8433f8, clean clone,    whole sign-off   +28.5    0      +7.4     2         0    10,195 um2, 59.4%
+             base and ECO
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -113,6 +115,11 @@ the base's RTL and netlists) and eco-1.rst (the ECO on base-1). The area
 of base-1 and eco-1 is the sign-off's, spares included. eco-1 routed
 only its own 48 nets, in a session of its own, so it has no global-route
 overflow of the whole die.
+
+clean-5 is the release run of release 1.4 (clean-5.rst): a fresh clone
+of f8433f8 rebuilt base-1's and eco-1's layouts byte for byte and signed
+off all four configurations. Its slack and hold are the ECO's at 1 GHz,
+its overflow the rebuilt base's; every figure equals base-1's or eco-1's.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are

@@ -244,4 +244,6 @@ The release run (a fresh clone that rebuilds base and ECO and signs off
 all four configurations) was not made. The case table hunk of the ECO's
 case patch (commit d0ecb94) came after these runs and changes only the
 copy's case document. ``make drc-unjudged`` was not run on the ECO
-layout.
+layout. Both were made afterwards: ``make eco-drc-unjudged`` passed on this
+layout (drc.rst), and the release run clean-5 rebuilt it byte for byte
+and signed it off again (clean-5.rst).
