@@ -13,18 +13,20 @@ block is sold in two speed grades from one layout: the same GDS,
 abstract, netlist and parasitics serve ``clk_core`` at 900 MHz (the
 primary grade) and at 1 GHz. Every figure below names the run that gave
 it: clean-4 is the release run of Siaya-COT 1.3, base-1 the base layout of
-release 1.4 and eco-1 its ECO, the layout that ships. Release 1.1 placed
+release 1.4, eco-1 its ECO, the layout that ships, and clean-5 the
+release run of 1.4. Release 1.1 placed
 every signal pin at a fixed position; the abstract changed once, from
 release 1.0, and the abstracts of releases 1.3 and 1.4 (base and ECO) are
 byte for byte the same and equal to 1.1's pin by pin, which ``make
 handoff-check`` checks. The ports, their budgets and their
 function are as in release 1.1, but for the west handshakes that the ECO
 of release 1.4 changes (section West stream); the pin delays below moved
-by about 7 ps with the block's mean clock arrival. Release 1.4's base
-layout (run base-1) and its ECO (run eco-1) have been built and signed
-off in the work tree, and the views of the ECO layout built and checked
-there, but the release run has not been made yet. Each figure below names
-its run; those of run clean-4 are release 1.3's.
+by about 7 ps with the block's mean clock arrival. Release 1.4's release
+run (clean-5) rebuilt the base layout and its ECO byte for byte as runs
+base-1 and eco-1 made them, and every sign-off figure that this datasheet
+gives from base-1 or eco-1 came out the same in clean-5; the hand-off
+views of release 1.4 are clean-5's, built from the ECO layout. Each
+figure below names its run; those of run clean-4 are release 1.3's.
 
 .. table:: Speed grades
 
