@@ -15,6 +15,9 @@
 #                                        path in design_eco.json changed, for --check
 #   eco_configs.py --defect DIR          a configuration of the base with the ECO's case
 #                                        alone, on which the bench must fail
+#   eco_configs.py --miss DIR            a configuration of the patched RTL with the case
+#                                        of the listed miss from DIR/src alone, on which
+#                                        the bench fails
 import json
 import sys
 from pathlib import Path
@@ -153,6 +156,27 @@ def defect(target):
     print(f"eco_configs: base configuration with the ECO's case in {target}")
 
 
+def miss(target):
+    """The patched RTL with the case of the ECO's listed miss, copied to target/src"""
+    copy = f"{target}/src"
+    case_dir = f"{copy}/tests/cases/close_occasions"
+    if not (ROOT / case_dir / "expect.hex").exists():
+        sys.exit(f"eco_configs: no generated case in {case_dir}")
+    design = json.loads((ROOT / "design.json").read_text())
+    design["files"] = [f"{copy}/{name}" for name in design["files"]]
+    design["bench"]["plusargs"] = [f"{CASE_RUN} +case_dir={case_dir}"]
+    design["bench"]["data"] = design["bench"]["data"] + [case_dir]
+    design["spec"] = f"{copy}/{design['spec']}"
+    design["model"] = f"{copy}/{design['model']}"
+    (target / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    text = (ROOT / "signoff/siaya_cot.toml").read_text()
+    text = text.replace('design  = "design.json"', f'design  = "{target}/design.json"')
+    text = text[:text.find("# -----------------------------------------------------------------------------\n"
+                           "# Release 1.3 targets")]
+    (target / "siaya_cot_miss.toml").write_text(text)
+    print(f"eco_configs: patched RTL with the listed miss's case in {target}")
+
+
 def spoil(target):
     for name in SOURCES + OUTPUTS:
         (target / name).parent.mkdir(parents=True, exist_ok=True)
@@ -173,12 +197,15 @@ def main():
     if len(args) == 2 and args[0] == "--defect":
         defect(Path(args[1]))
         return
+    if len(args) == 2 and args[0] == "--miss":
+        miss(Path(args[1]))
+        return
     root = ROOT
     if len(args) == 3 and args[:2] == ["--check", "--root"]:
         root = Path(args[2])
         args = ["--check"]
     if args not in ([], ["--check"]):
-        sys.exit("usage: eco_configs.py [--check [--root DIR] | --spoil DIR | --defect DIR]")
+        sys.exit("usage: eco_configs.py [--check [--root DIR] | --spoil DIR | --defect DIR | --miss DIR]")
     check = args == ["--check"]
     stale = []
     for source, output, writer in zip(SOURCES, OUTPUTS, WRITERS):
