@@ -312,7 +312,7 @@ covers it. Bench cases are runs of the top-level testbench
      - A reserved beat whose ``tuser[5:2]`` equals the next symbol's index, taken just before a later symbol's first beat, hides that symbol from the rule; a tlast within two beats then waits for the seeding (48,112 cycles).
      - minor
      - Left open and listed: loading ``dmrs_symbol`` on DMRS takes alone would close it, at about 12 more spare gates and a ``dmrs_take`` net that the netlist lacks.
-     - None (open); the case was shown in a probe of the fix's review, not in the bench
+     - Open, a listed miss: ``make eco-miss`` (run miss-1) adds occasion S to a second copy of the ECO's case, with a model that puts the report 48,000 cycles after the handshake, and the sign-off's bench on the patched RTL fails on it at 48,211 cycles; gate level not run
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per

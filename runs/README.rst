@@ -121,6 +121,9 @@ of f8433f8 rebuilt base-1's and eco-1's layouts byte for byte and signed
 off all four configurations. Its slack and hold are the ECO's at 1 GHz,
 its overflow the rebuilt base's; every figure equals base-1's or eco-1's.
 
+miss-1 (miss-1.rst) shows the ECO's listed miss, the reserved-beat case
+of review row T4, failing the sign-off's bench on the patched RTL.
+
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
 described in pins.rst. Their slack is the flow's own at global route.
