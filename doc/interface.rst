@@ -277,8 +277,8 @@ its take as measured at 900 MHz with a seeding of 118 cycles.
                         abort needs a configuration beat inside an occasion
    Reserved beats       Taken whenever the outlet is free, so they delay a      As seeding     Yes           As seeding
                         tlast beat only through a seeding
-   Reserved beat        A reserved beat whose ``tuser[5:2]`` equals the index   112, up to     Yes           Not covered
-   before a later       of the next DMRS symbol is the last beat taken before   1,024
+   Reserved beat        A reserved beat whose ``tuser[5:2]`` equals the index   112, up to     Yes           Held at the
+   before a later       of the next DMRS symbol is the last beat taken before   1,024                        port
    symbol               that symbol's first beat, which is followed within two
                         beats by the tlast beat
    Beat at edge 1       The beat after a tlast still transfers. As a tlast it   As the buffer  No            No change

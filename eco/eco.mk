@@ -159,31 +159,6 @@ eco-defect: $(ECO_SRC)/applied $(FINAL_GDS) $(SYNTH_NETLIST)
 	done
 
 # -----------------------------------------------------------------------------
-# The listed miss of the ECO
-# -----------------------------------------------------------------------------
-# One early tlast transfer is left after the fix: a reserved beat whose symbol field equals
-# the next DMRS symbol's index hides that symbol from the ready rule. The ECO's model
-# refuses such a stimulus, so a second copy takes a patch of its own: the model puts the
-# report 48,000 cycles after the tlast handshake, as the requirements do, and the ECO's
-# case gains occasion S. The sign-off's bench runs that case on the patched RTL, and it
-# fails on S's late report until a later fix closes the case.
-ECO_MISS_DIR   := $(ECO_DIR)/miss
-ECO_MISS_PATCH := eco/tlast_miss.patch
-
-.PHONY: eco-miss
-eco-miss: $(ECO_SRC)/applied
-	@rm -rf $(ECO_MISS_DIR) && mkdir -p $(ECO_MISS_DIR)
-	cp -r $(ECO_SRC) $(ECO_MISS_DIR)/src
-	patch -d $(ECO_MISS_DIR)/src -p1 --no-backup-if-mismatch -s < $(ECO_MISS_PATCH)
-	cd $(ECO_MISS_DIR)/src && python3 tests/cases/generate.py $(ECO_CASE)
-	python3 scripts/eco_configs.py --miss $(ECO_MISS_DIR)
-	! $(SIGNOFF_TOOL) run $(ECO_MISS_DIR)/siaya_cot_miss.toml -j $(THREADS) --only bench \
-	    --out $(ECO_MISS_DIR)/run > $(ECO_MISS_DIR)/run.log 2>&1
-	grep -q "^FAIL  bench" $(ECO_MISS_DIR)/run.log
-	grep "report latency" $(ECO_MISS_DIR)/run/bench/run.*.log || { echo "eco-miss: no late report"; exit 1; }
-	@echo "eco-miss: the listed miss shows, as recorded"
-
-# -----------------------------------------------------------------------------
 # Hand-off views of the ECO layout
 # -----------------------------------------------------------------------------
 # The ECO layout is the one that ships. Its views are built and checked by the rules of

@@ -47,6 +47,24 @@ set gates {
     eco_ready_next        nor2     {eco_ready_blocked eco_stall}                         {tready's next state}
 }
 
+# dmrs_symbol loads only from DMRS beats. Its clock gate, shared with two outlet data bits,
+# still opens at every take, so each bit gains a hold mux in front of its D pin. The mux
+# passes the old next state, symbol_load, where a DMRS beat is taken or reset is high,
+# and the register's own value otherwise, read from QN through the oai21.
+#
+#   output                function inputs                                                value
+set symbol_gates {
+    eco_symbol_take       nand2    {dmrs_take_n reset_n}                                 {dmrs_take | rst}
+    eco_symbol_keep_n_0   nand2    {eco_symbol_take symbol_load_0}                       {!(take & load[0])}
+    eco_symbol_next_0     oai21    {eco_symbol_take symbol_0_n eco_symbol_keep_n_0}      {take ? load[0] : dmrs_symbol[0]}
+    eco_symbol_keep_n_1   nand2    {eco_symbol_take symbol_load_1}                       {!(take & load[1])}
+    eco_symbol_next_1     oai21    {eco_symbol_take symbol_1_n eco_symbol_keep_n_1}      {take ? load[1] : dmrs_symbol[1]}
+    eco_symbol_keep_n_2   nand2    {eco_symbol_take symbol_load_2}                       {!(take & load[2])}
+    eco_symbol_next_2     oai21    {eco_symbol_take symbol_2_n eco_symbol_keep_n_2}      {take ? load[2] : dmrs_symbol[2]}
+    eco_symbol_keep_n_3   nand2    {eco_symbol_take symbol_load_3}                       {!(take & load[3])}
+    eco_symbol_next_3     oai21    {eco_symbol_take symbol_3_n eco_symbol_keep_n_3}      {take ? load[3] : dmrs_symbol[3]}
+}
+
 # -----------------------------------------------------------------------------
 # Net queries
 # -----------------------------------------------------------------------------
@@ -180,10 +198,13 @@ dict set signals buf_busy_0_n    [pin_net {u_ingress.buf_busy[0]$_SDFFE_PP0P_} Q
 dict set signals buf_busy_1_n    [pin_net {u_ingress.buf_busy[1]$_SDFFE_PP0P_} QN]
 dict set signals occ_open_n      [pin_net {u_ingress.occ_open$_SDFF_PP0_} QN]
 dict set signals occ_dmrs_seen_n [pin_net {u_ingress.occ_dmrs_seen$_SDFF_PP0_} QN]
-dict set signals symbol_0_n      [pin_net {u_ingress.dmrs_symbol[0]$_SDFFE_PP0P_} QN]
-dict set signals symbol_3_n      [pin_net {u_ingress.dmrs_symbol[3]$_SDFFE_PP0P_} QN]
-dict set signals symbol_1        [inverse_of [pin_net {u_ingress.dmrs_symbol[1]$_SDFFE_PP0P_} QN]]
-dict set signals symbol_2        [inverse_of [pin_net {u_ingress.dmrs_symbol[2]$_SDFFE_PP0P_} QN]]
+foreach bit {0 1 2 3} {
+    set symbol_register($bit) "u_ingress.dmrs_symbol\[$bit\]\$_SDFFE_PP0P_"
+    dict set signals symbol_${bit}_n  [pin_net $symbol_register($bit) QN]
+    dict set signals symbol_load_$bit [pin_net $symbol_register($bit) D]
+}
+dict set signals symbol_1        [inverse_of [dict get $signals symbol_1_n]]
+dict set signals symbol_2        [inverse_of [dict get $signals symbol_2_n]]
 dict set signals user_6_n        [pin_net {u_ingress.west_user_q[6]$_DFF_P_} QN]
 dict set signals user_7_n        [pin_net {u_ingress.west_user_q[7]$_DFF_P_} QN]
 
@@ -225,6 +246,24 @@ if {[llength $outlet] != 1 || ![string match OR2* [[[lindex $outlet 0] getMaster
     error "ECO: no single OR2 gate joins dmrs_ready and dmrs_valid"
 }
 dict set signals outlet_free [[output_of [lindex $outlet 0]] getNet]
+
+# dmrs_take and reset are read where dmrs_valid's next state reads them. That aoi21 gives
+# !(outlet_free & !dmrs_take | rst), with !dmrs_take from an inverter and rst from an
+# inverter of the reset tree, whose input is read as reset_n.
+set valid_next [driver_of [pin_net {u_ingress.dmrs_valid$_SDFFE_PP0P_} D]]
+if {![string match AOI21* [[$valid_next getMaster] getName]]
+    || [[$valid_next findITerm A1] getNet] ne [dict get $signals outlet_free]} {
+    error "ECO: dmrs_valid's next state is not the aoi21 of outlet_free, dmrs_take and rst"
+}
+set take_n [[$valid_next findITerm A2] getNet]
+set reset  [[$valid_next findITerm B] getNet]
+foreach net [list $take_n $reset] {
+    if {![string match INV* [[[driver_of $net] getMaster] getName]]} {
+        error "ECO: [$net getName] at dmrs_valid's next state has no inverter as driver"
+    }
+}
+dict set signals dmrs_take_n     $take_n
+dict set signals reset_n         [[[driver_of $reset] findITerm A] getNet]
 
 # The true tready must be the inverse of the register's QN.
 set inverter [driver_of [dict get $signals tready]]
@@ -282,26 +321,9 @@ foreach inst [$block getInsts] {
 }
 
 # A branch can join an existing net at any of its cells. An ECO net starts at its spare.
-set home   [centre [find_inst $register]]
-set last   [lindex $gates end-3]
 set points [dict create]
 dict for {signal net} $signals {
     dict set points $signal [lmap iterm [$net getITerms] {centre [$iterm getInst]}]
-}
-
-set gate_inputs [dict create]
-set loads       [dict create]
-foreach {output function inputs value} $gates {
-    foreach input $inputs {
-        if {![dict exists $signals $input] && ![dict exists $gate_inputs $input]} {
-            error "ECO: input $input of $output is no signal and no earlier output"
-        }
-        if {[dict exists $gate_inputs $input]} {
-            dict lappend loads $input $output
-        }
-    }
-    dict set gate_inputs $output $inputs
-    dict set loads $output {}
 }
 
 proc nearest {point targets} {
@@ -320,8 +342,8 @@ dict for {signal net} $signals {
 }
 
 # Wire to the gate's inputs and loads, weighted, from the gates placed so far. A quarter
-# of the distance to the register is added, so that a gate whose cost is the same over a
-# stretch sits at the register's end of it.
+# of the distance to the fix's registers is added, so that a gate whose cost is the same
+# over a stretch sits at the registers' end of it.
 proc wire_cost {inst output} {
     set here  [centre $inst]
     set total [expr {0.25 * [distance $here $::home]}]
@@ -337,83 +359,127 @@ proc wire_cost {inst output} {
             set total [expr {$total + [distance $here [centre [dict get $::drivers $load]]]}]
         }
     }
-    if {$output eq $::last} {
-        set total [expr {$total + [distance $here $::home]}]
+    if {[dict exists $::registers $output]} {
+        set total [expr {$total + [distance $here [centre [find_inst [dict get $::registers $output]]]]}]
     }
     return $total
 }
 
 # Each gate takes the free spare of its function with the least cost. The first pass
-# goes from the register back to the ports, so that every gate sees its load, and later
-# passes move a gate while that lowers its cost.
-set forward  {}
-set backward {}
-foreach {output function inputs value} $gates {
-    lappend forward $output $function
-    set backward [linsert $backward 0 $output $function]
-}
-set drivers [dict create]
-for {set pass 1} {$pass <= 10} {incr pass} {
-    set moved 0
-    foreach {output function} [expr {$pass == 1 ? $backward : $forward}] {
-        set best [expr {[dict exists $drivers $output] ? [dict get $drivers $output] : {}}]
-        set best_cost [expr {$best eq "" ? inf : [wire_cost $best $output]}]
-        set taken [dict values $drivers]
-        foreach inst [expr {[dict exists $free $function] ? [dict get $free $function] : {}}] {
-            if {$inst in $taken} {
-                continue
-            }
-            set cost [wire_cost $inst $output]
-            if {$cost < $best_cost - 0.01} {
-                set best $inst
-                set best_cost $cost
-            }
-        }
-        if {$best eq ""} {
-            error "ECO: no free $function spare left for $output"
-        }
-        if {![dict exists $drivers $output] || [dict get $drivers $output] ne $best} {
-            dict set drivers $output $best
-            incr moved
-        }
-    }
+# goes from the registers back to the ports, so that every gate sees its load, and later
+# passes move a gate while that lowers its cost. The fixes are mapped one after the
+# other, each on the spares that the earlier ones left.
+proc map_fix {gates} {
+    global gate_inputs loads drivers free used chosen signals
 
-    # Two gates of one function trade spares where that lowers their sum.
-    foreach {first function} $forward {
-        foreach {second other} $forward {
-            if {$other ne $function || [string compare $first $second] >= 0} {
-                continue
+    set gate_inputs [dict create]
+    set loads       [dict create]
+    foreach {output function inputs value} $gates {
+        foreach input $inputs {
+            if {![dict exists $signals $input] && ![dict exists $gate_inputs $input]} {
+                error "ECO: input $input of $output is no signal and no earlier output"
             }
-            set here  [dict get $drivers $first]
-            set there [dict get $drivers $second]
-            set before [expr {[wire_cost $here $first] + [wire_cost $there $second]}]
-            dict set drivers $first $there
-            dict set drivers $second $here
-            if {[wire_cost $there $first] + [wire_cost $here $second] < $before - 0.01} {
+            if {[dict exists $gate_inputs $input]} {
+                dict lappend loads $input $output
+            }
+        }
+        dict set gate_inputs $output $inputs
+        dict set loads $output {}
+    }
+    set ::all_loads [dict merge $::all_loads $loads]
+
+    set forward  {}
+    set backward {}
+    foreach {output function inputs value} $gates {
+        lappend forward $output $function
+        set backward [linsert $backward 0 $output $function]
+    }
+    set drivers [dict create]
+    for {set pass 1} {$pass <= 10} {incr pass} {
+        set moved 0
+        foreach {output function} [expr {$pass == 1 ? $backward : $forward}] {
+            set best [expr {[dict exists $drivers $output] ? [dict get $drivers $output] : {}}]
+            set best_cost [expr {$best eq "" ? inf : [wire_cost $best $output]}]
+            set taken [concat [dict values $drivers] $used]
+            foreach inst [expr {[dict exists $free $function] ? [dict get $free $function] : {}}] {
+                if {$inst in $taken} {
+                    continue
+                }
+                set cost [wire_cost $inst $output]
+                if {$cost < $best_cost - 0.01} {
+                    set best $inst
+                    set best_cost $cost
+                }
+            }
+            if {$best eq ""} {
+                error "ECO: no free $function spare left for $output"
+            }
+            if {![dict exists $drivers $output] || [dict get $drivers $output] ne $best} {
+                dict set drivers $output $best
                 incr moved
-            } else {
-                dict set drivers $first $here
-                dict set drivers $second $there
             }
         }
-    }
-    if {$moved == 0} {
-        break
-    }
-}
-if {$moved > 0} {
-    error "ECO: the spare choice still moved $moved gates after 10 passes"
-}
-puts "ECO: spare choice settled after $pass passes"
 
-set chosen [dict create]
-foreach {output function inputs value} $gates {
-    set inst [dict get $drivers $output]
-    if {[llength [input_pins $inst]] != [llength $inputs]} {
-        error "ECO: [$inst getName] has [llength [input_pins $inst]] inputs, $output needs [llength $inputs]"
+        # Two gates of one function trade spares where that lowers their sum.
+        foreach {first function} $forward {
+            foreach {second other} $forward {
+                if {$other ne $function || [string compare $first $second] >= 0} {
+                    continue
+                }
+                set here  [dict get $drivers $first]
+                set there [dict get $drivers $second]
+                set before [expr {[wire_cost $here $first] + [wire_cost $there $second]}]
+                dict set drivers $first $there
+                dict set drivers $second $here
+                if {[wire_cost $there $first] + [wire_cost $here $second] < $before - 0.01} {
+                    incr moved
+                } else {
+                    dict set drivers $first $here
+                    dict set drivers $second $there
+                }
+            }
+        }
+        if {$moved == 0} {
+            break
+        }
     }
-    dict set chosen $output [list $inst $function $inputs]
+    if {$moved > 0} {
+        error "ECO: the spare choice still moved $moved gates after 10 passes"
+    }
+    puts "ECO: spare choice of [dict size $drivers] gates settled after $pass passes"
+
+    foreach {output function inputs value} $gates {
+        set inst [dict get $drivers $output]
+        if {[llength [input_pins $inst]] != [llength $inputs]} {
+            error "ECO: [$inst getName] has [llength [input_pins $inst]] inputs, $output needs [llength $inputs]"
+        }
+        dict set chosen $output [list $inst $function $inputs]
+        lappend used $inst
+    }
 }
+
+# ECO outputs that drive a register's D pin
+set registers [dict create eco_ready_next $register]
+foreach bit {0 1 2 3} {
+    dict set registers eco_symbol_next_$bit $symbol_register($bit)
+}
+
+set chosen    [dict create]
+set used      {}
+set all_loads [dict create]
+
+set home [centre [find_inst $register]]
+map_fix $gates
+
+set sum_x 0.0
+set sum_y 0.0
+foreach bit {0 1 2 3} {
+    lassign [centre [find_inst $symbol_register($bit)]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set home [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+map_fix $symbol_gates
 
 # -----------------------------------------------------------------------------
 # Reconnection
@@ -435,13 +501,13 @@ dict for {output entry} $chosen {
     [output_of $inst] connect $net
     touch $net
 
-    if {$output eq $last} {
-        set load     $register
-        set to_load  [distance [centre $inst] $home]
+    if {[dict exists $registers $output]} {
+        set load     [dict get $registers $output]
+        set to_load  [distance [centre $inst] [centre [find_inst $load]]]
     } else {
-        set load     [lindex [dict get $loads $output] 0]
-        set to_load  [distance [centre $inst] [centre [dict get $drivers $load]]]
-        set load     [[dict get $drivers $load] getName]
+        set load     [lindex [dict get $all_loads $output] 0]
+        set to_load  [distance [centre $inst] [centre [lindex [dict get $chosen $load] 0]]]
+        set load     [[lindex [dict get $chosen $load] 0] getName]
     }
     lassign [$inst getLocation] x y
     puts [format "ECO: spare %s %s at (%.3f %.3f) drives %s, %.2f um to its load %s" \
@@ -466,12 +532,14 @@ dict for {output entry} $chosen {
     }
 }
 
-set d_pin [[find_inst $register] findITerm D]
-set old   [$d_pin getNet]
-$d_pin disconnect
-$d_pin connect [$block findNet $last]
-touch $old
-puts "ECO: $register/D from [$old getName] to $last"
+dict for {output name} $registers {
+    set d_pin [[find_inst $name] findITerm D]
+    set old   [$d_pin getNet]
+    $d_pin disconnect
+    $d_pin connect [$block findNet $output]
+    touch $old
+    puts "ECO: $name/D from [$old getName] to $output"
+}
 
 # The used spares and their nets are marked again, as the flow marks spares.
 dict for {output entry} $chosen {

@@ -9,7 +9,7 @@
  import casegen
  from casegen import Candidate, Setup, map_fields, require, summary_fields
  
-@@ -86,15 +88,84 @@
+@@ -86,15 +88,90 @@
  i = stim.occasion(tiny, 12, 12 & 3, [], lit_cces=[], at=g + 52001)
  j = stim.occasion(tiny, 12, 12 & 3, [], lit_cces=range(2), at=i + 1)
  require(j - i >= 64, "J held")
@@ -77,6 +77,12 @@
 +q = short_occasion([soft, soft], at=p + 48200)
 +r = short_occasion([dmrs_tuser(0), soft], at=q + 1)
 +require(r - q >= 64, "R held")
++
++# S: a reserved beat whose symbol field equals the next DMRS symbol's index
++# comes between symbol 0's beats and symbol 1's first beat, and the tlast beat
++# follows symbol 1's beat while that symbol is seeded.
++reserved = casegen.KIND_OTHER | 1 << 2
++s_last = short_occasion([dmrs_tuser(0)] * 3 + [reserved, dmrs_tuser(1), soft], at=r + 48200, gap=2)
  stim.end()
  
  records, model = stim.write()
@@ -85,7 +91,7 @@
 -        "decoded counts %r" % [s["decoded"] for s in summaries])
 -require([s["incomplete"] for s in summaries] == [0, 1, 1, 1, 0, 1, 0, 0, 0, 1], "incomplete flags")
 -require([s["applied"] for s in summaries] == [1, 0, 1, 1, 1, 0, 0, 0, 0, 0], "B's DCI abandoned, E's applied")
-+require(len(summaries) == 16, "%d summaries" % len(summaries))
++require(len(summaries) == 17, "%d summaries" % len(summaries))
 +require([s["decoded"] for s in summaries[:10]] == [16, 7, 12, 8, 12, 0, 0, 0, 0, 0],
 +        "decoded counts %r" % [s["decoded"] for s in summaries[:10]])
 +require([s["incomplete"] for s in summaries[:10]] == [0, 1, 1, 1, 0, 1, 0, 0, 0, 1], "incomplete flags")
@@ -94,10 +100,10 @@
  require([s["pruned"] for s in summaries][6:9] == [12, 12, 12], "G, H and I pruned")
  i_report = [map_fields(r) for r in records if casegen.kind(r) == 1 and map_fields(r)["sequence"] == summaries[8]["sequence"]]
  require(i_report[0]["subband"] == 0 and i_report[0]["burst"] == 1, "J's burst edge in I's report")
-+require([s["pruned"] for s in summaries[10:]] == [12] * 6, "K to R pruned")
++require([s["pruned"] for s in summaries[10:]] == [12] * 7, "K to S pruned")
 +
 +short_reads = sorted(time for time, occasion, cot in model.log["read"])[10:]
-+require(min(b - a for a, b in zip(short_reads, short_reads[1:])) >= 64, "reports of K to R 64 cycles apart")
++require(min(b - a for a, b in zip(short_reads, short_reads[1:])) >= 64, "reports of K to S 64 cycles apart")
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -23,10 +23,14 @@
@@ -105,12 +111,12 @@
     basic             53,290   9        Repetition, puncturing, shortening, N = 64 to 512,
                                         one DCI applied, DRS reports
 -   close_occasions   278,028  65       Four occasions closer than the decode budget,
-+   close_occasions   429,400  101      Four occasions closer than the decode budget,
++   close_occasions   477,606  107      Four occasions closer than the decode budget,
                                         abandoned candidates, soft-bit stall, then tiny
                                         CORESETs offered right after a tlast, and a
 -                                       burst edge of the later of two close occasions
 +                                       burst edge of the later of two close occasions;
-+                                       then six short occasions (K to R), one for each
++                                       then seven short occasions (K to S), one for each
 +                                       way in which a tlast beat can transfer before
 +                                       the block takes it, each report checked at
 +                                       48,000 cycles after its tlast handshake

@@ -13,7 +13,7 @@
  
  .. table:: Port list
  
-@@ -114,13 +118,13 @@
+@@ -114,13 +118,10 @@
  beat.
  
  The tlast handshake is cycle 0 of the occasion. From then on the occasion
@@ -28,13 +28,10 @@
 +``s_axis_tready`` ahead of every stall that could keep a tlast beat in the
 +west slice (sections 3.8 and 3.9), so the tlast beat is taken at the edge
 +after its handshake and the report comes exactly 48,000 cycles after it.
-+One case is left, a reserved beat that hides the start of a later DMRS
-+symbol (section 3.8, last row). Cycle 0 is then the edge at which the
-+block takes the tlast beat.
  
  An occasion has at least two beats. After the tlast handshake of an
  occasion, ``s_axis_tready`` is sampled low at edges 2 to 63, so the next
-@@ -236,6 +240,16 @@
+@@ -236,6 +237,16 @@
    cycles while the Gold sequence is seeded and advanced.
  - Every beat waits while the stream is held after an occasion's tlast
    (section 3.2).
@@ -45,23 +42,23 @@
 +  the older occasion at the earliest, two edges before its first record.
 +- After the handshake of a DMRS beat that may start a symbol (the first of
 +  its occasion, or one whose symbol field differs from ``tuser[5:2]`` of
-+  the last beat taken), ``s_axis_tready`` is sampled low at the next two
++  the last DMRS beat taken), ``s_axis_tready`` is sampled low at the next two
 +  edges and stays low while the Gold sequence is seeded. The next beat
 +  transfers at the second edge after the seeding ends.
  
  3.8 Early tlast transfers
  -------------------------
-@@ -248,7 +262,8 @@
+@@ -248,7 +259,8 @@
  for the first beat of an occasion, a soft-bit buffer is free. The table
  lists every way in which the base logic lets a tlast beat transfer while
  one of these fails, with the tlast handshake at edge T and the delay of
 -its take as measured at 900 MHz with a seeding of 118 cycles.
 +its take as measured at 900 MHz with a seeding of 118 cycles. The ready
-+rule of section 3.9 holds each of them at the port but the last.
++rule of section 3.9 holds each of them at the port.
  
  .. table:: Early tlast transfers of the base logic
  
-@@ -287,6 +302,46 @@
+@@ -287,6 +299,49 @@
                          is done, and reset empties the slice
     ===================  ======================================================  =============  ============  ==============
  
@@ -85,7 +82,10 @@
 +   ==================  ======================================================  ==================================
 +
 +The terms of ``seed_ahead`` are given below. ``dmrs_symbol`` holds
-+``tuser[5:2]`` of the last beat taken.
++``tuser[5:2]`` of the last DMRS beat taken. In the base logic every beat
++taken loaded it, so a reserved beat with the next symbol's index hid that
++symbol from the compare. With the ECO only DMRS beats load it, as DMRS
++search reads it only with a DMRS beat in the outlet.
 +
 +.. table:: Terms of seed_ahead
 +

@@ -36,9 +36,9 @@ diff -ruN a/model/siaya_model/block.py b/model/siaya_model/block.py
 +                time = self.owned_until + 3 + lag
 +
 +        # No beat follows a DMRS beat that starts a symbol until its stall ends. A later
-+        # symbol is told by its symbol field against that of the last beat taken two edges
-+        # before it, so a reserved beat with the same field hides it, and the two beats
-+        # already on their way then enter the slice.
++        # symbol is told by its symbol field against that of the last DMRS beat taken two
++        # edges before it. Where that compare misses the symbol, the two beats already on
++        # their way enter the slice.
 +        if self.stall_start is not None and time < self.last_take + 3:
 +            passing = 2 if self.stall_hidden else 0
 +            if time > self.stall_start + passing:
@@ -47,7 +47,7 @@ diff -ruN a/model/siaya_model/block.py b/model/siaya_model/block.py
          if event.tlast and event.tuser >> 6 in (KIND_SOFT, KIND_DMRS):
              if self.last_tlast is not None and time - self.last_tlast < TLAST_SPACING:
                  raise ModelError("occasion of one beat at %d, right after the tlast at %d"
-@@ -718,6 +743,12 @@
+@@ -718,6 +743,13 @@
          self.last_take = time + entry.stall
          event = entry.event
          kind = event.tuser >> 6
@@ -56,30 +56,30 @@ diff -ruN a/model/siaya_model/block.py b/model/siaya_model/block.py
 +        seen = [symbol for taken, symbol in self.taken_symbols if taken <= entry.handshake - 2]
 +        self.stall_hidden = (bool(entry.stall) and self.partial is not None
 +                             and bool(self.partial.dmrs_beats) and seen[-1:] == [field])
-+        self.taken_symbols = self.taken_symbols[-2:] + [(time, field)]
++        if kind == KIND_DMRS:
++            self.taken_symbols = self.taken_symbols[-2:] + [(time, field)]
  
          if kind == KIND_CONFIG:
              self.configuration_beat(event)
-@@ -754,9 +785,13 @@
+@@ -754,9 +786,12 @@
          if len(occasion.soft_beats) < MAX_SOFT_BEATS:
              occasion.soft_beats.append(event.data & ((1 << 60) - 1))
  
 -        # Cycle 0 of the occasion is the take of its tlast beat. That is the
 -        # handshake unless the beat waited in the slice, as behind a busy buffer.
 +        # Cycle 0 of the occasion is its tlast handshake, which the stream holds back
-+        # until the beat can be taken at once. Only a symbol hidden by a reserved beat
-+        # lets the tlast beat transfer early.
++        # until the beat can be taken at once.
          if event.tlast:
 +            if time != entry.handshake:
-+                raise ModelError("tlast beat of %d taken at %d, behind a DMRS symbol whose field "
-+                                 "a reserved beat carried before it" % (entry.handshake, time))
++                raise ModelError("tlast beat of %d taken at %d, behind a DMRS symbol that the "
++                                 "ready rule missed" % (entry.handshake, time))
              self.end_occasion(occasion, time, entry.ordinal)
  
      def end_occasion(self, occasion, time, ordinal):
 diff -ruN a/tests/model/test_block.py b/tests/model/test_block.py
 --- a/tests/model/test_block.py
 +++ b/tests/model/test_block.py
-@@ -143,25 +143,83 @@
+@@ -143,25 +143,84 @@
          self.assertEqual(times[-3:], [tlast + 1001, tlast + 1002, tlast + block.UPDATE_CYCLE + 2])
  
      def test_symbol_stall_holds_the_beats_behind(self):
@@ -142,18 +142,19 @@ diff -ruN a/tests/model/test_block.py b/tests/model/test_block.py
 +        self.assertEqual(times[-2], times[-3] + 103)
 +        self.assertEqual(ends, [times[-2]])
 +
-+    def test_reserved_beat_can_hide_a_later_symbol(self):
-+        # The same reserved beat one edge earlier carries the symbol field that the port
-+        # compares, so the tlast beat transfers during the stall and is refused
++    def test_reserved_beat_keeps_the_symbol(self):
++        # The same reserved beat one edge earlier leaves the symbol of the last DMRS beat
++        # in place, so the later symbol still holds the tlast beat at the port
 +        beats = [Event(block.OP_BEAT, tuser=0x40 | s << 2 | 3, data=0) for s in (0, 0, 0)]
 +        beats += [Event(block.OP_BEAT, tuser=0xC0 | 1 << 2, data=0),
 +                  Event(block.OP_BEAT, tuser=0x40 | 1 << 2 | 3, data=0, delay=1),
 +                  Event(block.OP_BEAT, tuser=SOFT, data=0, tlast=1)]
 +        events = setup(threshold=1) + beats + [Event(block.OP_END)]
 +        model = block.Block(block.Timing(symbol_stall=100))
-+        with self.assertRaises(block.ModelError):
-+            for event in events:
-+                model.step(event)
++        times = [model.step(event) for event in events]
++        ends = [occasion.end_time for time, occasion in model.log["update"]]
++        self.assertEqual(times[-2], times[-3] + 103)
++        self.assertEqual(ends, [times[-2]])
 +
 +    def test_third_occasion_waits_for_a_buffer(self):
 +        # Both buffers are held, so the beats of the third occasion wait at the port

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/cot_ingress.sv b/rtl/cot_ingress.sv
---- a/rtl/cot_ingress.sv	2026-12-26 04:48:16.073733580 +0000
-+++ b/rtl/cot_ingress.sv	2026-12-26 05:03:08.287187846 +0000
+--- a/rtl/cot_ingress.sv	2026-12-26 13:15:05.341006516 +0000
++++ b/rtl/cot_ingress.sv	2026-12-26 13:15:10.971050374 +0000
 @@ -125,6 +125,20 @@
    // tready is registered, so a beat can still transfer at the edge that lowers it. It
    // stays high only while the entries have room for that beat and the next, even if
@@ -37,8 +37,8 @@ diff -ruN a/rtl/cot_ingress.sv b/rtl/cot_ingress.sv
    assign beat_in_range = beat_index != 8'(SOFT_BIT_BEATS);
  
 +  // stalls ahead of the next transfer
-+  // The symbol on the pins is compared with that of the last beat taken, which within an
-+  // occasion is a DMRS beat of an earlier symbol or of the same one, or a reserved beat.
++  // The symbol on the pins is compared with that of the last DMRS beat taken, which
++  // within an occasion belongs to an earlier symbol or to the same one.
 +  assign outlet_held     = dmrs_valid & ~dmrs_ready;
 +  assign buffers_owned   = ~occ_open & buf_busy[0] & buf_busy[1];
 +  assign port_dmrs       = s_axis_tvalid & s_axis_tready & (s_axis_tuser[7:6] == KIND_DMRS);
@@ -49,3 +49,22 @@ diff -ruN a/rtl/cot_ingress.sv b/rtl/cot_ingress.sv
    // ---------------------------------------------------------------------------
    // Slot of the occasion
    // ---------------------------------------------------------------------------
+@@ -308,13 +333,15 @@
+     end else begin
+       if (head_take) begin
+         outlet_data <= head.data;
+-        dmrs_symbol <= head.user[5:2];
+       end
+ 
+       // DMRS search
++      // Only DMRS beats load the symbol, so that a reserved beat's field never stands in
++      // for the last symbol in the ready rule.
+       if (dmrs_take) begin
+-        dmrs_valid <= 1'b1;
+-        dmrs_first <= ~occ_dmrs_seen;
++        dmrs_valid  <= 1'b1;
++        dmrs_first  <= ~occ_dmrs_seen;
++        dmrs_symbol <= head.user[5:2];
+       end else if (dmrs_ready) begin
+         dmrs_valid <= 1'b0;
+       end

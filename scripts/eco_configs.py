@@ -15,9 +15,6 @@
 #                                        path in design_eco.json changed, for --check
 #   eco_configs.py --defect DIR          a configuration of the base with the ECO's case
 #                                        alone, on which the bench must fail
-#   eco_configs.py --miss DIR            a configuration of the patched RTL with the case
-#                                        of the listed miss from DIR/src alone, on which
-#                                        the bench fails
 import json
 import sys
 from pathlib import Path
@@ -97,19 +94,25 @@ ECO_NETS = ["_2368_", "_2369_", "eco_beat_dmrs", "eco_beat_waits", "eco_buffers_
             "eco_buffers_free", "eco_port_dmrs_n", "eco_port_offer", "eco_port_offer_n",
             "eco_port_seed", "eco_ready_blocked", "eco_ready_next", "eco_seed_ahead_n",
             "eco_seen_same_03", "eco_stall", "eco_symbol_differs_03",
-            "eco_symbol_differs_1", "eco_symbol_differs_2", "eco_symbol_same_0",
-            "eco_symbol_same_12", "eco_symbol_same_3", "eco_user_7", "net5910", "net5911",
-            "net5912", "net5913", "net5914", "net5915", "net5916", "net6000",
+            "eco_symbol_differs_1", "eco_symbol_differs_2", "eco_symbol_keep_n_0",
+            "eco_symbol_keep_n_1", "eco_symbol_keep_n_2", "eco_symbol_keep_n_3",
+            "eco_symbol_next_0", "eco_symbol_next_1", "eco_symbol_next_2",
+            "eco_symbol_next_3", "eco_symbol_same_0", "eco_symbol_same_12",
+            "eco_symbol_same_3", "eco_symbol_take", "eco_user_7", "net2437", "net5910",
+            "net5911", "net5912", "net5913", "net5914", "net5915", "net5916", "net6000",
             "spare_117_188_tie", "spare_153_313_tie", "spare_157_0_tie",
             "spare_157_2051_tie", "spare_157_809_tie", "spare_177_447_tie",
-            "spare_78_0_tie", "u_ingress._0013_", "u_ingress._0014_", "u_ingress._0097_",
+            "spare_196_188_tie", "spare_73_309_tie", "spare_78_0_tie", "u_ingress._0013_",
+            "u_ingress._0014_", "u_ingress._0097_", "u_ingress._0098_", "u_ingress._0099_",
             "u_ingress._0100_", "u_ingress._0124_", "u_ingress._0126_", "u_ingress._0127_",
-            "u_ingress._0133_", "u_ingress._0538_", "u_ingress._0665_", "u_ingress._0952_"]
+            "u_ingress._0133_", "u_ingress._0538_", "u_ingress._0665_", "u_ingress._0727_",
+            "u_ingress._0728_", "u_ingress._0729_", "u_ingress._0730_", "u_ingress._0910_",
+            "u_ingress._0952_"]
 
 
 # Nets of the list whose M1 shapes the ECO leaves as they were: the frozen check fails an
 # exception that matches no change.
-M1_KEPT = ["u_ingress._0126_"]
+M1_KEPT = ["u_ingress._0098_", "u_ingress._0126_"]
 
 
 def eco_toml(grade):
@@ -156,27 +159,6 @@ def defect(target):
     print(f"eco_configs: base configuration with the ECO's case in {target}")
 
 
-def miss(target):
-    """The patched RTL with the case of the ECO's listed miss, copied to target/src"""
-    copy = f"{target}/src"
-    case_dir = f"{copy}/tests/cases/close_occasions"
-    if not (ROOT / case_dir / "expect.hex").exists():
-        sys.exit(f"eco_configs: no generated case in {case_dir}")
-    design = json.loads((ROOT / "design.json").read_text())
-    design["files"] = [f"{copy}/{name}" for name in design["files"]]
-    design["bench"]["plusargs"] = [f"{CASE_RUN} +case_dir={case_dir}"]
-    design["bench"]["data"] = design["bench"]["data"] + [case_dir]
-    design["spec"] = f"{copy}/{design['spec']}"
-    design["model"] = f"{copy}/{design['model']}"
-    (target / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    text = (ROOT / "signoff/siaya_cot.toml").read_text()
-    text = text.replace('design  = "design.json"', f'design  = "{target}/design.json"')
-    text = text[:text.find("# -----------------------------------------------------------------------------\n"
-                           "# Release 1.3 targets")]
-    (target / "siaya_cot_miss.toml").write_text(text)
-    print(f"eco_configs: patched RTL with the listed miss's case in {target}")
-
-
 def spoil(target):
     for name in SOURCES + OUTPUTS:
         (target / name).parent.mkdir(parents=True, exist_ok=True)
@@ -197,15 +179,12 @@ def main():
     if len(args) == 2 and args[0] == "--defect":
         defect(Path(args[1]))
         return
-    if len(args) == 2 and args[0] == "--miss":
-        miss(Path(args[1]))
-        return
     root = ROOT
     if len(args) == 3 and args[:2] == ["--check", "--root"]:
         root = Path(args[2])
         args = ["--check"]
     if args not in ([], ["--check"]):
-        sys.exit("usage: eco_configs.py [--check [--root DIR] | --spoil DIR | --defect DIR | --miss DIR]")
+        sys.exit("usage: eco_configs.py [--check [--root DIR] | --spoil DIR | --defect DIR]")
     check = args == ["--check"]
     stale = []
     for source, output, writer in zip(SOURCES, OUTPUTS, WRITERS):

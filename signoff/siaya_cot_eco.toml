@@ -101,14 +101,19 @@ except = ["_2368_", "_2369_", "eco_beat_dmrs", "eco_beat_waits", "eco_buffers_bu
           "eco_buffers_free", "eco_port_dmrs_n", "eco_port_offer", "eco_port_offer_n",
           "eco_port_seed", "eco_ready_blocked", "eco_ready_next", "eco_seed_ahead_n",
           "eco_seen_same_03", "eco_stall", "eco_symbol_differs_03",
-          "eco_symbol_differs_1", "eco_symbol_differs_2", "eco_symbol_same_0",
-          "eco_symbol_same_12", "eco_symbol_same_3", "eco_user_7", "net5910", "net5911",
-          "net5912", "net5913", "net5914", "net5915", "net5916", "net6000",
+          "eco_symbol_differs_1", "eco_symbol_differs_2", "eco_symbol_keep_n_0",
+          "eco_symbol_keep_n_1", "eco_symbol_keep_n_2", "eco_symbol_keep_n_3",
+          "eco_symbol_next_0", "eco_symbol_next_1", "eco_symbol_next_2",
+          "eco_symbol_next_3", "eco_symbol_same_0", "eco_symbol_same_12",
+          "eco_symbol_same_3", "eco_symbol_take", "eco_user_7", "net2437", "net5910",
+          "net5911", "net5912", "net5913", "net5914", "net5915", "net5916", "net6000",
           "spare_117_188_tie", "spare_153_313_tie", "spare_157_0_tie",
           "spare_157_2051_tie", "spare_157_809_tie", "spare_177_447_tie",
-          "spare_78_0_tie", "u_ingress._0013_", "u_ingress._0014_", "u_ingress._0097_",
-          "u_ingress._0100_", "u_ingress._0124_", "u_ingress._0127_", "u_ingress._0133_",
-          "u_ingress._0538_", "u_ingress._0665_", "u_ingress._0952_"]
+          "spare_196_188_tie", "spare_73_309_tie", "spare_78_0_tie", "u_ingress._0013_",
+          "u_ingress._0014_", "u_ingress._0097_", "u_ingress._0099_", "u_ingress._0100_",
+          "u_ingress._0124_", "u_ingress._0127_", "u_ingress._0133_", "u_ingress._0538_",
+          "u_ingress._0665_", "u_ingress._0727_", "u_ingress._0728_", "u_ingress._0729_",
+          "u_ingress._0730_", "u_ingress._0910_", "u_ingress._0952_"]
 reason = "the ECO's nets reach the spare cells' pins on M1 and are routed afresh"
 
 # The ECO adds, removes, moves and resizes no cell, and reroutes only its own nets.
@@ -130,7 +135,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 48
+max    = 67
 
 # -----------------------------------------------------------------------------
 # Release 1.3 targets of the primary grade
