@@ -311,8 +311,18 @@ covers it. Bench cases are runs of the top-level testbench
    * - T4
      - A reserved beat whose ``tuser[5:2]`` equals the next symbol's index, taken just before a later symbol's first beat, hides that symbol from the rule; a tlast within two beats then waits for the seeding (48,112 cycles).
      - minor
-     - Left open and listed: loading ``dmrs_symbol`` on DMRS takes alone would close it, at about 12 more spare gates and a ``dmrs_take`` net that the netlist lacks.
-     - Open, a listed miss: ``make eco-miss`` (run miss-1) adds occasion S to a second copy of the ECO's case, with a model that puts the report 48,000 cycles after the handshake, and the sign-off's bench on the patched RTL fails on it at 48,211 cycles; gate level not run
+     - ``dmrs_symbol`` is loaded on DMRS takes alone, so the compare sees the last DMRS symbol; 9 more spare gates (a hold multiplexer per bit and its select) in front of the register, which keeps its clock gate.
+     - Occasion S of the ECO's ``close_occasions``: 48,000 cycles at RTL and on both netlists (run eco-2), 48,211 on the base at RTL and on both netlists (run eco-2, defect section); the second reviewer's benches, 0 late takes in 218,813 tlast handshakes
+   * - T5
+     - A configuration packet of one beat (a header with tlast and no data beat) waiting in the slice lets the DMRS beat behind it be taken from the slice a cycle later, unseen by every term of the rule, and a tlast beat then transfers during the seeding (48,112 cycles; up to 402 cycles late with aborts).
+     - minor
+     - Not fixed: the interface specification, section 3.3, forbids such packets. It is listed as a trigger of an illegal source in section 3.8. Holding ready while a DMRS beat waits in the slice would close it with a few spare gates.
+     - The second reviewer's west-slice bench with one-beat packets allowed (69 late takes in 5,000) and a directed case at the top; no case of the project's bench
+   * - T6
+     - Every register takes the reset synchronously, so ``s_axis_tready``, ``drs_tready`` and ``m_axis_tvalid`` keep their values up to the first edge after ``rst_core_n`` falls, while the interface specification said they were low in reset. Release 1.3 behaves the same.
+     - minor
+     - Interface specification, section 9, says so, and that a west beat or DRS report transferring at that edge is dropped.
+     - Reading; the first reviewer's top-level bench flags the edge
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
@@ -359,7 +369,14 @@ requirements, the interface specification and the west slice's RTL, with
 simulations of their own (a random bench of the west slice, directed cases
 at the top and the locked bench): rows T1 to T3. The extended fix was not
 reviewed afresh; the reviewer's benches were run on it, and they found
-the case of row T4.
+the case of row T4. Its fix, loading ``dmrs_symbol`` on DMRS takes alone,
+was then reviewed by a second reviewer who had no part in it, against the
+requirements, the patched interface specification and RTL, with a west
+slice bench of their own (4,500 random runs of 50 occasions with reserved
+beats, aborts and resets, 0 late takes), a comparison of DMRS search's
+seeds, accepts and results between both forms, and directed cases at the
+top: rows T5 and T6. The reviewer ran neither the netlists nor the
+project's bench.
 
 The limits of release 1.3 carry the fixes of a review of the speed-grade
 plan made by reading and arithmetic, with no tool run (rows L1 to L7). The

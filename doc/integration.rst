@@ -258,10 +258,11 @@ one beat a cycle included, is unchanged.
 ``s_axis_tvalid`` and ``s_axis_tuser[7:2]`` now also reach the
 ``s_axis_tready`` flip-flop through the ECO's gates, within the same
 430 ps input budget. A source that obeys the interface specification
-needs no change. One sequence still delays a report: a reserved beat
-whose ``tuser[5:2]`` equals the index of the next DMRS symbol, taken
-just before that symbol's first beat when the occasion ends within two
-beats of it (interface specification, section 3.8).
+needs no change. A new symbol index is judged against the last DMRS beat
+taken, so reserved beats between the symbols of an occasion neither hide
+a symbol nor start one. A configuration packet of one beat, which the
+interface specification forbids (section 3.3), can still delay a report
+when a DMRS beat follows it (section 3.8).
 
 Scan
 ====
@@ -349,8 +350,8 @@ holds every input low; their outputs are open. Every standard cell has a
 full cluster within 13.1 um (Manhattan, to its farthest member), and the
 spares take 117.4 um2, 1.15% of the cell area (run base-1). Cells are
 named ``spare_<row>_<site>_<function>_<n>`` and each cluster's tie net
-``spare_<row>_<site>_tie``; the ECO of release 1.4 used 20 gates of 7
-clusters near the west slice (its run record lists them).
+``spare_<row>_<site>_tie``; the ECO of release 1.4 used 29 gates of 9
+clusters near the west slice (run eco-2, whose record lists them).
 
 A change reads the base's final database, lifts the dont-touch mark of
 the gates that it uses and of their tie net, moves their inputs from the

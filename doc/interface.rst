@@ -275,6 +275,12 @@ its take as measured at 900 MHz with a seeding of 118 cycles.
    abort                slice full, so the occasion behind it transfers only    own
                         when the slice drains (see second slice entry). An
                         abort needs a configuration beat inside an occasion
+   One-beat             A configuration header with tlast and no data beat,     112, up to     No            Not held
+   configuration        which section 3.3 forbids, waits in the slice for an    1,024
+   packet               older occasion's map update. The DMRS beat behind it
+                        is taken from the slice a cycle after the header,
+                        which no term of the ready rule sees, and the tlast
+                        beat transfers during its seeding
    Reserved beats       Taken whenever the outlet is free, so they delay a      As seeding     Yes           As seeding
                         tlast beat only through a seeding
    Reserved beat        A reserved beat whose ``tuser[5:2]`` equals the index   112, up to     Yes           Held at the
@@ -500,4 +506,7 @@ record FIFO, the COT counts and the slot count. The SRAM contents survive,
 including the SFC table. After reset the map engine clears all 256 map
 words, which takes 256 cycles, and ``s_axis_tready`` and ``drs_tready``
 stay low until the clear is done. ``m_axis_tvalid`` is low throughout
-reset and the clear.
+reset and the clear. The registers take the reset synchronously, at the
+first edge of ``clk_core`` after ``rst_core_n`` falls, so the ports keep
+their values up to that edge, and a west beat or DRS report that
+transfers at it is dropped.

@@ -964,11 +964,10 @@ Release 1.4 ships the base layout of section 15 with one functional change
 made in the metal layers alone, as after a tape-out. The change holds an
 occasion's tlast beat at the port until the block can take it at once,
 so that its report leaves exactly 48,000 cycles after the tlast handshake
-in every case of the interface specification, section 3.8, but one (a
-reserved beat that hides the start of a later DMRS symbol). The RTL of
+in every case of the interface specification, section 3.8. The RTL of
 the block is frozen as release 1.3's. The change is kept as patches that
 the build applies to a copy of the tree: the RTL of the west slice, the
-reference model's cycle-0 rule, six new occasions of the case
+reference model's cycle-0 rule, seven new occasions of the case
 ``close_occasions`` and the interface specification's ready rule
 (section 3.9 of the patched copy).
 
@@ -982,10 +981,18 @@ the take rules would act a cycle late. The fix is a rule on the next
 state of ``s_axis_tready`` instead: three terms lower it while the outlet
 is held for seeding, while both soft-bit buffers are owned between
 occasions, and for the two edges after a DMRS beat that may start a
-symbol. The last term compares ``s_axis_tuser[5:2]`` on the pins with the
-symbol of the last beat taken, so it needs no flip-flop. The fix costs 2
+symbol. The last term compares ``s_axis_tuser[5:2]`` on the pins with
+``dmrs_symbol``, the outlet register that holds the symbol of the last
+DMRS beat taken, so it needs no flip-flop. In the base logic every beat
+taken loaded that register, and a reserved beat carrying the next
+symbol's index then hid the symbol from the compare. The fix therefore
+loads it on DMRS takes alone. DMRS search reads it only while a DMRS beat
+waits in the outlet, when both forms hold the same value. The fix costs 2
 cycles of the west stream at the start of each DMRS symbol and none
-elsewhere. Its gate form is 20 two-input gates.
+elsewhere. Its gate form is 20 two-input gates for the ready rule and 9
+for the symbol register: a hold multiplexer of a NAND2 and an OAI21 in
+front of each bit, whose register keeps its clock gate, and a NAND2 that
+selects the new value on ``dmrs_take`` or reset.
 
 16.2 Mapping and routing
 ------------------------
@@ -995,13 +1002,17 @@ the fix reads by query from register pins and ports: the old next state
 at the ``s_axis_tready`` register's D pin, the west pins behind their
 input buffers, and the outputs of ``buf_busy``, ``occ_open``,
 ``occ_dmrs_seen``, ``dmrs_symbol``, ``west_user_q``, ``west_valid_q`` and
-``west_ready_q``. Where the netlist holds only the inverse of a signal
+``west_ready_q``, and, for the symbol register, its old next state at
+each bit's D pin and the inverses of ``dmrs_take`` and reset at the
+inputs of ``dmrs_valid``'s next-state gate. Where the netlist holds only
+the inverse of a signal
 (the flip-flops have ``QN`` alone), the gate table uses that polarity. The
 fix's gates are mapped onto the spare gates whose distance to their input
 nets and their load is least, with a branch on a flip-flop's net counted
-four times, so that no flip-flop output gains a long branch. Each used
-spare's inputs leave its tie net, and the register's D pin moves to the
-fix's output. No cell is added, removed, moved or resized.
+four times, so that no flip-flop output gains a long branch. The ready
+rule is mapped first and the symbol register's gates on the spares left.
+Each used spare's inputs leave its tie net, and each register's D pin
+moves to the fix's output. No cell is added, removed, moved or resized.
 
 Only the nets whose pins changed are routed again: the new nets, the nets
 that gained or lost a pin and the tie nets of the used clusters. A session
@@ -1027,13 +1038,15 @@ ECO.
 16.4 Result
 -----------
 
-The ECO of run eco-1 uses 20 spare gates of 7 clusters, and 48 nets were
-routed again with 65,661 held. Its netlist is equal to the patched RTL,
+The ECO of run eco-2 uses 29 spare gates of 9 clusters, and 67 nets were
+routed again with 65,651 held. Its netlist is equal to the patched RTL,
 and the frozen check finds no cell added, removed, moved or resized and
 no change to the base outside the ECO's nets. On the flow's timing at
-1 GHz the fix's own paths keep +202.9 ps of setup at SS and +16.4 ps of
-hold at FF, from the west pins, and the block's worst slacks move by at
-most 0.2 ps. The new occasions report at exactly 48,000 cycles at RTL and
-at gate level, where the base reports them 118 to 211 cycles late (run
-defect-1). The sign-off of both grades is that of the base, open on the
-mutants bar alone.
+1 GHz the ready rule's own paths keep +199.4 ps of setup at SS and +16.3
+ps of hold at FF, from the west pins, the symbol register's +114.5 ps of
+setup and +37.1 ps of hold, and the block's worst slacks move by at most
+0.1 ps. The seven new occasions report at exactly 48,000 cycles at RTL
+and at gate level, where the base reports six of them 118 to 211 cycles
+late (runs defect-1 and eco-2). The first form of the ECO (run eco-1)
+loaded ``dmrs_symbol`` from every beat and left the reserved-beat case
+open.

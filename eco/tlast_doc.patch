@@ -58,7 +58,7 @@
  
  .. table:: Early tlast transfers of the base logic
  
-@@ -287,6 +299,49 @@
+@@ -293,6 +305,49 @@
                          is done, and reset empties the slice
     ===================  ======================================================  =============  ============  ==============
  
