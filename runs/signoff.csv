@@ -70,8 +70,8 @@ siaya_cot_eco,exceptions,13
 siaya_cot_eco,hold_slack_ns,0.007402
 siaya_cot_eco,max_delays_ns,12.111
 siaya_cot_eco,period_ns,1.111
-siaya_cot_eco,power_mw,15.4166
-siaya_cot_eco,setup_slack_ns,0.13947
-siaya_cot_eco,synth_cells,57589
+siaya_cot_eco,power_mw,15.4167
+siaya_cot_eco,setup_slack_ns,0.139505
+siaya_cot_eco,synth_cells,57230
 siaya_cot_eco,timed_endpoints,62851
-siaya_cot_eco,wire_length_um,461841
+siaya_cot_eco,wire_length_um,462145
