@@ -74,6 +74,8 @@ macros against the core of 22,882 um2.
              on base-1
    clean-5   f8433f8, clean clone,    whole sign-off   +28.5    0      +7.4     2         0    10,195 um2, 59.4%
              base and ECO
+   eco-2     9804d95, ECO with the    whole sign-off   +139.5   0      +7.4     n/a       0    10,195 um2, 59.4%
+             symbol register          (900 MHz)
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -121,8 +123,12 @@ of f8433f8 rebuilt base-1's and eco-1's layouts byte for byte and signed
 off all four configurations. Its slack and hold are the ECO's at 1 GHz,
 its overflow the rebuilt base's; every figure equals base-1's or eco-1's.
 
-miss-1 (miss-1.rst) shows the ECO's listed miss, the reserved-beat case
-of review row T4, failing the sign-off's bench on the patched RTL.
+miss-1 (miss-1.rst) shows the first ECO's listed miss, the reserved-beat
+case of review row T4, failing the sign-off's bench on the patched RTL.
+eco-2 (eco-2.rst) is the ECO's second form, which closes that case by
+loading the symbol register on DMRS takes alone; it was signed off in
+the 900 MHz grade, so its slack is that grade's, and its record also
+gives the new occasion S failing on the base.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are

@@ -34,3 +34,8 @@ patch that leaves S out (the model's change alone), the bench passed
 and the target failed, as it must. Gate-level simulation of the case
 was not run. The probe of the fix's review measured 48,112 cycles on
 another sequence and configuration, with a shorter seeding.
+
+The ECO's second form (run eco-2, commit 9804d95) closed this case by
+loading ``dmrs_symbol`` on DMRS takes alone. Occasion S joined the ECO's
+own case, where it reports at 48,000 cycles at RTL and at gate level, and
+the target and ``eco/tlast_miss.patch`` were removed.
