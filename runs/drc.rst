@@ -130,3 +130,15 @@ the same rules as on base-1, whose spoiled copy failed too::
 
 The release run clean-5 rebuilt both GDS files record for record, so
 these results hold for it.
+
+On the ECO's second form (run eco-2) ``make eco-drc-unjudged`` judged the
+ECO layout's 24 windows against the 54 that eco-2's sign-off of the 900
+MHz ECO configuration judged, on three jobs beside the release run in 41
+minutes. Every window had the same marker count as on base-1, in the
+same rules, and the spoiled copy failed::
+
+   markers by rule in the unjudged windows: ACTIVE.LUP.1 4, LIG.LISD.S.7 16, LIG.S.4-5 15,
+       M1.S.2 21, M4.S.5 2, M4.W.3 1732, M8.S.6 34, M8.S.8 69, M8.W.2 196, V0.S.1 4,
+       V2.M3.AUX.2 196, V4.M5.AUX.2 1732, V5.M6.AUX.2 498, V6.M7.AUX.2 2341, V7.M8.AUX.2 2059
+   DRC_UNJUDGED PASS: 24 unjudged windows, 0 failing, 54 judged windows as the reference
+   drc-unjudged spoiled: failed as it must, on M3.S.1
