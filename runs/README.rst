@@ -76,6 +76,8 @@ macros against the core of 22,882 um2.
              base and ECO
    eco-2     9804d95, ECO with the    whole sign-off   +139.5   0      +7.4     n/a       0    10,195 um2, 59.4%
              symbol register          (900 MHz)
+   clean-6   998d52c, clean clone,    whole sign-off   +28.5    0      +7.4     2         0    10,195 um2, 59.4%
+             base and eco-2
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -129,6 +131,11 @@ eco-2 (eco-2.rst) is the ECO's second form, which closes that case by
 loading the symbol register on DMRS takes alone; it was signed off in
 the 900 MHz grade, so its slack is that grade's, and its record also
 gives the new occasion S failing on the base.
+
+clean-6 is the release run of release 1.4 with the ECO's second form
+(clean-6.rst): a fresh clone of 998d52c rebuilt base-1's and eco-2's
+layouts byte for byte and signed off all four configurations. Its slack
+and hold are the ECO's at 1 GHz, its overflow the rebuilt base's.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are

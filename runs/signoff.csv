@@ -51,11 +51,11 @@ siaya_cot_1ghz_eco,exceptions,13
 siaya_cot_1ghz_eco,hold_slack_ns,0.007402
 siaya_cot_1ghz_eco,max_delays_ns,11
 siaya_cot_1ghz_eco,period_ns,1
-siaya_cot_1ghz_eco,power_mw,16.9868
-siaya_cot_1ghz_eco,setup_slack_ns,0.02847
-siaya_cot_1ghz_eco,synth_cells,57589
+siaya_cot_1ghz_eco,power_mw,16.9869
+siaya_cot_1ghz_eco,setup_slack_ns,0.028505
+siaya_cot_1ghz_eco,synth_cells,57230
 siaya_cot_1ghz_eco,timed_endpoints,62851
-siaya_cot_1ghz_eco,wire_length_um,461841
+siaya_cot_1ghz_eco,wire_length_um,462145
 siaya_cot_eco,bench_candidates,32
 siaya_cot_eco,bench_cycles,421172
 siaya_cot_eco,bench_decode_max_cycles,2123
