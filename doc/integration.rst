@@ -13,8 +13,9 @@ block is sold in two speed grades from one layout: the same GDS,
 abstract, netlist and parasitics serve ``clk_core`` at 900 MHz (the
 primary grade) and at 1 GHz. Every figure below names the run that gave
 it: clean-4 is the release run of Siaya-COT 1.3, base-1 the base layout of
-release 1.4, eco-1 its ECO, the layout that ships, and clean-5 the
-release run of 1.4. Release 1.1 placed
+release 1.4, eco-2 its ECO, the layout that ships, and clean-6 the
+release run of 1.4 (eco-1 and clean-5 are the ECO's first form and its
+release run). Release 1.1 placed
 every signal pin at a fixed position; the abstract changed once, from
 release 1.0, and the abstracts of releases 1.3 and 1.4 (base and ECO) are
 byte for byte the same and equal to 1.1's pin by pin, which ``make
@@ -22,10 +23,10 @@ handoff-check`` checks. The ports, their budgets and their
 function are as in release 1.1, but for the west handshakes that the ECO
 of release 1.4 changes (section West stream); the pin delays below moved
 by about 7 ps with the block's mean clock arrival. Release 1.4's release
-run (clean-5) rebuilt the base layout and its ECO byte for byte as runs
-base-1 and eco-1 made them, and every sign-off figure that this datasheet
-gives from base-1 or eco-1 came out the same in clean-5; the hand-off
-views of release 1.4 are clean-5's, built from the ECO layout. Each
+run (clean-6) rebuilt the base layout and its ECO byte for byte as runs
+base-1 and eco-2 made them, and every sign-off figure that this datasheet
+gives from base-1 or eco-2 came out the same in clean-6; the hand-off
+views of release 1.4 are clean-6's, built from the ECO layout. Each
 figure below names its run; those of run clean-4 are release 1.3's.
 
 .. table:: Speed grades
@@ -150,30 +151,30 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
 given against the clock edge at ``clk_core`` in the views of the ECO
-layout (run eco-1), for mode func at SS, and in parentheses at FF. They are the same in both grades.
+layout (run clean-6), for mode func at SS, and in parentheses at FF. They are the same in both grades.
 The budgets behind them are 430 ps for the west stream and the DRS report
 and 555 ps for the strobes and the east stream, counted from the mean
 clock arrival at the registers.
 
-.. table:: Pins (run eco-1)
+.. table:: Pins (run clean-6)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 89.964             Clock
    rst_core_n           north  M5     x 90.972             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 753.03 (616.20), min 271.86 (158.78)
+   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 753.72 (616.17), min 271.31 (158.87)
    s_axis_tlast         west   M4     y 39.564             As s_axis_tdata
-   s_axis_tready        west   M4     y 39.756             Output max 158.14 (271.22), min -323.03 (-186.20)
+   s_axis_tready        west   M4     y 39.756             Output max 158.69 (271.13), min -323.72 (-186.17)
    s_axis_tuser[7:0]    west   M4     y 39.948 to 41.292   As s_axis_tdata
    s_axis_tvalid        west   M4     y 41.484             As s_axis_tdata
-   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 878.03 (741.20), min as s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 878.72 (741.17), min as s_axis_tdata
    tim_slot_stb         west   M4     y 42.636             As tim_slot_num
    tim_sym_stb          west   M4     y 42.828             As tim_slot_num
    drs_tdata[31:0]      west   M4     y 43.932 to 49.884   As s_axis_tdata
    drs_tready           west   M4     y 50.076             As s_axis_tready
    drs_tvalid           west   M4     y 50.268             As s_axis_tdata
-   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 283.14 (396.22), min as s_axis_tready
+   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 283.69 (396.13), min as s_axis_tready
    m_axis_tlast         east   M4     y 61.404             As m_axis_tdata
    m_axis_tready        east   M4     y 61.596             As tim_slot_num
    m_axis_tvalid        east   M4     y 61.788             As m_axis_tdata
@@ -188,12 +189,12 @@ are not connected inside the block.
 Clock
 =====
 
-.. table:: Clock at the port registers (run eco-1, mode func, both grades)
+.. table:: Clock at the port registers (run clean-6, mode func, both grades)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          225.6 to    137.2 to
+   Insertion delay, early          225.7 to    137.2 to
                                    284.9 ps    170.5 ps
    Insertion delay, late           266.0 to    159.6 to
                                    334.4 ps    197.9 ps
@@ -269,7 +270,7 @@ Scan
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 4 hold 1,427 flip-flops and chains 5 to 7 hold 1,426
-(runs base-1 and eco-1).
+(runs base-1 and clean-6).
 The flip-flops of each chain follow the block's clock tree depth first,
 so a chain serves a region of the core along the tree, with both ends at
 its scan ports.
@@ -303,7 +304,7 @@ with them.
    M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
    ==================  =====================================================
 
-.. table:: Power and drop by grade (run eco-1, sign-off)
+.. table:: Power and drop by grade (run clean-6, sign-off)
 
    ====================================  ===================  ===================
    Figure                                900 MHz              1 GHz
@@ -326,7 +327,7 @@ every shift cycle.
 The drop budget of block and top together is 2% of 0.7 V (14 mV). The
 block's drop was computed with every M9 strap held at the supply along
 its whole length, and the larger of the two grades' drops is 5.3 mV at
-1 GHz (runs base-1 and eco-1), so the top's grid must reach each strap
+1 GHz (runs base-1 and clean-6), so the top's grid must reach each strap
 with at most 8.7 mV of drop of its own in either grade, since the two
 drops add.
 
@@ -389,7 +390,7 @@ The delays of the pin table are the lines of each SDC, and the reference
 pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
 of every pin from the hand-off views. The six views agreed with the
-final layout's own port timing within 0.69 ps in run clean-4 and 0.76 ps
-in run eco-1, against the 2 ps that ``make handoff-check`` allows. ``make
+final layout's own port timing within 0.69 ps in run clean-4 and 0.75 ps
+in run clean-6, against the 2 ps that ``make handoff-check`` allows. ``make
 eco-handoff``, ``make eco-handoff-check`` and ``make eco-handoff-figures``
 do the same for the ECO layout.
