@@ -186,3 +186,12 @@ export KLAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS_FILES    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The SRAM views have no layout. Their cells stay empty in the GDS, as black boxes.
 export GDS_ALLOW_EMPTY   := fake.*
+
+# -----------------------------------------------------------------------------
+# Derivative
+# -----------------------------------------------------------------------------
+# Siaya-COT L2 runs these stages with the settings of its own file, which come last.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+include flow/config_$(DERIVATIVE).mk
+endif

@@ -128,18 +128,24 @@ foreach inst [macros_of fakeregfile_64x64] {
         lappend path_banks $inst
     }
 }
-if {[llength $channel_bank] != 1 || [llength $path_banks] != 4} {
-    error "Floorplan: expected one channel bank ($::env(CHANNEL_BANK)) and four path banks"
+# At list size 2 the decoder band holds the west column alone, and DECODER_EAST_X is none.
+if {[llength $channel_bank] != 1 || [llength $path_banks] ni {2 4}} {
+    error "Floorplan: expected one channel bank ($::env(CHANNEL_BANK)) and two or four path banks"
+}
+if {([llength $path_banks] == 4) != [string is double -strict $::env(DECODER_EAST_X)]} {
+    error "Floorplan: [llength $path_banks] path banks with DECODER_EAST_X = $::env(DECODER_EAST_X)"
 }
 
 set buffer_column  [macros_of fakeram_256x64]
 set decoder_west   [list [lindex $path_banks 0] [lindex $channel_bank 0] [lindex $path_banks 1]]
-set decoder_east   [lrange $path_banks 2 3]
+set decoder_east   [lrange $path_banks 2 end]
 set east_column    [concat [macros_of fakeram7_256x32] [macros_of fakeram7_128x64]]
 
 place_column $buffer_column [expr {$core_x0 + $::env(BUFFER_COLUMN_X) * $core_width}] west MY
 place_column $decoder_west  [expr {$core_x0 + $::env(DECODER_WEST_X)  * $core_width}] west MY
-place_column $decoder_east  [expr {$core_x0 + $::env(DECODER_EAST_X)  * $core_width}] west R0
+if {[llength $decoder_east]} {
+    place_column $decoder_east [expr {$core_x0 + $::env(DECODER_EAST_X) * $core_width}] west R0
+}
 place_column $east_column   $core_x1 east R0
 
 # -----------------------------------------------------------------------------

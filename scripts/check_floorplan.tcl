@@ -30,6 +30,11 @@ set pin_sides {
     north {clk_core rst_core_n}
 }
 
+# A derivative's outline, macros and pin groups replace the base's
+if {[info exists ::env(FLOORPLAN_TARGETS)] && $::env(FLOORPLAN_TARGETS) ne ""} {
+    source $::env(FLOORPLAN_TARGETS)
+}
+
 read_db $::env(CHECK_DB)
 
 set block    [ord::get_db_block]
