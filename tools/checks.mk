@@ -26,6 +26,7 @@ CELL_MODEL_DIR      := $(PLATFORM_DIR)/verilog/stdcell
 KIT_CELL_MODELS     := $(foreach model,$(wildcard $(CELL_MODEL_DIR)/*_RVT_*.v),-v $(model))
 MACRO_MODELS        := $(sort $(wildcard models/*.v))
 CHECK_RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL_DIR       ?= rtl
 CHECK_LEFS           = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
 # Netlists and database under check, and a SPEF a corner once the design is routed
@@ -85,23 +86,23 @@ RESET_X_SPOILED_SRAM := $(RESET_X_DIR)/spoiled_source/cot_sram_256x64.sv
 
 reset-x-spoiled:
 	mkdir -p $(dir $(RESET_X_SPOILED))
-	sed '/u_gate_decoder (/,/);/ s/(rst | /(/' rtl/siaya_cot.sv > $(RESET_X_SPOILED)
-	! cmp -s rtl/siaya_cot.sv $(RESET_X_SPOILED)
+	sed '/u_gate_decoder (/,/);/ s/(rst | /(/' $(CHECK_RTL_DIR)/siaya_cot.sv > $(RESET_X_SPOILED)
+	! cmp -s $(CHECK_RTL_DIR)/siaya_cot.sv $(RESET_X_SPOILED)
 	! $(CHECK_MAKE) reset-x-spoiled-run
 	grep -q "u_gate_decoder.* not open in reset" $(RESET_X_DIR)/spoiled/sim.log
 	@echo "reset-x spoiled: failed as it must, on the decoder's clock gate"
-	sed 's/\.enable      (unit_enable & ce),/.enable      (1'"'"'bx),/' rtl/cot_sram_256x64.sv > $(RESET_X_SPOILED_SRAM)
-	! cmp -s rtl/cot_sram_256x64.sv $(RESET_X_SPOILED_SRAM)
+	sed 's/\.enable      (unit_enable & ce),/.enable      (1'"'"'bx),/' $(CHECK_RTL_DIR)/cot_sram_256x64.sv > $(RESET_X_SPOILED_SRAM)
+	! cmp -s $(CHECK_RTL_DIR)/cot_sram_256x64.sv $(RESET_X_SPOILED_SRAM)
 	! $(CHECK_MAKE) reset-x-spoiled-sram-run
 	grep -q "SRAM clock gate .*u_buffer_a.u_clock_gate.* unknown in reset" $(RESET_X_DIR)/spoiled_sram/sim.log
 	@echo "reset-x spoiled: failed as it must, on the soft-bit buffers' clock gates"
 
 .PHONY: reset-x-spoiled-run reset-x-spoiled-sram-run
 reset-x-spoiled-run:
-	$(call reset_x_run,spoiled,$(patsubst rtl/siaya_cot.sv,$(RESET_X_SPOILED),$(CHECK_RTL_FILES)))
+	$(call reset_x_run,spoiled,$(patsubst $(CHECK_RTL_DIR)/siaya_cot.sv,$(RESET_X_SPOILED),$(CHECK_RTL_FILES)))
 
 reset-x-spoiled-sram-run:
-	$(call reset_x_run,spoiled_sram,$(patsubst rtl/cot_sram_256x64.sv,$(RESET_X_SPOILED_SRAM),$(CHECK_RTL_FILES)))
+	$(call reset_x_run,spoiled_sram,$(patsubst $(CHECK_RTL_DIR)/cot_sram_256x64.sv,$(RESET_X_SPOILED_SRAM),$(CHECK_RTL_FILES)))
 
 # -----------------------------------------------------------------------------
 # Scan shift
