@@ -85,7 +85,7 @@ reports_INPUTS       = $(PLACED_DB) $(SDC_FUNC) flow/common.tcl flow/report_plac
 reports_SETTINGS     = ROUTING_LAYERS CLOCK_LAYERS WEST_BAND_END DECODER_BAND_END
 reports_VERSION      = $(PNR_VERSION)
 
-check_INPUTS         = $(PLACED_DB) scripts/check_floorplan.tcl scripts/spoil_floorplan.tcl
+check_INPUTS         = $(PLACED_DB) scripts/check_floorplan.tcl scripts/spoil_floorplan.tcl $(FLOORPLAN_TARGETS)
 check_SETTINGS       = SCAN_CHAINS MACRO_HALO TAP_DISTANCE CORE_WIDTH CORE_HEIGHT CORE_MARGIN ROUTING_LAYERS \
                        WEST_BAND_END DECODER_BAND_END
 check_VERSION        = $(PNR_VERSION)
@@ -323,9 +323,10 @@ drc-unjudged:
 	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
 
 # Each speed grade has a sign-off configuration of its own, the primary one first, and
-# so has the ECO of each grade. Each run gets a folder of its own.
+# so has the ECO of each grade. Siaya-COT L2 has one grade. Each run gets a folder of its
+# own.
 GRADES          := $(DESIGN_TOP) $(DESIGN_TOP)_1ghz
-CONFIGS         := $(GRADES) $(addsuffix _eco,$(GRADES))
+CONFIGS         := $(GRADES) $(addsuffix _eco,$(GRADES)) $(DESIGN_TOP)_l2
 SIGNOFF_CONFIGS ?= $(CONFIGS)
 grade_suffix     = $(patsubst $(DESIGN_TOP)%,%,$(1))
 
@@ -342,12 +343,20 @@ signoff-timing: $(FINAL_GDS)
 	    --only slack,electrical --out $(SIGNOFF_OUT)/timing$(call grade_suffix,$(grade)) &&) true
 
 # The whole sign-off of each configuration, one after the other, writes its figures to
-# runs/signoff.csv, against which the next one's check 'record' compares. The base comes
-# first, then the ECO on it.
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST) eco
+# runs/signoff.csv, against which the next one's check 'record' compares. All three
+# layouts are rebuilt first, and release 1.4's must equal its release run's. The own
+# checks follow for each layout signed off.
+OWN_CHECKS_$(DESIGN_TOP)          := checks
+OWN_CHECKS_$(DESIGN_TOP)_1ghz     := checks
+OWN_CHECKS_$(DESIGN_TOP)_eco      := eco-checks
+OWN_CHECKS_$(DESIGN_TOP)_1ghz_eco := eco-checks
+OWN_CHECKS_$(DESIGN_TOP)_l2       := l2-checks
+
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST) eco l2
+	$(MAKE) rebuild-check
 	status=0; $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_TOOL) run signoff/$(config).toml -j $(THREADS) \
 	    --record --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(config)) || status=1;) exit $$status
-	$(MAKE) checks eco-checks
+	$(MAKE) $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(OWN_CHECKS_$(config))))
 
 # Setup at SS and hold at FF by path class, on the sign-off's own database and
 # parasitics of each grade's whole run.
@@ -418,13 +427,15 @@ ci-model:
 
 # The 1 GHz grade runs the same RTL and testbench, with the period of its own design
 # description. The ECO of each grade runs its patched copy.
-ci-function: eco-src
+ci-function: eco-src l2-src
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_1ghz.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff/ci_1ghz
 	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade)_eco.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff/ci$(call grade_suffix,$(grade))_eco &&) true
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_l2.toml -j $(CI_THREADS) \
+	    --only lock,design,bench --out build/signoff/ci_l2
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -435,3 +446,28 @@ include flow/handoff.mk
 # Functional ECO
 # -----------------------------------------------------------------------------
 include eco/eco.mk
+
+# -----------------------------------------------------------------------------
+# Siaya-COT L2
+# -----------------------------------------------------------------------------
+include l2/l2.mk
+
+# -----------------------------------------------------------------------------
+# Release 1.4 rebuilt
+# -----------------------------------------------------------------------------
+# Both synthesized netlists, the base's DEF and the ECO's DEF and netlist must equal
+# those of release 1.4's release run byte for byte, and both GDS files once the dates in
+# their headers are cleared. The spoiled copy, with one byte changed in the base's GDS
+# and one in the ECO's DEF, must fail on both.
+REBUILD_DIGESTS := runs/release-1.4.sha256
+
+.PHONY: rebuild-check
+rebuild-check: $(FINAL_GDS) $(SYNTH_NETLIST) $(ECO_GDS) $(ECO_NETLIST)
+	python3 scripts/release_digests.py --build build --check $(REBUILD_DIGESTS)
+	rm -rf build/rebuild_spoiled
+	python3 scripts/release_digests.py --build build --spoil build/rebuild_spoiled
+	! python3 scripts/release_digests.py --build build/rebuild_spoiled --check $(REBUILD_DIGESTS) \
+	    > build/rebuild_spoiled.log
+	grep -q "^FAIL base GDS" build/rebuild_spoiled.log
+	grep -q "^FAIL ECO DEF" build/rebuild_spoiled.log
+	@echo "rebuild-check spoiled: failed as it must, on the base's GDS and the ECO's DEF"

@@ -1,0 +1,70 @@
+# =============================================================================
+# l2.mk : Siaya-COT L2, the derivative at list size 2
+# =============================================================================
+# The derivative is a new tape-out of the block at LIST_SIZE = 2, with seven SRAMs and an
+# outline of its own. Its sources are the locked tree with the ECO's patches, which every
+# new tape-out carries in its logic, and the derivative's own patches: the list size at
+# the top and the case generator's list-size parameter. make builds them into a copy under
+# build/l2/src; no RTL file is copied by hand. The layout runs the flow of the base, with
+# the settings of flow/config_l2.mk, in a folder of its own.
+
+L2_DIR         := build/l2
+L2_SRC         := $(L2_DIR)/src
+L2_FLOW_DIR    := $(L2_DIR)/flow
+L2_PATCHES     := $(ECO_PATCHES) l2/list_size.patch l2/cases.patch
+L2_RTL_FILES   := $(addprefix $(L2_SRC)/,$(RTL_FILES))
+L2_NETLIST     := $(L2_FLOW_DIR)/synth/$(DESIGN_TOP).v
+L2_MAKE         = $(MAKE) --no-print-directory FLOW_DIR=$(L2_FLOW_DIR) RTL_FILES="$(L2_RTL_FILES)" DERIVATIVE=l2
+
+.PHONY: l2-src l2-synth l2 l2-place l2-gds
+l2-src:   $(L2_SRC)/applied
+l2-synth: $(L2_SRC)/applied
+	$(L2_MAKE) synth
+l2-place: $(L2_SRC)/applied
+	$(L2_MAKE) place reports image check equivalence
+l2:       $(L2_SRC)/applied
+	$(L2_MAKE) place reports image check equivalence gds images
+
+l2_src_INPUTS   = $(L2_PATCHES) scripts/l2_cases.py $(shell git ls-files $(ECO_TREE))
+l2_src_SETTINGS = ECO_TREE ECO_CASE
+l2_src_VERSION  = python3 --version
+
+# -----------------------------------------------------------------------------
+# Patched copy and its cases
+# -----------------------------------------------------------------------------
+# The close_occasions stimulus is the ECO's, so the ECO's copy is made first; the cases
+# script checks each stimulus against the one it came from.
+$(L2_SRC)/applied: $(FLOW_DIR)/l2_src.sig $(ECO_SRC)/applied
+	@rm -rf $(L2_SRC) && mkdir -p $(L2_SRC)
+	@cp -r --parents $(shell git ls-files $(ECO_TREE)) $(L2_SRC)/ && echo "l2: copy of $(ECO_TREE) in $(L2_SRC)"
+	for patch in $(L2_PATCHES); do patch -d $(L2_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	python3 scripts/l2_cases.py --tree $(L2_SRC) --locked tests/cases --eco $(ECO_SRC)/tests/cases
+	@touch $@
+
+# -----------------------------------------------------------------------------
+# Own checks of the derivative's layout
+# -----------------------------------------------------------------------------
+# The base's own checks and their spoiled copies, on the derivative's RTL, netlists,
+# database and extraction, in the one grade that it has.
+L2_FINAL_DIR    := $(L2_FLOW_DIR)/final
+L2_CORE_OUTLINE  = $(shell $(L2_MAKE) -s l2-core-outline)
+L2_CHECK_VARS    = LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+                   CHECKS_DIR=$(L2_DIR)/checks \
+                   CHECK_MODES="func shift" \
+                   CHECK_OUTLINE="$(L2_CORE_OUTLINE)" \
+                   CHECK_RTL_DIR=$(L2_SRC)/rtl \
+                   CHECK_RTL_FILES="$(L2_RTL_FILES)" \
+                   CHECK_SYNTH_NETLIST=$(L2_NETLIST) \
+                   CHECK_SCAN_NETLIST=$(L2_FINAL_DIR)/$(DESIGN_TOP).v \
+                   CHECK_DB=$(L2_FINAL_DIR)/$(DESIGN_TOP).odb \
+                   CHECK_SPEF_slow=$(L2_FINAL_DIR)/$(DESIGN_TOP).slow.spef \
+                   CHECK_SPEF_typical=$(L2_FINAL_DIR)/$(DESIGN_TOP).typical.spef \
+                   CHECK_SPEF_fast=$(L2_FINAL_DIR)/$(DESIGN_TOP).fast.spef
+
+.PHONY: l2-checks l2-core-outline
+l2-core-outline:
+	@echo $(CORE_OUTLINE)
+
+l2-checks: l2
+	$(MAKE) -f tools/checks.mk $(L2_CHECK_VARS) checks checks-spoiled
+include l2/spoil.mk
