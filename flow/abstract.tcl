@@ -9,6 +9,13 @@ read_db $::env(FINAL_DB)
 
 set block [ord::get_db_block]
 set top   [$block getName]
+
+# A derivative's macro takes its own cell name, while the database keeps the top module's
+set cell  $top
+if {[info exists ::env(ABSTRACT_CELL)] && $::env(ABSTRACT_CELL) ne ""} {
+    set cell $::env(ABSTRACT_CELL)
+}
+
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
 set width [expr {[$die dx] / $dbu}]
@@ -51,9 +58,9 @@ puts $stream "UNITS"
 puts $stream "  DATABASE MICRONS [expr {int($dbu)}] ;"
 puts $stream "END UNITS"
 puts $stream ""
-puts $stream "MACRO $top"
+puts $stream "MACRO $cell"
 puts $stream "  CLASS BLOCK ;"
-puts $stream "  FOREIGN $top 0 0 ;"
+puts $stream "  FOREIGN $cell 0 0 ;"
 puts $stream "  ORIGIN 0 0 ;"
 puts $stream "  SIZE [microns [$die dx]] BY [microns [$die dy]] ;"
 puts $stream "  SYMMETRY X Y ;"
@@ -126,9 +133,9 @@ foreach layer $obstructed {
     puts $stream "      [rect $die]"
 }
 puts $stream "  END"
-puts $stream "END $top"
+puts $stream "END $cell"
 puts $stream ""
 puts $stream "END LIBRARY"
 close $stream
 
-puts "Abstract: $top $width x $height um, $signals signal pins, obstructed [lindex $obstructed 0] to [lindex $obstructed end]"
+puts "Abstract: $cell $width x $height um, $signals signal pins, obstructed [lindex $obstructed 0] to [lindex $obstructed end]"

@@ -32,4 +32,10 @@ export FLOORPLAN_TARGETS := scripts/floorplan_l2.tcl
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
+# The views name the cell siaya_cot_l2 and carry the one grade. The abstract is compared
+# with the derivative's own table, written from its LEF by scripts/abstract_table.py.
 DIE_SIZE                 := 160.272 115.56
+HANDOFF_CELL             := siaya_cot_l2
+HANDOFF_MODES            := func shift
+HANDOFF_RTL_TOP          := build/l2/src/rtl/siaya_cot.sv
+ABSTRACT_REFERENCE       := flow/abstract_l2.tsv

@@ -67,4 +67,9 @@ l2-core-outline:
 
 l2-checks: l2
 	$(MAKE) -f tools/checks.mk $(L2_CHECK_VARS) checks checks-spoiled
+
+# -----------------------------------------------------------------------------
+# Spoiled survivor selection and hand-off views
+# -----------------------------------------------------------------------------
 include l2/spoil.mk
+include l2/handoff.mk

@@ -1,8 +1,9 @@
 # =============================================================================
 # check_views.tcl : hand-off views against the RTL ports and the layout
 # =============================================================================
-# Run by the timer (steps liberty and model), the placer (liberty and lef) and the router
-# (layout, on the final database).
+# Run by the timer (steps liberty, model and names), the placer (liberty and lef) and the
+# router (layout, on the final database). DESIGN_TOP names the RTL top and the layout,
+# CHECK_CELL the cell that every view must carry.
 
 set ::failures 0
 set ::passes   0
@@ -99,11 +100,13 @@ proc read_view {path} {
 
 proc check_liberty {} {
     set ports [rtl_ports]
-    set top   $::env(DESIGN_TOP)
+    set top   $::env(CHECK_CELL)
     foreach path [required_env CHECK_LIBERTY] {
         set name [read_view $path]
         set cell [get_lib_cells -quiet $name/$top]
-        verdict [expr {[llength $cell] == 1}] "[file tail $path]: cell $top in library $name"
+        set all  [lmap found [get_lib_cells -quiet $name/*] { get_name $found }]
+        verdict [expr {[llength $cell] == 1 && [llength $all] == 1 && [string match ${top}_* $name]}] \
+            "[file tail $path]: cell $top in library $name, named after it, found cells: $all"
         if {![llength $cell]} {
             continue
         }
@@ -163,13 +166,13 @@ proc database_units {value dbu} {
     return $units
 }
 
-# The reference abstract (CHECK_LEF_REFERENCE) as a dict: size {width height}, and for each
-# pin its {direction use} in pins and its {layer x0 y0 x1 y1} list in shapes, in database units.
+# A reference abstract as a dict: macro name, size {width height}, and for each pin its
+# {direction use} in pins and its {layer x0 y0 x1 y1} list in shapes, in database units.
 proc read_reference {path dbu} {
     set stream [open [required_file $path] r]
     set lines [split [read $stream] "\n"]
     close $stream
-    set reference [dict create size {} pins {}]
+    set reference [dict create macro {} size {} pins {}]
     set shapes {}
     set number 0
     foreach line $lines {
@@ -184,6 +187,7 @@ proc read_reference {path dbu} {
                 if {"" in $units || [dict get $reference size] ne ""} {
                     fail_run "line $number of $path: $line"
                 }
+                dict set reference macro [lindex $fields 1]
                 dict set reference size $units
             }
             pin/4 {
@@ -231,21 +235,105 @@ proc lost_shapes {from to dbu} {
     return $lost
 }
 
+# Signal pins on each edge, in order along it (south to north, west to east), from a
+# dict of {direction use shapes} by pin name.
+proc edge_order {pins width height} {
+    set along {}
+    dict for {pin kind} $pins {
+        lassign $kind direction use shapes
+        if {[string toupper $use] ne "SIGNAL" || ![llength $shapes]} {
+            continue
+        }
+        lassign [lindex $shapes 0] layer x0 y0 x1 y1
+        if {$x0 == 0} {
+            dict lappend along west [list $y0 $pin]
+        } elseif {$x1 == $width} {
+            dict lappend along east [list $y0 $pin]
+        } elseif {$y0 == 0} {
+            dict lappend along south [list $x0 $pin]
+        } elseif {$y1 == $height} {
+            dict lappend along north [list $x0 $pin]
+        }
+    }
+    set order {}
+    dict for {edge places} $along {
+        dict set order $edge [lmap place [lsort -integer -index 0 $places] { lindex $place 1 }]
+    }
+    return $order
+}
+
+# Pins of the abstract in the order of the plan (CHECK_PIN_PLAN, the table of release
+# 1.1), each edge judged on the pins that both have. A pin missing or on another edge is
+# reported by the checks above.
+proc check_pin_order {found width height dbu} {
+    set path [required_env CHECK_PIN_PLAN]
+    set plan [read_reference $path $dbu]
+    set planned {}
+    dict for {pin kind} [dict get $plan pins] {
+        set shapes {}
+        if {[dict exists $plan shapes $pin]} {
+            set shapes [dict get $plan shapes $pin]
+        }
+        dict set planned $pin [list {*}$kind $shapes]
+    }
+    lassign [dict get $plan size] plan_width plan_height
+    set expected [edge_order $planned $plan_width $plan_height]
+    set actual   [edge_order $found $width $height]
+    set differing {}
+    set compared 0
+    foreach edge {west east south north} {
+        set want {}
+        set have {}
+        if {[dict exists $expected $edge]} {
+            set want [dict get $expected $edge]
+        }
+        if {[dict exists $actual $edge]} {
+            set have [dict get $actual $edge]
+        }
+        set common_want {}
+        foreach pin $want {
+            if {$pin in $have} {
+                lappend common_want $pin
+            }
+        }
+        set common_have {}
+        foreach pin $have {
+            if {$pin in $want} {
+                lappend common_have $pin
+            }
+        }
+        incr compared [llength $common_have]
+        for {set index 0} {$index < [llength $common_have]} {incr index} {
+            if {[lindex $common_have $index] ne [lindex $common_want $index]} {
+                lappend differing "$edge at $index: [lindex $common_have $index] where the plan has\
+                                   [lindex $common_want $index]"
+                break
+            }
+        }
+    }
+    verdict [expr {$compared > 0 && ![llength $differing]}] \
+        "LEF: pin order along each edge as in [file tail $path] ($compared pins), differing: [join $differing {; }]"
+}
+
 proc check_lef {} {
     set ports [rtl_ports]
-    set top   $::env(DESIGN_TOP)
+    set top   $::env(CHECK_CELL)
     set path  [required_file [required_env CHECK_LEF]]
     read_lef [required_file [required_env TECH_LEF]]
     read_lef $path
     set master ""
+    set macros {}
     foreach lib [[ord::get_db] getLibs] {
-        set found [$lib findMaster $top]
-        if {$found ne "NULL"} {
-            set master $found
+        foreach found [$lib getMasters] {
+            lappend macros [$found getName]
+            if {[$found getName] eq $top} {
+                set master $found
+            }
         }
     }
+    verdict [expr {$master ne "" && [llength $macros] == 1}] "LEF: one macro, $top, found: $macros"
     if {$master eq ""} {
-        fail_run "no macro $top in $path"
+        finish "LEF abstract"
     }
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
@@ -363,6 +451,7 @@ proc check_lef {} {
     set reference_path [required_env CHECK_LEF_REFERENCE]
     set reference [read_reference $reference_path $dbu]
     set name [file tail $reference_path]
+    verdict [expr {[dict get $reference macro] eq $top}] "LEF: $name is the table of $top, found [dict get $reference macro]"
     lassign [dict get $reference size] reference_width reference_height
     verdict [expr {[$master getWidth] == $reference_width && [$master getHeight] == $reference_height}] \
         [format "LEF: size as in %s, %.3f x %.3f um against %.3f x %.3f um" $name \
@@ -417,6 +506,8 @@ proc check_lef {} {
     verdict [expr {![llength $changed]}] "LEF: direction and use as in $name, changed: [join $changed {, }]"
     verdict [expr {![llength $moved]}] \
         "LEF: every pin shape as in $name ($compared compared), moved or resized: [join [lrange $moved 0 9] {; }]"
+
+    check_pin_order $found [$master getWidth] [$master getHeight] $dbu
     finish "LEF abstract"
 }
 
@@ -496,7 +587,7 @@ proc check_layout {} {
 
 # One instance of the model between ports of the same names, as the top will see it.
 proc write_wrapper {ports path} {
-    set top $::env(DESIGN_TOP)
+    set top $::env(CHECK_CELL)
     set stream [open $path w]
     set names {}
     foreach port $ports {
@@ -521,7 +612,7 @@ proc write_wrapper {ports path} {
 
 proc check_model {} {
     set ports [rtl_ports]
-    set top   $::env(DESIGN_TOP)
+    set top   $::env(CHECK_CELL)
     set out   [required_env CHECK_OUT]
     set view  [required_file [required_env CHECK_LIBERTY]]
     set library [read_view $view]
@@ -617,13 +708,108 @@ proc compare_slacks {layout_path model_path} {
 }
 
 # -----------------------------------------------------------------------------
+# Cell name in the netlist, GDS and SPEF
+# -----------------------------------------------------------------------------
+# Names of the structures that a GDS file defines and of those that it references, as
+# {defined referenced}. The records are walked one by one, since a name can hide in
+# coordinate data.
+proc gds_structures {path} {
+    set stream [open [required_file $path] rb]
+    set data [read $stream]
+    close $stream
+    set size [string length $data]
+    set position 0
+    set defined {}
+    set referenced {}
+    set ended 0
+    while {$position + 4 <= $size} {
+        binary scan $data @${position}SuSu length kind
+        if {$length < 4 || $position + $length > $size} {
+            fail_run "$path: bad GDS record at byte $position"
+        }
+        set type [expr {$kind >> 8}]
+        if {$type == 0x06 || $type == 0x12} {
+            set name [string trimright [string range $data [expr {$position + 4}] [expr {$position + $length - 1}]] "\0"]
+            if {$type == 0x06} {
+                lappend defined $name
+            } else {
+                dict set referenced $name 1
+            }
+        } elseif {$type == 0x04} {
+            set ended 1
+            break
+        }
+        incr position $length
+    }
+    if {!$ended || ![llength $defined]} {
+        fail_run "$path: no complete GDS library"
+    }
+    return [list $defined [dict keys $referenced]]
+}
+
+proc check_names {} {
+    set cell $::env(CHECK_CELL)
+    set top  $::env(DESIGN_TOP)
+
+    # Netlist
+    set path [required_file [required_env CHECK_NETLIST]]
+    set stream [open $path r]
+    set modules [regexp -all -inline -line {^\s*module\s+([^\s(;#]+)} [read $stream]]
+    close $stream
+    set modules [lmap {line name} $modules { set name }]
+    verdict [expr {$modules eq [list $cell]}] "[file tail $path]: one module, $cell, found: $modules"
+    foreach lib [required_env CHECK_CELL_LIBERTY] {
+        read_liberty [required_file $lib]
+    }
+    read_verilog $path
+    set instances 0
+    set problem ""
+    if {[catch {link_design $cell} message]} {
+        set problem ", $message"
+    } else {
+        set instances [llength [get_cells -quiet *]]
+    }
+    verdict [expr {$problem eq "" && $instances > 0}] "[file tail $path]: linked as $cell, $instances instances$problem"
+
+    # GDS
+    set path [required_env CHECK_GDS]
+    lassign [gds_structures $path] defined referenced
+    set tops {}
+    foreach name $defined {
+        if {$name ni $referenced} {
+            lappend tops $name
+        }
+    }
+    verdict [expr {$tops eq [list $cell]}] "[file tail $path]: one top cell, $cell, found: $tops"
+    if {$cell ne $top} {
+        verdict [expr {$top ni $defined}] "[file tail $path]: no cell of the layout's name $top"
+    }
+
+    # SPEF
+    foreach path [required_env CHECK_SPEF] {
+        set stream [open [required_file $path] r]
+        set design ""
+        for {set line 0} {$line < 100 && [gets $stream text] >= 0} {incr line} {
+            if {[regexp {^\*DESIGN\s+"([^"]*)"} $text -> design]} {
+                break
+            }
+        }
+        close $stream
+        verdict [expr {$design eq $cell}] "[file tail $path]: design $cell, found: $design"
+    }
+    finish "names of $cell"
+}
+
+# -----------------------------------------------------------------------------
 # Step
 # -----------------------------------------------------------------------------
 set ::env(DESIGN_TOP) [required_env DESIGN_TOP]
+set ::env(CHECK_CELL) [required_env CHECK_CELL]
 switch -- [required_env CHECK_STEP] {
     liberty { check_liberty }
     lef     { check_lef }
     layout  { check_layout }
     model   { check_model }
+    names   { check_names }
     default { fail_run "unknown step $::env(CHECK_STEP)" }
 }

@@ -22,14 +22,22 @@ def spoil_lef(text):
 
     # One M4 track (48 nm) north keeps s_axis_tlast on the west edge, its layer and a free
     # track, so only the comparison with the release abstract can catch it.
-    return move_pin(text, "s_axis_tlast", 0.0, 0.048)
+    text = move_pin(text, "s_axis_tlast", 0.0, 0.048)
+
+    # Two neighbours that trade places keep every pin on its edge and layer, but not the order.
+    return swap_pins(text, "drs_tdata[0]", "drs_tdata[1]")
 
 
-def move_pin(text, name, dx, dy):
+def find_pin(text, name):
     pin = re.compile(rf"^  PIN {re.escape(name)}\n.*?^  END {re.escape(name)}\n", re.M | re.S)
     match = pin.search(text)
     if not match:
         sys.exit(f"no pin {name} in the LEF")
+    return match
+
+
+def move_pin(text, name, dx, dy):
+    match = find_pin(text, name)
     rect = re.compile(r"RECT (\S+) (\S+) (\S+) (\S+) ;")
     moved, count = rect.subn(
         lambda box: "RECT " + " ".join(f"{float(value) + step:.3f}"
@@ -38,6 +46,36 @@ def move_pin(text, name, dx, dy):
     if not count:
         sys.exit(f"pin {name} has no RECT")
     return text[:match.start()] + moved + text[match.end():]
+
+
+def swap_pins(text, first, second):
+    port = re.compile(r"^    PORT\n.*?^    END\n", re.M | re.S)
+    ports = []
+    for name in (first, second):
+        match = find_pin(text, name)
+        found = port.search(match[0])
+        if not found:
+            sys.exit(f"pin {name} has no PORT")
+        ports.append((match.start() + found.start(), match.start() + found.end(), found[0]))
+    (start_a, end_a, port_a), (start_b, end_b, port_b) = sorted(ports)
+    return text[:start_a] + port_b + text[end_a:start_b] + port_a + text[end_b:]
+
+
+# The macro or Liberty cell, and the library named after it, under another name
+def rename_lef(text, cell, other):
+    pattern = re.compile(rf"^(MACRO|  FOREIGN|END) {re.escape(cell)}(?= |$)", re.M)
+    text, count = pattern.subn(lambda match: f"{match[1]} {other}", text)
+    if count != 3:
+        sys.exit(f"{count} MACRO, FOREIGN and END lines of {cell} in the LEF, expected 3")
+    return text
+
+
+def rename_liberty(text, cell, other):
+    text, libraries = re.subn(rf"^library \({re.escape(cell)}_", f"library ({other}_", text, count=1, flags=re.M)
+    text, cells = re.subn(rf'^(\s*cell \(\s*"?){re.escape(cell)}(?="?\s*\))', rf"\g<1>{other}", text, flags=re.M)
+    if libraries != 1 or cells != 1:
+        sys.exit(f"{libraries} libraries and {cells} cells named after {cell} in the Liberty view, expected one of each")
+    return text
 
 
 def pin_group(text, name):
@@ -81,6 +119,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, type=pathlib.Path)
     parser.add_argument("--liberty", required=True, type=pathlib.Path)
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--wrong-cell", required=True)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -90,7 +130,11 @@ def main():
     liberty = args.liberty.read_text()
     (args.out / "missing_port.lib").write_text(drop_pin(liberty, "s_axis_tvalid"))
     (args.out / "late_setup.lib").write_text(late_setup(liberty, "s_axis_tvalid", 25.0))
-    print(f"spoiled: {args.lef.name} (SIZE, m_axis_tvalid, s_axis_tlast), missing_port.lib, late_setup.lib in {args.out}")
+
+    (args.out / "wrong_cell.lef").write_text(rename_lef(args.lef.read_text(), args.cell, args.wrong_cell))
+    (args.out / "wrong_cell.lib").write_text(rename_liberty(liberty, args.cell, args.wrong_cell))
+    print(f"spoiled: {args.lef.name} (SIZE, m_axis_tvalid, s_axis_tlast, drs_tdata[0] and [1]), "
+          f"missing_port.lib, late_setup.lib, wrong_cell.lef and .lib as {args.wrong_cell} in {args.out}")
 
 
 if __name__ == "__main__":
