@@ -69,6 +69,21 @@ l2-checks: l2
 	$(MAKE) -f tools/checks.mk $(L2_CHECK_VARS) checks checks-spoiled
 
 # -----------------------------------------------------------------------------
+# DRC of the windows that the sign-off did not judge
+# -----------------------------------------------------------------------------
+# The derivative's die has not had the seeds that mapped the base's windows, so the
+# stand-in runs on every window that its whole sign-off left, against those it judged.
+L2_DRC_JUDGED   ?= $(SIGNOFF_OUT)/full_l2/drc
+
+.PHONY: l2-drc-unjudged
+l2-drc-unjudged:
+	windows="$$($(GDS_TOOL) scripts/drc_windows.py l2=$(L2_DRC_JUDGED) | sed -n 's/^not judged: //p')"; \
+	    test -n "$$windows" || { echo "l2-drc-unjudged: no windows from $(L2_DRC_JUDGED)"; exit 1; }; \
+	    $(MAKE) --no-print-directory drc-unjudged DRC_UNJUDGED_GDS=$(L2_FINAL_DIR)/$(DESIGN_TOP).gds \
+	        DRC_UNJUDGED_JUDGED=$(L2_DRC_JUDGED) DRC_UNJUDGED_DIR=$(L2_DIR)/drc_unjudged \
+	        DRC_UNJUDGED_WINDOWS="$$windows"
+
+# -----------------------------------------------------------------------------
 # Spoiled survivor selection and hand-off views
 # -----------------------------------------------------------------------------
 include l2/spoil.mk
