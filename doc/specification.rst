@@ -1050,3 +1050,144 @@ and at gate level, where the base reports six of them 118 to 211 cycles
 late (runs defect-1 and eco-2). The first form of the ECO (run eco-1)
 loaded ``dmrs_symbol`` from every beat and left the reserved-beat case
 open.
+
+17 Siaya-COT L2
+===============
+
+Siaya-COT L2 is the block at ``LIST_SIZE`` = 2, for the modem's lower tier.
+Its ports, clock, modes, port budgets, workload and report time of exactly
+48,000 cycles are those of the base, and its decoded bits and maps match
+the reference model at L = 2. A list of two paths decodes some codewords
+of low SNR that one path fails, but fewer than four paths do, so only the
+block error rate differs at the ports. It is a new tape-out, so its logic
+carries the fix that release 1.4 makes in metal (section 16). It has one
+grade, 900 MHz. Release 1.4's layouts are built by the same flow and stay
+byte for byte as in their release run.
+
+17.1 Sources
+------------
+
+The RTL and the testbench stay release 1.3's. The build makes a copy of
+the tree, applies the ECO's patches of the RTL, the model, the cases and
+this document, sets ``LIST_SIZE`` to 2 at the top by a patch of its own,
+and gives the case generator a list-size parameter. Eleven of the twelve
+bench cases keep the stimulus of the case that they come from (the ECO's
+``close_occasions``, with occasions K to S, and the locked stimulus of the
+others). A script copies each stimulus, checks it byte for byte against
+its source and writes the expected records again with the patched model
+at L = 2. ``list_clones`` is drawn afresh at L = 2, since the locked draw
+was chosen for four paths: codewords that fail with one path and pass
+with two, two codewords whose outcome rests on the order of children of
+equal metric, and decoder slips in path slots 0 and 1. A copy whose
+survivor selection keeps only the best child must fail ``list_clones``
+(``make l2-list-spoiled``).
+
+17.2 Memories and size
+----------------------
+
+The block keeps seven of the nine SRAMs, since the path LLR banks follow
+the list size.
+
+.. table:: Memories of Siaya-COT L2
+
+   ======================  =================  =====  ==================
+   Memory                  Macro              Count  Macro figure (mW)
+   ======================  =================  =====  ==================
+   Soft-bit buffer A, B    fakeram_256x64     2      1.5 each
+   Channel-LLR bank        fakeregfile_64x64  1      1.0
+   Path LLR banks 0 and 1  fakeregfile_64x64  2      1.0 each
+   Occupancy map           fakeram7_256x32    1      1.5
+   SFC table               fakeram7_128x64    1      1.0
+   ======================  =================  =====  ==================
+
+Synthesis of the derivative's RTL gives 40,473 cells, as planned (about
+40,000, with 8,500 cells a path), against a ceiling of 80,000. The decoder
+takes 21,641 of them, against 38,432 at L = 4. The cell area is 8,751 um2
+with the macros at synthesis.
+
+17.3 Outline and bands
+----------------------
+
+The outline was derived once, by the rule of section 10, from the
+netlist frozen with the derivative's RTL (commit fee45a1). Its standard
+cells take 6,683 um2 with every flip-flop counted as its scan twin, and
+the seven macros take 2,819 um2. At 53% they need 17,929 um2. A height of
+whole rows at 1.4:1 (113.4 um, 420 rows) and a width of whole sites that
+gives at least that area (158.112 um, 2,928 sites) make a core of
+17,930 um2.
+
+.. table:: Outline of Siaya-COT L2
+
+   ============  ======================  ==============================================
+   Item          Value                   Derivation
+   ============  ======================  ==============================================
+   Core          158.112 x 113.4 um      2,928 sites of 0.054 um, 420 rows of 0.27 um
+   Die           160.272 x 115.56 um     Core plus 1.08 um on each side, 18,521 um2
+   ============  ======================  ==============================================
+
+The three bands keep their order along the data flow. Their edges were
+derived again by cell area at the new height: the west band keeps all its
+logic and both soft-bit buffers, so it widens, and the decoder band loses
+the two path banks of the east column. The west and east bands were sized
+to the cell density that they have in the base (49.4% and 34.3% of the
+area left by the macros and their halos), and the decoder band takes the
+rest. The soft-bit buffers and the decoder column keep their offsets
+within their bands.
+
+.. table:: Bands of Siaya-COT L2
+
+   ========  ===============  ==========  ==================================================
+   Band      x (um)           Density     Contents
+   ========  ===============  ==========  ==================================================
+   West      0 to 64.8        49.6%       Ingress, DMRS search, timebase, configuration,
+                                          soft-bit buffers A and B at x = 24.8 um with
+                                          pins east, rate recovery
+   Decoder   64.8 to 124.3    53.0%       Path bank 0, channel bank and path bank 1 in one
+                                          column at x = 68.1 um with pins east, decoder
+   East      124.3 to 158.1   46.2%       Map engine, occupancy map and SFC table against
+                                          the east edge with pins west, egress
+   ========  ===============  ==========  ==================================================
+
+The densities are those of the placement (cells, taps and spare cells
+over the band's area outside the macros and halos). The pin groups keep
+their edges, order, layer and pitch. Each group's first pin was moved to
+the base's position scaled by the height ratio (0.886) and rounded down to
+the M4 track grid, and the west groups then abut as in the base.
+
+.. table:: Signal pin groups of Siaya-COT L2
+
+   ==========  =====  =====  ==================  ==================
+   Group       Edge   Pins   Pins y (um)         Registers median y
+   ==========  =====  =====  ==================  ==================
+   s_axis_*    west   75     24.156 to 38.364    28.5
+   tim_*       west   7      38.556 to 39.708    45.0
+   drs_*       west   34     40.812 to 47.148    49.5
+   m_axis_*    east   67     43.500 to 56.172    48.2
+   ==========  =====  =====  ==================  ==================
+
+The registers' medians come from ``scripts/pin_spans.tcl`` on the
+derivative's placement with the planned pins. As in the base, the strobe
+and DRS flip-flops sit beside the timebase and map engine, well east of
+their pins.
+
+17.4 Targets
+------------
+
+Every target of the base's primary grade holds at 900 MHz: setup at SS
+with 5% OCV, the 35% macro derate and 33 ps of uncertainty, hold at FF
+and SS with 8 ps, the leaf loop as path group ``leaf_loop``, mode shift at
+100 MHz with ``scan_en`` timed, the port budgets, SLVT at most 32%, static
+drop at most 2% per rail, signals on M2 to M7, eight scan chains, at most
+1,000 hold cells and spare clusters as in section 15. The derivative's
+own targets are power at the workload of at most 12.80 mW (its 8.50 mW
+of macro figures plus 4.30 mW), at most 80,000 synthesized cells and the
+frozen die area of 18,521 um2.
+
+17.5 Flow
+---------
+
+The layout runs the base's flow and stages with the settings of the
+derivative, which replace the outline, the band edges, the macro columns
+and the pin groups. Placement and repair work to the 1 GHz constraints
+as for the base, which leaves the 900 MHz grade about 111 ps of margin on
+every path that the repairs reach.

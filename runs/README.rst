@@ -78,6 +78,7 @@ macros against the core of 22,882 um2.
              symbol register          (900 MHz)
    clean-6   998d52c, clean clone,    whole sign-off   +28.5    0      +7.4     2         0    10,195 um2, 59.4%
              base and eco-2
+   l2-1      fee45a1, Siaya-COT L2    whole sign-off   +147.6   0      +7.3     5         0    7,437 um2, 57.7%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -136,6 +137,11 @@ clean-6 is the release run of release 1.4 with the ECO's second form
 (clean-6.rst): a fresh clone of 998d52c rebuilt base-1's and eco-2's
 layouts byte for byte and signed off all four configurations. Its slack
 and hold are the ECO's at 1 GHz, its overflow the rebuilt base's.
+
+l2-1 is the first layout of Siaya-COT L2, the block at list size 2 on
+its own core of 17,930 um2 (l2-1.rst). Its slack is the 900 MHz grade's
+from the sign-off, and its utilization counts its seven macros against
+that core.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are

@@ -75,3 +75,22 @@ siaya_cot_eco,setup_slack_ns,0.139505
 siaya_cot_eco,synth_cells,57230
 siaya_cot_eco,timed_endpoints,62851
 siaya_cot_eco,wire_length_um,462145
+siaya_cot_l2,bench_candidates,32
+siaya_cot_l2,bench_cycles,421172
+siaya_cot_l2,bench_decode_max_cycles,2123
+siaya_cot_l2,bench_occasions,2
+siaya_cot_l2,bench_report_latency_max_cycles,48000
+siaya_cot_l2,bench_report_latency_min_cycles,48000
+siaya_cot_l2,cell_area_um2,7437.45
+siaya_cot_l2,core_area_um2,17929.9
+siaya_cot_l2,die_area_um2,18521
+siaya_cot_l2,excepted_endpoints,524
+siaya_cot_l2,exceptions,13
+siaya_cot_l2,hold_slack_ns,0.007284
+siaya_cot_l2,max_delays_ns,12.111
+siaya_cot_l2,period_ns,1.111
+siaya_cot_l2,power_mw,12.2939
+siaya_cot_l2,setup_slack_ns,0.147555
+siaya_cot_l2,synth_cells,40473
+siaya_cot_l2,timed_endpoints,51714
+siaya_cot_l2,wire_length_um,268274
