@@ -79,6 +79,8 @@ macros against the core of 22,882 um2.
    clean-6   998d52c, clean clone,    whole sign-off   +28.5    0      +7.4     2         0    10,195 um2, 59.4%
              base and eco-2
    l2-1      fee45a1, Siaya-COT L2    whole sign-off   +147.6   0      +7.3     5         0    7,437 um2, 57.7%
+   clean-7   2e8e1d2, clean clone,    whole sign-off   +147.6   0      +7.3     5         0    7,437 um2, 57.7%
+             Siaya-COT L2
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -142,6 +144,10 @@ l2-1 is the first layout of Siaya-COT L2, the block at list size 2 on
 its own core of 17,930 um2 (l2-1.rst). Its slack is the 900 MHz grade's
 from the sign-off, and its utilization counts its seven macros against
 that core.
+
+clean-7 is the release run of release 1.5 (clean-7.rst): a fresh clone
+of 2e8e1d2 rebuilt all three layouts, release 1.4's byte for byte as
+clean-6's and Siaya-COT L2's as l2-1's, and signed off Siaya-COT L2.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
