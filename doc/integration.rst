@@ -28,6 +28,10 @@ base-1 and eco-2 made them, and every sign-off figure that this datasheet
 gives from base-1 or eco-2 came out the same in clean-6; the hand-off
 views of release 1.4 are clean-6's, built from the ECO layout. Each
 figure below names its run; those of run clean-4 are release 1.3's.
+Release 1.5 adds a second product, Siaya-COT L2, the block at list size
+2 on a die of its own, described in section Siaya-COT L2; every other
+section gives Siaya-COT of release 1.4, which release 1.5 leaves
+unchanged.
 
 .. table:: Speed grades
 
@@ -360,6 +364,105 @@ tie net to the design's nets, connects their outputs, and routes only the
 nets whose pins changed with every other net held (block specification,
 section 16). The spares are in no scan chain and hold no state.
 
+Siaya-COT L2
+============
+
+Siaya-COT L2 is a second product: the block at list size 2, with seven
+SRAMs, on a die of its own, in one grade (900 MHz). Its ports, their
+function, budgets and order, the clock, reset, scan and the report time
+are those of Siaya-COT, with the west handshakes of the ECO of release
+1.4 in its logic (section West stream). Only the cell name, the outline
+with the pin positions that follow from it, and the block error rate
+differ: a list of two paths decodes fewer codewords of low SNR than one
+of four. Its views name the cell ``siaya_cot_l2`` everywhere (netlist
+module, LEF macro, GDS top cell, SPEF design and Liberty cell), so that
+both products can sit in one library. They are built by ``make
+l2-handoff`` into ``build/l2/handoff/`` and checked by ``make
+l2-handoff-check``, which fails on a view that carries another name.
+Every figure of this section is from run clean-7.
+
+.. table:: Views of Siaya-COT L2
+
+   ============================  ==================================================
+   File                          Contents
+   ============================  ==================================================
+   siaya_cot_l2.gds              Layout, top cell siaya_cot_l2
+   siaya_cot_l2.lef              Abstract, macro siaya_cot_l2
+   siaya_cot_l2.v                Final netlist, module siaya_cot_l2
+   siaya_cot_l2_ss.spef          Parasitics at SS
+   siaya_cot_l2_ff.spef          Parasitics at FF
+   siaya_cot_l2_MODE_CORNER.lib  Liberty model, modes func and shift, SS and FF
+   siaya_cot_l2_MODE_CORNER.sdc  Constraints of the mode, port budgets as delays
+   MANIFEST                      Size, SHA-256, commit and run of every file
+   ============================  ==================================================
+
+The placement rules are those of Siaya-COT, with an outline of 160.272 x
+115.56 um. The signal pin groups keep their edge, layer, pitch and order,
+at these positions (pin centres from the origin in R0):
+
+.. table:: Pins of Siaya-COT L2 (run clean-7)
+
+   ===================  =====  =====  ===================  ================================================
+   Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
+   ===================  =====  =====  ===================  ================================================
+   clk_core             north  M5     x 79.644             Clock
+   rst_core_n           north  M5     x 80.652             Asynchronous, see Reset
+   s_axis_tdata[63:0]   west   M4     y 24.156 to 36.252   Input max 730.54 (603.30), min 252.62 (147.63)
+   s_axis_tlast         west   M4     y 36.444             As s_axis_tdata
+   s_axis_tready        west   M4     y 36.636             Output max 177.38 (282.37), min -300.54 (-173.30)
+   s_axis_tuser[7:0]    west   M4     y 36.828 to 38.172   As s_axis_tdata
+   s_axis_tvalid        west   M4     y 38.364             As s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 38.556 to 39.324   Input max 855.54 (728.30), min as s_axis_tdata
+   tim_slot_stb         west   M4     y 39.516             As tim_slot_num
+   tim_sym_stb          west   M4     y 39.708             As tim_slot_num
+   drs_tdata[31:0]      west   M4     y 40.812 to 46.764   As s_axis_tdata
+   drs_tready           west   M4     y 46.956             As s_axis_tready
+   drs_tvalid           west   M4     y 47.148             As s_axis_tdata
+   m_axis_tdata[63:0]   east   M4     y 43.500 to 55.596   Output max 302.38 (407.37), min as s_axis_tready
+   m_axis_tlast         east   M4     y 55.788             As m_axis_tdata
+   m_axis_tready        east   M4     y 55.980             As tim_slot_num
+   m_axis_tvalid        east   M4     y 56.172             As m_axis_tdata
+   scan_en              south  M5     x 80.124             Low in mode func; in mode shift as scan_in
+   scan_in[7:0]         south  M5     x 9.948 to 148.332   Mode shift only
+   scan_out[7:0]        south  M5     x 11.964 to 150.300  Mode shift only
+   ===================  =====  =====  ===================  ================================================
+
+.. table:: Clock of Siaya-COT L2 at the port registers (run clean-7, mode func)
+
+   ==============================  ==========  ==========
+   Figure                          SS          FF
+   ==============================  ==========  ==========
+   Insertion delay, early          204.4 to    122.4 to
+                                   257.4 ps    154.6 ps
+   Insertion delay, late           241.5 to    142.6 to
+                                   305.9 ps    181.4 ps
+   Skew at the port registers      64.4 ps     38.7 ps
+   Load of clk_core                2.37 fF     2.83 fF
+   ==============================  ==========  ==========
+
+Its supply straps follow the base's rule on its outline: 16 M9 straps of
+each supply, 1.2 um wide and 10 um apart, VDD at x = 2.98 + 10 k um and
+VSS at x = 7.98 + 10 k um (left edges, k = 0 to 15), from y = 1.071 to
+114.489 um, with the same M8 straps between them.
+
+.. table:: Power and drop of Siaya-COT L2 (run clean-7, sign-off)
+
+   ====================================  ===================
+   Figure                                900 MHz
+   ====================================  ===================
+   Power at the workload                 12.29 mW
+   Macro figures added by the sign-off   8.50 mW
+   Power above those figures             3.79 mW
+   Clock network                         2.06 mW
+   Static drop of the block              0.81% (5.7 mV)
+   ====================================  ===================
+
+The top's grid must then reach each strap with at most 8.3 mV of drop of
+its own. The layers over the block, the reset, the scan ports and the
+estimates are as for Siaya-COT. The derivative carries 85 spare clusters
+of the same make-up, every standard cell within 13.88 um of a full one
+(86.8 um2, 1.17% of the cell area); none is used.
+
 Estimates
 =========
 
@@ -393,4 +496,6 @@ of every pin from the hand-off views. The six views agreed with the
 final layout's own port timing within 0.69 ps in run clean-4 and 0.75 ps
 in run clean-6, against the 2 ps that ``make handoff-check`` allows. ``make
 eco-handoff``, ``make eco-handoff-check`` and ``make eco-handoff-figures``
-do the same for the ECO layout.
+do the same for the ECO layout, and ``make l2-handoff``, ``make
+l2-handoff-check`` and ``make l2-handoff-figures`` for Siaya-COT L2, whose
+four views agreed with its layout within 0.94 ps (run clean-7).

@@ -1191,3 +1191,41 @@ derivative, which replace the outline, the band edges, the macro columns
 and the pin groups. Placement and repair work to the 1 GHz constraints
 as for the base, which leaves the 900 MHz grade about 111 ps of margin on
 every path that the repairs reach.
+
+17.6 Interface and datasheet
+----------------------------
+
+The interface specification holds for Siaya-COT L2 as for release 1.4's
+ECO, the patched copy with the ready rule of its section 3.9: the same
+ports, packets, records, budgets and ordering rules. A list of two paths
+changes only which candidates pass CRC at low SNR, which the interface
+leaves to the reference model. The integration datasheet gives the
+derivative a section of its own, since the cell name, the outline and
+the pin positions that follow from it, the clock insertion and the power
+differ; the placement rules, layers, reset and scan are the same.
+
+17.7 Result
+-----------
+
+The first layout (run l2-1) and the release run (clean-7) meet every
+target at 900 MHz: setup +147.6 ps at SS, hold +7.3 ps at FF, 12.29 mW at
+the workload (3.79 mW above the macro figures, against 4.92 mW at L = 4),
+0.81% of drop, 3.9% SLVT, 608 hold cells and 268,274 um of wire. The
+decoder's cycles do not change with the list size, so the workload's
+longest decode stays 2,123 cycles. The mutants bar is open at 25 of 30
+against 26: its five survivors are the base's listed ones.
+
+The control set (17 of 20) has one survivor that the base never had,
+mutant 92. It makes ``state_first[0]`` of the path state load
+``sel_bit[0]`` instead of 0 at each reset edge. No sequence that the
+interface specification allows shows it. From the second reset edge on,
+``sel_bit`` is 0, because every selected child needs an active path and
+``state_active`` is cleared at the first edge, and a reset lasts at least
+16 cycles. A stale value would not be read either: ``first_bit`` is read
+only at the execute step of a pair's second bit, which the schedule
+issues only after a step (``exec_pair`` or a first-bit ``exec_select``)
+that writes every path's ``state_first``, and a reset clears every stage
+of that pipeline. The bench passed on two hand-made copies of the
+change (the load in reset, and the reset skipped), and on a directed
+case with resets at the cycles around a first-bit select; the proof of
+the mutation check found no answer within its time limit.
