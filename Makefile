@@ -296,14 +296,14 @@ $(FLOW_DIR)/equivalence/placed.pass: $(FLOW_DIR)/equivalence.sig
 # windows below were drawn by none of the seeds tried (runs record drc). The flow's deck
 # runs on each of them and on the windows that the whole sign-off judged, and a marker in
 # a rule that the deck does not also mark in the judged windows fails; the spoiled run,
-# with an M3 spacing fault added, must fail.
+# with an M3 spacing fault added to the first window, must fail.
 DRC_UNJUDGED_WINDOWS := 0,0 1,13 2,0 2,13 3,0 3,1 3,2 3,3 3,10 3,11 3,12 3,13 \
                         15,0 15,13 16,13 17,0 17,1 18,0 18,1 18,9 18,10 18,11 18,12 18,13
 DRC_UNJUDGED_DIR    ?= $(FLOW_DIR)/drc_unjudged
 DRC_UNJUDGED_GDS    ?= $(FINAL_GDS)
 DRC_UNJUDGED_JUDGED ?= $(SIGNOFF_OUT)/full/drc
 DRC_UNJUDGED_RUN      = $(GDS_TOOL) scripts/drc_unjudged.py --gds $(DRC_UNJUDGED_GDS) \
-                        --deck $(PLATFORM_DIR)/drc/asap7.lydrc --judged $(DRC_UNJUDGED_JUDGED) \
+                        --deck $(PLATFORM_DIR)/drc/asap7.lydrc $(addprefix --judged ,$(DRC_UNJUDGED_JUDGED)) \
                         --windows "$(DRC_UNJUDGED_WINDOWS)" --jobs $(DRC_JOBS)
 DRC_JOBS            ?= $(THREADS)
 
@@ -316,9 +316,10 @@ eco-drc-unjudged:
 
 drc-unjudged:
 	@test -s $(DRC_UNJUDGED_GDS) || { echo "drc-unjudged: no $(DRC_UNJUDGED_GDS), run make gds or eco first"; exit 1; }
-	@ls $(DRC_UNJUDGED_JUDGED)/window0.gds > /dev/null || { echo "drc-unjudged: run make signoff first"; exit 1; }
+	@ls $(addsuffix /window0.gds,$(DRC_UNJUDGED_JUDGED)) > /dev/null || { echo "drc-unjudged: run make signoff first"; exit 1; }
 	$(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR) | tee $(DRC_UNJUDGED_DIR).log
-	! $(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR)_spoiled --spoil > $(DRC_UNJUDGED_DIR)_spoiled.log
+	! $(DRC_UNJUDGED_RUN) --windows "$(firstword $(DRC_UNJUDGED_WINDOWS))" --out $(DRC_UNJUDGED_DIR)_spoiled --spoil \
+	    > $(DRC_UNJUDGED_DIR)_spoiled.log
 	grep -q "^FAIL window .*M3.S.1" $(DRC_UNJUDGED_DIR)_spoiled.log
 	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
 

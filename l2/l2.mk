@@ -72,15 +72,25 @@ l2-checks: l2
 # DRC of the windows that the sign-off did not judge
 # -----------------------------------------------------------------------------
 # The derivative's die has not had the seeds that mapped the base's windows, so the
-# stand-in runs on every window that its whole sign-off left, against those it judged.
-L2_DRC_JUDGED   ?= $(SIGNOFF_OUT)/full_l2/drc
+# stand-in runs on every window that its whole sign-off and a second draw of the DRC
+# check left, against the windows that they judged. Seed 3 draws window 8,4, whose
+# GATE.S.1 markers at the abutment of two AO332x1 cells no window of the first draw
+# holds (runs record drc).
+L2_DRC_SEED     := 3
+L2_DRC_SECOND   := $(SIGNOFF_OUT)/drc_l2_seed$(L2_DRC_SEED)
+L2_DRC_JUDGED   ?= $(SIGNOFF_OUT)/full_l2/drc $(L2_DRC_SECOND)/drc
 
-.PHONY: l2-drc-unjudged
+.PHONY: l2-drc-seed l2-drc-unjudged
+l2-drc-seed:
+	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_l2.toml -j $(THREADS) --only drc --seed $(L2_DRC_SEED) \
+	    --out $(L2_DRC_SECOND)
+
 l2-drc-unjudged:
-	windows="$$($(GDS_TOOL) scripts/drc_windows.py l2=$(L2_DRC_JUDGED) | sed -n 's/^not judged: //p')"; \
+	windows="$$($(GDS_TOOL) scripts/drc_windows.py $(foreach d,$(L2_DRC_JUDGED),$(notdir $(patsubst %/drc,%,$(d)))=$(d)) \
+	    | sed -n 's/^not judged: //p')"; \
 	    test -n "$$windows" || { echo "l2-drc-unjudged: no windows from $(L2_DRC_JUDGED)"; exit 1; }; \
 	    $(MAKE) --no-print-directory drc-unjudged DRC_UNJUDGED_GDS=$(L2_FINAL_DIR)/$(DESIGN_TOP).gds \
-	        DRC_UNJUDGED_JUDGED=$(L2_DRC_JUDGED) DRC_UNJUDGED_DIR=$(L2_DIR)/drc_unjudged \
+	        DRC_UNJUDGED_JUDGED="$(L2_DRC_JUDGED)" DRC_UNJUDGED_DIR=$(L2_DIR)/drc_unjudged \
 	        DRC_UNJUDGED_WINDOWS="$$windows"
 
 # -----------------------------------------------------------------------------

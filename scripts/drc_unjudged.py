@@ -16,7 +16,7 @@ run judged (--judged, that run's drc folder), and a rule is accepted in the unju
 windows only if the deck marks it in those judged windows too. A marker of any other
 rule fails the check, as does a window whose deck run gives no report.
 
-usage: drc_unjudged.py --gds GDS --deck DECK --judged SIGNOFF_DRC_DIR
+usage: drc_unjudged.py --gds GDS --deck DECK --judged SIGNOFF_DRC_DIR [--judged ...]
                        --windows "C,R C,R ..." --out DIR [--jobs N] [--spoil]
 
 --spoil adds two M3 shapes 5 nm apart in the first unjudged window, which must fail.
@@ -100,17 +100,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--gds", required=True)
     parser.add_argument("--deck", required=True)
-    parser.add_argument("--judged", required=True)
+    parser.add_argument("--judged", required=True, action="append",
+                        help="drc folder of a passing sign-off run; may be given more than once")
     parser.add_argument("--windows", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--spoil", action="store_true")
     args = parser.parse_args()
 
-    judged_paths = sorted(glob.glob(os.path.join(args.judged, "window*.gds")))
-    if not judged_paths:
-        raise SystemExit(f"drc_unjudged: {args.judged}: no window layouts of a sign-off run")
-    judged = sorted({drc_windows.window_cell(path, drc_windows.grid_of) for path in judged_paths})
+    judged = set()
+    for folder in args.judged:
+        judged_paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not judged_paths:
+            raise SystemExit(f"drc_unjudged: {folder}: no window layouts of a sign-off run")
+        judged |= {drc_windows.window_cell(path, drc_windows.grid_of) for path in judged_paths}
+    judged = sorted(judged)
     # The deck resolves a relative report path against the layout's folder.
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
