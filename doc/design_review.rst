@@ -327,17 +327,17 @@ covers it. Bench cases are runs of the top-level testbench
      - The case generator fixed the list size at 4 and wrote stimulus and expected records together, so the derivative's expected records had no tool. At L = 2 the ``list_clones`` script stops: its slip seeds name path slots 2 and 3, and its codewords were chosen to need four paths, so at L = 2 all eight list-only codewords fail as with one path and the run no longer tests the list.
      - serious
      - A script writes the expected records of eleven cases again from their stimulus, checked byte for byte, with the ECO's patched model at L = 2. The generator takes the list size as a parameter, and ``list_clones`` is drawn at L = 2: codewords that fail with one path and pass with two, ties, slips in slots 0 and 1 (block specification, section 17.1).
-     - The derivative's bench and gate simulation (runs l2-1 and RELEASE_RUN); ``make l2-list-spoiled``, on which a survivor selection that keeps only the best child fails ``list_clones``
+     - The derivative's bench and gate simulation (runs l2-1 and clean-7); ``make l2-list-spoiled``, on which a survivor selection that keeps only the best child fails ``list_clones``
    * - D2
      - The west band keeps all its logic and both soft-bit buffers while the core height drops from 128 to about 112 um: at the base's band edge (57.4 um) its density rises from 49.6% to about 60%, and at the base's share of the width (0.321) to about 75%, past the floorplan check's 60% per band.
      - minor
      - Band edges derived again by area at the derivative's height: 64.8, 59.5 and 33.8 um (block specification, section 17.3).
-     - Per-band density in the floorplan check on the derivative's placement: 49.6%, 53.0% and 46.2% (run l2-1)
+     - Per-band density in the floorplan check on the derivative's placement: 49.6%, 53.0% and 46.2% (runs l2-1 and clean-7)
    * - D3
      - The derivative's views carried the cell name siaya_cot, as release 1.4's do, so a chip or library holding both products has two different cells of one name.
      - minor
      - The hand-off views name the cell siaya_cot_l2; sign-off keeps the top module siaya_cot.
-     - The derivative's hand-off check, which reads the views under the new name and fails on a view that carries another (``make l2-handoff-check``)
+     - The derivative's hand-off check, which reads the views under the new name and fails on a view that carries another (``make l2-handoff-check``, runs l2-1 and clean-7)
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per

@@ -142,3 +142,47 @@ same rules, and the spoiled copy failed::
        V2.M3.AUX.2 196, V4.M5.AUX.2 1732, V5.M6.AUX.2 498, V6.M7.AUX.2 2341, V7.M8.AUX.2 2059
    DRC_UNJUDGED PASS: 24 unjudged windows, 0 failing, 54 judged windows as the reference
    drc-unjudged spoiled: failed as it must, on M3.S.1
+
+Siaya-COT L2
+============
+
+The derivative's die is cut into 17 x 12 = 204 windows, and a whole
+sign-off judges 41 of them. Run l2-1's draw judged 41 windows and left
+163. ``make l2-drc-unjudged`` first ran the stand-in on those 163 against
+l2-1's 41, on four jobs, and failed on one window::
+
+   FAIL window 8,4: 651 markers, in rules not marked in the judged windows: GATE.S.1 22
+   DRC_UNJUDGED FAIL: 163 unjudged windows, 1 failing, 41 judged windows as the reference
+
+The 22 markers lie at x = 77.2 and 77.8 um, y = 41.0 to 41.3 um, on the
+two abutments of three AO332x1 cells placed side by side mirrored (MY)
+in one row east of the decoder column. The deck marks the same rule at
+the edge of an OA332x1 in window 15,10 of base-1, which the base's
+sign-off judged and passed; l2-1's 41 windows held no such abutment, so
+the rule was missing from the stand-in's reference. The sign-off's DRC
+was then run alone with further seeds on the same layout, each stopped
+once its windows were cut unless its draw held window 8,4: seed 2 did
+not, seed 3 did. Its whole DRC check passed, with the 22 GATE.S.1
+markers among the 19,728 that it counts in 17 rules that stock blocks
+break too::
+
+   PASS  drc          3 of 3 items passed, 637 s
+           note: the deck ran on 41 of the die's 204 windows; --seed draws others
+           note: 19728 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The two draws together judged 70 windows. ``make l2-drc-seed`` repeats
+the second draw, and ``make l2-drc-unjudged`` now runs the stand-in on
+the 134 windows that neither judged, against the 70 that they did, and
+passed on four jobs in about 50 minutes; its spoiled copy failed::
+
+   markers by rule in the unjudged windows: ACTIVE.LUP.1 80, LIG.LISD.S.7 444, LIG.S.4-5 5510,
+       M1.S.2 5566, M4.S.3 9, M4.S.4 5, M4.S.5 964, M4.W.3 2768, M5.S.5 130, M8.S.6 1196,
+       M8.S.8 2396, M8.W.2 6202, V0.S.1 845, V2.M3.AUX.2 6196, V4.M5.AUX.2 2768,
+       V5.M6.AUX.2 7858, V6.M7.AUX.2 4032, V7.M8.AUX.2 9332
+   DRC_UNJUDGED PASS: 134 unjudged windows, 0 failing, 70 judged windows as the reference
+   drc-unjudged spoiled: failed as it must, on M3.S.1
+
+The layout is byte for byte that of the release run clean-7, so these
+results hold for it. The spoiled run now covers the first unjudged
+window alone, where its fault lies, with the judged windows as the
+reference; on the base it was not run again after that change.

@@ -26,6 +26,18 @@ From west to east: soft-bit buffers A and B in one column, path bank 0,
 the channel bank and path bank 1 in the decoder column, and the occupancy
 map and SFC table against the east edge.
 
+Release 1.4 rebuilt
+===================
+
+Before this run, with the flow parameterized (the floorplan's two or
+four path banks, the derivative's settings file, the floorplan check's
+targets), the work tree rebuilt the base and the ECO into an empty build
+folder (``make gds eco``, 13 minutes), and ``make rebuild-check`` found
+every file equal to release 1.4's release run clean-6::
+
+   7 of 7 files equal the reference
+   rebuild-check spoiled: failed as it must, on the base's GDS and the ECO's DEF
+
 Outline and placement
 =====================
 
@@ -127,8 +139,13 @@ under the name ``siaya_cot_l2`` and passed, the largest port-slack gap
 being 0.94 ps (func, SS); every spoiled copy failed, the wrong cell name
 among them.
 
-Not run
-=======
+DRC stand-in
+============
 
-DRC of the 163 windows that this run did not judge ran afterwards with
-the own stand-in (``make l2-drc-unjudged``, section DRC stand-in below).
+The sign-off's DRC judged 41 of the die's 204 windows. The own stand-in
+then ran on the other 163 against those 41 and failed on window 8,4,
+whose 22 GATE.S.1 markers lie at the abutments of three mirrored AO332x1
+cells, a rule that none of the 41 windows held. A second draw of the
+sign-off's DRC (seed 3) judged window 8,4 and passed it, counting those
+markers as stock, and the stand-in passed on the 134 windows that
+neither draw judged (runs record drc).
