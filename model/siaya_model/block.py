@@ -399,6 +399,10 @@ class Block:
         self.pending = []
         self.previous_report = None
         self.last_tlast = None
+        self.owned_until = None
+        self.stall_start = None
+        self.stall_hidden = False
+        self.taken_symbols = []
         self.packet = None
         self.last_symbol = None
         self.slice = []
@@ -572,6 +576,8 @@ class Block:
         self.admit(time, report)
 
     def release(self, time, occasion):
+        if self.partial is None and not self.free_buffers:
+            self.owned_until = time
         self.pending.remove(occasion)
         self.free_buffers.append(occasion.buffer)
 
@@ -672,6 +678,25 @@ class Block:
             if self.last_tlast + self.timing.tlast_pass < time < hold_end:
                 time = hold_end + lag
 
+        # tready drops two edges ahead of any stall, so that the tlast handshake stays
+        # cycle 0. Between occasions it is low while both buffers are owned, and it rises
+        # for the third edge after the release.
+        if self.last_tlast is not None and time > self.last_tlast + self.timing.tlast_pass:
+            self.advance(time)
+            if self.partial is None and not self.free_buffers:
+                self.owned_until = self.buffer_free_time(time)
+            if self.owned_until is not None and time < self.owned_until + 3:
+                time = self.owned_until + 3 + lag
+
+        # No beat follows a DMRS beat that starts a symbol until its stall ends. A later
+        # symbol is told by its symbol field against that of the last DMRS beat taken two
+        # edges before it. Where that compare misses the symbol, the two beats already on
+        # their way enter the slice.
+        if self.stall_start is not None and time < self.last_take + 3:
+            passing = 2 if self.stall_hidden else 0
+            if time > self.stall_start + passing:
+                time = self.last_take + 3 + lag
+
         if event.tlast and event.tuser >> 6 in (KIND_SOFT, KIND_DMRS):
             if self.last_tlast is not None and time - self.last_tlast < TLAST_SPACING:
                 raise ModelError("occasion of one beat at %d, right after the tlast at %d"
@@ -718,6 +743,13 @@ class Block:
         self.last_take = time + entry.stall
         event = entry.event
         kind = event.tuser >> 6
+        self.stall_start = time if entry.stall else None
+        field = (event.tuser >> 2) & 0xF
+        seen = [symbol for taken, symbol in self.taken_symbols if taken <= entry.handshake - 2]
+        self.stall_hidden = (bool(entry.stall) and self.partial is not None
+                             and bool(self.partial.dmrs_beats) and seen[-1:] == [field])
+        if kind == KIND_DMRS:
+            self.taken_symbols = self.taken_symbols[-2:] + [(time, field)]
 
         if kind == KIND_CONFIG:
             self.configuration_beat(event)
@@ -754,9 +786,12 @@ class Block:
         if len(occasion.soft_beats) < MAX_SOFT_BEATS:
             occasion.soft_beats.append(event.data & ((1 << 60) - 1))
 
-        # Cycle 0 of the occasion is the take of its tlast beat. That is the
-        # handshake unless the beat waited in the slice, as behind a busy buffer.
+        # Cycle 0 of the occasion is its tlast handshake, which the stream holds back
+        # until the beat can be taken at once.
         if event.tlast:
+            if time != entry.handshake:
+                raise ModelError("tlast beat of %d taken at %d, behind a DMRS symbol that the "
+                                 "ready rule missed" % (entry.handshake, time))
             self.end_occasion(occasion, time, entry.ordinal)
 
     def end_occasion(self, occasion, time, ordinal):

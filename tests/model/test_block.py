@@ -143,25 +143,84 @@ class WestSliceTest(unittest.TestCase):
         self.assertEqual(times[-3:], [tlast + 1001, tlast + 1002, tlast + block.UPDATE_CYCLE + 2])
 
     def test_symbol_stall_holds_the_beats_behind(self):
-        # The beat that starts the symbol and the two behind it transfer at once.
-        # The next one waits until the first of those two is taken.
+        # The first DMRS beat of an occasion transfers, and the beats behind it wait at
+        # the port until the third edge after its stall ends
         dmrs = [Event(block.OP_BEAT, tuser=0x40 | 3, data=0) for _ in range(4)]
         model = block.Block(block.Timing(symbol_stall=100))
         times = [model.step(event) for event in setup() + dmrs]
         start = times[-4]
-        self.assertEqual(times[-3:], [start + 1, start + 2, start + 103])
+        self.assertEqual(times[-3:], [start + 103, start + 104, start + 105])
 
-    def test_occasion_ends_when_its_tlast_is_taken(self):
-        # Both buffers are held, so the beats of the third occasion wait in the
-        # slice until the first report frees one
+    def test_later_symbol_holds_the_beats_behind(self):
+        # A later symbol's first beat is seen on the port, so it stalls the beats behind
+        # it as the first symbol does
+        dmrs = [Event(block.OP_BEAT, tuser=0x40 | s << 2 | 3, data=0) for s in (0, 0, 0, 1, 1, 1, 1)]
+        model = block.Block(block.Timing(symbol_stall=100))
+        times = [model.step(event) for event in setup() + dmrs]
+        start = times[-4]
+        self.assertEqual(times[-3:], [start + 103, start + 104, start + 105])
+
+    def test_tlast_waits_at_the_port_during_a_stall(self):
+        # A DMRS beat and a tlast beat: the tlast handshake waits for the seeding, so
+        # it is still cycle 0 of the occasion
+        beats = [Event(block.OP_BEAT, tuser=0x40 | 3, data=0, delay=100),
+                 Event(block.OP_BEAT, tuser=SOFT, data=0, tlast=1)]
+        events = setup(threshold=1) + beats + [Event(block.OP_END)]
+        model = block.Block(block.Timing(symbol_stall=100))
+        times = [model.step(event) for event in events]
+        ends = [occasion.end_time for time, occasion in model.log["update"]]
+        self.assertEqual(times[-2], times[-3] + 103)
+        self.assertEqual(ends, [times[-2]])
+
+    def test_short_later_symbol_keeps_cycle_0(self):
+        # A later symbol of one beat right before the tlast
+        dmrs = [Event(block.OP_BEAT, tuser=0x40 | s << 2 | 3, data=0) for s in (0, 0, 0, 1)]
+        events = setup(threshold=1) + dmrs + [Event(block.OP_BEAT, tuser=SOFT, data=0, tlast=1)]
+        model = block.Block(block.Timing(symbol_stall=100))
+        times = [model.step(event) for event in events + [Event(block.OP_END)]]
+        ends = [occasion.end_time for time, occasion in model.log["update"]]
+        self.assertEqual(times[-2], times[-3] + 103)
+        self.assertEqual(ends, [times[-2]])
+
+    def test_reserved_beat_before_a_symbol(self):
+        # A reserved beat taken right before the next symbol's first beat does not hide
+        # it, even with the same symbol field
+        beats = [Event(block.OP_BEAT, tuser=0x40 | s << 2 | 3, data=0) for s in (0, 0, 0)]
+        beats += [Event(block.OP_BEAT, tuser=0xC0 | 1 << 2, data=0),
+                  Event(block.OP_BEAT, tuser=0x40 | 1 << 2 | 3, data=0),
+                  Event(block.OP_BEAT, tuser=SOFT, data=0, tlast=1)]
+        events = setup(threshold=1) + beats + [Event(block.OP_END)]
+        model = block.Block(block.Timing(symbol_stall=100))
+        times = [model.step(event) for event in events]
+        ends = [occasion.end_time for time, occasion in model.log["update"]]
+        self.assertEqual(times[-2], times[-3] + 103)
+        self.assertEqual(ends, [times[-2]])
+
+    def test_reserved_beat_keeps_the_symbol(self):
+        # The same reserved beat one edge earlier leaves the symbol of the last DMRS beat
+        # in place, so the later symbol still holds the tlast beat at the port
+        beats = [Event(block.OP_BEAT, tuser=0x40 | s << 2 | 3, data=0) for s in (0, 0, 0)]
+        beats += [Event(block.OP_BEAT, tuser=0xC0 | 1 << 2, data=0),
+                  Event(block.OP_BEAT, tuser=0x40 | 1 << 2 | 3, data=0, delay=1),
+                  Event(block.OP_BEAT, tuser=SOFT, data=0, tlast=1)]
+        events = setup(threshold=1) + beats + [Event(block.OP_END)]
+        model = block.Block(block.Timing(symbol_stall=100))
+        times = [model.step(event) for event in events]
+        ends = [occasion.end_time for time, occasion in model.log["update"]]
+        self.assertEqual(times[-2], times[-3] + 103)
+        self.assertEqual(ends, [times[-2]])
+
+    def test_third_occasion_waits_for_a_buffer(self):
+        # Both buffers are held, so the beats of the third occasion wait at the port
+        # until the third edge after the first report frees one
         short = occasion(delay=100)[-2:]
         short[0].delay = 100
         events = setup(threshold=1) + occasion() + occasion(delay=100) + short + [Event(block.OP_END)]
         model = block.Block()
         times = [model.step(event) for event in events]
-        self.assertEqual(times[-3:-1], [times[-4] + 101, times[-4] + 102])
         ends = [occasion.end_time for time, occasion in model.log["update"]]
-        self.assertEqual(ends[2], ends[0] + block.REPORT_CYCLE - block.D_MODEL + 1)
+        self.assertEqual(ends[2], ends[0] + block.REPORT_CYCLE - block.D_MODEL + 4)
+        self.assertEqual(times[-3:-1], [ends[2] - 1, ends[2]])
 
 
 class InformationBitsTest(unittest.TestCase):
