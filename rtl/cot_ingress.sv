@@ -93,6 +93,7 @@ module cot_ingress
   // ---------------------------------------------------------------------------
   // West skid slice
   // ---------------------------------------------------------------------------
+  logic       west_ready;
   logic       west_ready_q;
   logic       west_beat;
   beat_t      captured;
@@ -143,17 +144,22 @@ module cot_ingress
     if (rst) begin
       hold_count    <= 2'd0;
       spacing_count <= 6'd0;
-      s_axis_tready <= 1'b0;
+      west_ready    <= 1'b0;
       west_ready_q  <= 1'b0;
     end else begin
       hold_count    <= hold_count_next;
       spacing_count <= spacing_next;
-      s_axis_tready <= clear_done & (spacing_next == 6'd0)
+      west_ready    <= clear_done & (spacing_next == 6'd0)
                        & ((hold_count_next == 2'd0) | ((hold_count_next == 2'd1) & ~s_axis_tready))
                        & ~outlet_held & ~buffers_owned & ~seed_ahead;
       west_ready_q  <= s_axis_tready;
     end
   end
+
+  // Both ready outputs are gated with rst, which the synchronizer sets as soon as
+  // rst_core_n falls, so that no transfer is offered at an edge that the reset takes.
+  // This leaves a combinational path from rst_core_n to each of them.
+  assign s_axis_tready = west_ready & ~rst;
 
   // entries move up after a take
   always_ff @(posedge clk) begin
@@ -258,6 +264,16 @@ module cot_ingress
 
   assign slot_age = head_dmrs ? tag_age : 2'd0;
 
+  // The occasion's age in slots counts the strobes that move slot_count, at the same
+  // edges, and saturates at 255, where the map engine treats the slot alike. The slot
+  // count given with occ_end is taken back from it, so it is that of the occasion's
+  // slot until the age saturates.
+  localparam logic [7:0] AGE_LIMIT = 8'd255;
+
+  logic [7:0] occ_age;
+
+  assign occ_slot_count = slot_count - occ_age;
+
   // ---------------------------------------------------------------------------
   // Occasion state
   // ---------------------------------------------------------------------------
@@ -268,7 +284,7 @@ module cot_ingress
       buf_busy       <= 2'b00;
       occ_buf        <= 1'b0;
       occ_slot_num   <= 5'd0;
-      occ_slot_count <= 8'd0;
+      occ_age        <= 8'd0;
       beat_index     <= 8'd0;
       handoff        <= 1'b0;
     end else begin
@@ -283,7 +299,9 @@ module cot_ingress
         buf_busy[alloc_buf] <= 1'b1;
         occ_buf             <= alloc_buf;
         occ_slot_num        <= slot_num_hist[5*slot_age +: 5];
-        occ_slot_count      <= slot_count - {6'd0, slot_age};
+        occ_age             <= {6'd0, slot_age} + {7'd0, tim_slot_q};
+      end else if (tim_slot_q && occ_age != AGE_LIMIT) begin
+        occ_age <= occ_age + 8'd1;
       end
 
       // occasion bounds
@@ -374,6 +392,7 @@ module cot_ingress
   // ---------------------------------------------------------------------------
   // drs_tready is never high two cycles running, because a report that transfers while
   // it is high is seen only a cycle later, in the capture flops.
+  logic drs_ready;
   logic drs_ready_q;
   logic drs_arrival;
   logic drs_req_valid_next;
@@ -384,17 +403,20 @@ module cot_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       drs_ready_q   <= 1'b0;
-      drs_tready    <= 1'b0;
+      drs_ready     <= 1'b0;
       drs_req_valid <= 1'b0;
       drs_req_data  <= 4'd0;
     end else begin
       drs_ready_q   <= drs_tready;
-      drs_tready    <= clear_done & ~drs_tready & ~drs_req_valid_next;
+      drs_ready     <= clear_done & ~drs_tready & ~drs_req_valid_next;
       drs_req_valid <= drs_req_valid_next;
       if (drs_arrival) begin
         drs_req_data <= drs_data_q;
       end
     end
   end
+
+  // gated as s_axis_tready
+  assign drs_tready = drs_ready & ~rst;
 
 endmodule

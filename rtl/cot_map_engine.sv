@@ -72,7 +72,8 @@ module cot_map_engine (
   logic        report_take;
   logic        update_request;
   logic        update_entry;
-  logic [7:0]  update_slot;
+  logic [4:0]  update_ring;
+  logic [7:0]  update_age;
   logic [2:0]  update_subbands;
   logic [4:0]  update_present;
   logic        update_applied;
@@ -87,6 +88,8 @@ module cot_map_engine (
     .occ_slot_count    (occ_slot_count),
     .occ_abort         (occ_abort),
     .num_subbands      (num_subbands),
+    .slot_count        (slot_count),
+    .slot_stb          (slot_stb),
     .dmrs_result_valid (dmrs_result_valid),
     .dmrs_pass         (dmrs_pass),
     .dmrs_present      (dmrs_present),
@@ -111,7 +114,8 @@ module cot_map_engine (
     .report_take       (report_take),
     .update_request    (update_request),
     .update_entry      (update_entry),
-    .update_slot       (update_slot),
+    .update_ring       (update_ring),
+    .update_age        (update_age),
     .update_subbands   (update_subbands),
     .update_present    (update_present),
     .update_applied    (update_applied),
@@ -177,7 +181,7 @@ module cot_map_engine (
   cot_map_sequencer u_sequencer (
     .clk             (datapath_clk),
     .rst             (rst),
-    .slot_count      (slot_count),
+    .slot_count      (slot_count[4:0]),
     .sym_index       (sym_index),
     .slot_stb        (slot_stb),
     .sym_stb         (sym_stb),
@@ -196,7 +200,8 @@ module cot_map_engine (
     .report_take     (report_take),
     .update_request  (update_request),
     .update_entry    (update_entry),
-    .update_slot     (update_slot),
+    .update_ring     (update_ring),
+    .update_age      (update_age),
     .update_subbands (update_subbands),
     .update_present  (update_present),
     .update_applied  (update_applied),

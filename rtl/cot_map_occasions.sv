@@ -12,6 +12,9 @@ module cot_map_occasions (
   input                occ_abort,
   input        [2:0]   num_subbands,
 
+  input        [7:0]   slot_count,
+  input                slot_stb,
+
   input                dmrs_result_valid,
   input        [23:0]  dmrs_pass,
   input        [4:0]   dmrs_present,
@@ -40,7 +43,8 @@ module cot_map_occasions (
 
   output logic         update_request,
   output logic         update_entry,
-  output logic [7:0]   update_slot,
+  output logic [4:0]   update_ring,
+  output logic [7:0]   update_age,
   output logic [2:0]   update_subbands,
   output logic [4:0]   update_present,
   output logic         update_applied,
@@ -59,7 +63,14 @@ module cot_map_occasions (
   localparam logic [15:0] REPORT_TIME  = 16'd48000;
   localparam logic [15:0] REPORT_DEPTH = 16'd5;
   localparam logic [15:0] REPORT_DUE   = REPORT_TIME - REPORT_DEPTH - 16'd1;
-  localparam logic [15:0] GUARD_DUE    = REPORT_DUE - 16'd64;
+  // The guard holds other operations off the map port for 61 cycles before the report
+  // read. A slot strobe reaches the sequencer three edges after the port, so at the
+  // pins a strobe 65 or more cycles before the read is not held.
+  localparam logic [15:0] GUARD_DUE    = REPORT_DUE - 16'd61;
+
+  // At an age of 255 slots every outcome of an update is that of a long ended slot,
+  // so the age saturates there.
+  localparam logic [7:0] AGE_LIMIT = 8'd255;
 
   localparam logic [1:0] FAILED    = 2'd0;
   localparam logic [1:0] PASSED    = 2'd1;
@@ -71,7 +82,8 @@ module cot_map_occasions (
   // =========================================================================
   logic [1:0]  valid;
   logic [15:0] timer           [2];
-  logic [7:0]  slot            [2];
+  logic [4:0]  ring            [2];
+  logic [7:0]  age             [2];
   logic [2:0]  subbands        [2];
   logic [3:0]  sequence_number [2];
   logic [15:0] base            [2];
@@ -144,10 +156,16 @@ module cot_map_occasions (
                            count_passed[report_entry],
                            count_decoded[report_entry]};
 
-  assign update_slot     = slot[update_entry];
+  assign update_ring     = ring[update_entry];
   assign update_subbands = subbands[update_entry];
   assign update_present  = present[update_entry];
   assign update_applied  = count_passed[update_entry] != 5'd0;
+
+  // An age counts on slot_stb, one edge after slot_count moves, so the strobe of
+  // the current cycle is added to match the slot count that the update latches.
+  wire [7:0] entry_age = age[update_entry];
+
+  assign update_age = (slot_stb && entry_age != AGE_LIMIT) ? entry_age + 8'd1 : entry_age;
 
   assign occ_pass      = pass[decode_entry];
   assign occ_base      = base[decode_entry];
@@ -165,7 +183,8 @@ module cot_map_occasions (
     if (rst) begin
       for (int e = 0; e < 2; e++) begin
         timer[e]           <= 16'd0;
-        slot[e]            <= 8'd0;
+        ring[e]            <= 5'd0;
+        age[e]             <= 8'd0;
         subbands[e]        <= 3'd0;
         sequence_number[e] <= 4'd0;
         base[e]            <= 16'd0;
@@ -187,7 +206,8 @@ module cot_map_occasions (
         if (occ_end && occ_buf == 1'(e)) begin
           valid[e]           <= 1'b1;
           timer[e]           <= OCC_END_EDGE;
-          slot[e]            <= occ_slot_count;
+          ring[e]            <= occ_slot_count[4:0];
+          age[e]             <= slot_count - occ_slot_count;
           subbands[e]        <= num_subbands;
           sequence_number[e] <= occasion_count;
           base[e]            <= next_base;
@@ -205,6 +225,10 @@ module cot_map_occasions (
         end else begin
           if (valid[e]) begin
             timer[e] <= timer[e] + 16'd1;
+          end
+
+          if (valid[e] && slot_stb && age[e] != AGE_LIMIT) begin
+            age[e] <= age[e] + 8'd1;
           end
 
           if (report_take && report_entry == 1'(e)) begin

@@ -6,7 +6,7 @@ module cot_map_sequencer (
   input                clk,
   input                rst,
 
-  input        [7:0]   slot_count,
+  input        [4:0]   slot_count,
   input        [3:0]   sym_index,
   input                slot_stb,
   input                sym_stb,
@@ -28,7 +28,8 @@ module cot_map_sequencer (
 
   input                update_request,
   input                update_entry,
-  input        [7:0]   update_slot,
+  input        [4:0]   update_ring,
+  input        [7:0]   update_age,
   input        [2:0]   update_subbands,
   input        [4:0]   update_present,
   input                update_applied,
@@ -99,6 +100,9 @@ module cot_map_sequencer (
 
   logic        slot_take;
   logic        drs_take;
+  logic        drs_mark;
+  logic        mark_current;
+  logic        mark_ended;
 
   always_comb begin
     report_take = 1'b0;
@@ -110,12 +114,12 @@ module cot_map_sequencer (
       if (report_request) begin
         report_take = 1'b1;
       end else if (!report_guard && !update_active) begin
-        if (end_pending) begin
+        if (drs_req_valid) begin
+          drs_take = 1'b1;
+        end else if (end_pending) begin
           slot_take = 1'b1;
         end else if (update_request && !dci_busy) begin
           update_take = 1'b1;
-        end else if (drs_req_valid) begin
-          drs_take = 1'b1;
         end
       end
     end
@@ -130,6 +134,7 @@ module cot_map_sequencer (
   logic [4:0]  update_slot_q;
   logic [2:0]  update_subbands_q;
   logic [7:0]  update_lag;
+  logic [3:0]  update_sym;
   logic [4:0]  update_burst;
   logic        update_dci;
   logic        update_sfc;
@@ -137,8 +142,6 @@ module cot_map_sequencer (
   logic [3:0]  slot_step;
   logic [2:0]  subband_step;
   logic [4:0]  previous_present;
-
-  wire [7:0] lag_now = slot_count - update_slot;
 
   logic [4:0] subband_mask;
 
@@ -203,11 +206,15 @@ module cot_map_sequencer (
   // =========================================================================
   // COT remaining count
   // =========================================================================
+  // The slot age and symbol index are both latched at the update take, so a slot
+  // strobe cannot fall between them. A symbol strobe in the cycle between the take
+  // and the load is taken off the new count.
   logic [10:0] cot_remaining;
 
   wire        [10:0] cot_length  = cot_duration[11*cot_index +: 11];
   wire        [11:0] lag_symbols = {update_lag, 4'd0} - {3'd0, update_lag, 1'b0};
-  wire signed [13:0] cot_left    = $signed({3'd0, cot_length}) - $signed({2'd0, lag_symbols}) - $signed({10'd0, sym_index});
+  wire signed [13:0] cot_left    = $signed({3'd0, cot_length}) - $signed({2'd0, lag_symbols})
+                                   - $signed({10'd0, update_sym}) - $signed({13'd0, sym_stb});
   wire               cot_set     = state == UPDATE_SFC && update_dci && cot_width != 3'd0;
 
   always_ff @(posedge clk) begin
@@ -231,6 +238,35 @@ module cot_map_sequencer (
   wire drs_effective = drs_req_data[3] && drs_req_data[2:0] < num_subbands;
 
   assign drs_req_ready = state == RMW_WRITE && rmw_drs;
+
+  // DRS slot
+  // drs_req_valid rises one edge after the transfer at the port and slot_count moves
+  // one edge after a strobe at the port, so the slot count in the first cycle of the
+  // request is that of the transfer (a strobe at the same edge counts first). It is
+  // held for the write, which can wait behind a report and a slot end.
+  logic       drs_held;
+  logic [4:0] drs_ring;
+
+  wire [4:0] drs_slot = drs_held ? drs_ring : slot_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drs_held <= 1'b0;
+      drs_ring <= 5'd0;
+    end else if (drs_req_ready) begin
+      drs_held <= 1'b0;
+    end else if (drs_req_valid && !drs_held) begin
+      drs_held <= 1'b1;
+      drs_ring <= slot_count;
+    end
+  end
+
+  // A DRS flag written into a slot that an occasion report has read gives that slot
+  // its slot report after all. With slot_stb high, slot_count has already moved on,
+  // and current_reported still belongs to the slot before it.
+  assign drs_mark     = drs_take && drs_effective;
+  assign mark_current = drs_mark && drs_slot == (slot_stb ? slot_count - 5'd1 : slot_count);
+  assign mark_ended   = drs_mark && end_pending && drs_slot == end_ring;
 
   // =========================================================================
   // Report latch
@@ -266,6 +302,7 @@ module cot_map_sequencer (
       update_slot_q     <= 5'd0;
       update_subbands_q <= 3'd0;
       update_lag        <= 8'd0;
+      update_sym        <= 4'd0;
       update_burst      <= 5'd0;
       update_dci        <= 1'b0;
       update_sfc        <= 1'b0;
@@ -294,16 +331,18 @@ module cot_map_sequencer (
       // Slot ends
       if (slot_stb) begin
         end_pending  <= 1'b1;
-        end_reported <= current_reported;
-        end_ring     <= slot_count[4:0] - 5'd1;
+        end_reported <= current_reported && !mark_current;
+        end_ring     <= slot_count - 5'd1;
         end_slot_num <= slot_num_hist[9:5];
       end else if (slot_take) begin
         end_pending <= 1'b0;
+      end else if (mark_ended) begin
+        end_reported <= 1'b0;
       end
 
       if (report_take) begin
         current_reported <= 1'b1;
-      end else if (slot_stb) begin
+      end else if (slot_stb || mark_current) begin
         current_reported <= 1'b0;
       end
 
@@ -324,7 +363,7 @@ module cot_map_sequencer (
           index <= 3'd0;
 
           if (report_take) begin
-            rep_ring     <= slot_count[4:0];
+            rep_ring     <= slot_count;
             rep_slot_num <= slot_num_hist[4:0];
             rep_sequence <= report_sequence;
             rep_cot      <= cot_remaining;
@@ -343,16 +382,17 @@ module cot_map_sequencer (
           end else if (update_take) begin
             update_active     <= 1'b1;
             update_entry_q    <= update_entry;
-            update_slot_q     <= update_slot[4:0];
+            update_slot_q     <= update_ring;
             update_subbands_q <= update_subbands;
-            update_lag        <= lag_now;
-            update_burst      <= update_present & ~previous_present & subband_mask & {5{lag_now == 8'd0}};
+            update_lag        <= update_age;
+            update_sym        <= sym_index;
+            update_burst      <= update_present & ~previous_present & subband_mask & {5{update_age == 8'd0}};
             update_dci        <= update_applied;
             update_sfc        <= update_applied && sfi_width != 3'd0;
             previous_present  <= update_present;
             state             <= UPDATE_SFC;
           end else if (drs_take) begin
-            rmw_addr  <= {slot_count[4:0], drs_req_data[2:0]};
+            rmw_addr  <= {drs_slot, drs_req_data[2:0]};
             rmw_mask  <= 32'(drs_effective) << DRS_BIT;
             rmw_value <= 32'd1 << DRS_BIT;
             rmw_drs   <= 1'b1;
