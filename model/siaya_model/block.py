@@ -95,14 +95,14 @@ RECORD_OCCASION = 1
 RECORD_SLOT     = 2
 RECORD_SUMMARY  = 3
 
-# The report read comes D cycles before the first record. D is a depth of the
-# implementation, so the model reads at D_MODEL and treats every ordering that
-# changes within D_MIN to D_MAX as a hazard.
-D_MODEL = 2
-D_MIN   = 2
-D_MAX   = 32
-
+# The report read comes REPORT_DEPTH cycles before the first record, and the
+# order windows around it are measured at the ports.
+REPORT_DEPTH = 5
 ORDER_WINDOW = 64
+
+# Symbol strobes and aborts stay clear of the 96 cycles before a first record,
+# the window that every report depth up to 32 needed.
+QUIET_BEFORE = 96
 
 # =============================================================================
 # Timing freedom of the implementation
@@ -390,6 +390,7 @@ class Block:
         self.cot = 0
         self.map = {}
         self.read_slots = set()
+        self.drs_after_read = set()
         self.previous_present = [False] * SUBBAND_CODES
         self.occasion_count = 0
         self.aborted_pending = False
@@ -556,6 +557,7 @@ class Block:
         config = occasion.config
         current = self.slot_count
         self.read_slots.add(current)
+        self.drs_after_read.discard(current)
 
         report = []
         for b in range(config.num_subbands):
@@ -597,7 +599,8 @@ class Block:
         # slot end
         ending = self.slot_count
         count = self.config.num_subbands
-        if ending not in self.read_slots and count:
+        reported = ending in self.read_slots and ending not in self.drs_after_read
+        if not reported and count:
             report = []
             for b in range(count):
                 data = (self.word(ending, b) | self.cot << 32 | b << 43 | self.slot_num << 46
@@ -608,6 +611,7 @@ class Block:
         for b in range(SUBBAND_CODES):
             self.map.pop((ending % RING_SLOTS, b), None)
         self.read_slots.discard(ending)
+        self.drs_after_read.discard(ending)
 
         # next slot
         self.slot_count += 1
@@ -620,6 +624,8 @@ class Block:
         subband = data & 7
         if data & 8 and subband < self.config.num_subbands:
             self.set_word(self.slot_count, subband, self.word(self.slot_count, subband) | WORD_DRS)
+            if self.slot_count in self.read_slots:
+                self.drs_after_read.add(self.slot_count)
 
     # -------------------------------------------------------------------------
     # West beats
@@ -808,7 +814,7 @@ class Block:
         evaluate(occasion, self.list_size)
 
         self.pending.append(occasion)
-        read = time + REPORT_CYCLE - D_MODEL
+        read = time + REPORT_CYCLE - REPORT_DEPTH
         self.schedule(time + UPDATE_CYCLE, self.map_update, occasion)
         self.schedule(read, self.report_read, occasion)
         self.schedule(read + self.timing.release_delay, self.release, occasion)
@@ -936,13 +942,16 @@ class Block:
 
         for read, occasion, cot in self.log["read"]:
             first = occasion.end_time + REPORT_CYCLE
-            early = first - D_MAX - ORDER_WINDOW
+            early = first - QUIET_BEFORE
+
+            # A strobe from 64 cycles before the read up to the read may move the
+            # report to the new slot or not. From the read on the report keeps its slot.
             for s in slots:
-                if early <= s < first - D_MIN or first + 8 < s <= first + 200:
-                    found.append("slot strobe %d in free order around report %d" % (s, first))
+                if read - ORDER_WINDOW <= s < read or first + 8 < s <= first + 200:
+                    found.append("slot strobe %d in free order around report read %d" % (s, read))
             for d in drs:
-                if early <= d <= first - D_MIN + ORDER_WINDOW:
-                    found.append("DRS %d in free order around report %d" % (d, first))
+                if read - ORDER_WINDOW <= d <= read + ORDER_WINDOW:
+                    found.append("DRS %d in free order around report read %d" % (d, read))
             if cot:
                 for s in symbols:
                     if early <= s <= first + 100:

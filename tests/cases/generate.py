@@ -9,8 +9,9 @@ import subprocess
 import sys
 
 CASES = [
-    "workload", "basic", "close_occasions", "backpressure", "reset", "map_ring",
+    "workload", "basic", "close_occasions", "early_tlast", "backpressure", "reset", "map_ring",
     "config_order", "list_clones", "late_occasion", "dmrs_handover", "drs_burst", "edge_values",
+    "drs_after_read", "report_windows", "slot_age",
 ]
 
 parser = argparse.ArgumentParser()

@@ -219,7 +219,7 @@ class WestSliceTest(unittest.TestCase):
         model = block.Block()
         times = [model.step(event) for event in events]
         ends = [occasion.end_time for time, occasion in model.log["update"]]
-        self.assertEqual(ends[2], ends[0] + block.REPORT_CYCLE - block.D_MODEL + 4)
+        self.assertEqual(ends[2], ends[0] + block.REPORT_CYCLE - block.REPORT_DEPTH + 4)
         self.assertEqual(times[-3:-1], [ends[2] - 1, ends[2]])
 
 
@@ -298,6 +298,62 @@ class HazardTest(unittest.TestCase):
         events = setup(candidates=16) + occasion() + second + [Event(block.OP_END)]
         with self.assertRaises(block.Hazard):
             block.expected_records(events)
+
+
+class ReportWindowTest(unittest.TestCase):
+
+    # report read, 47,995 cycles after the tlast
+    READ = 47995
+
+    def records_after(self, *events):
+        """Records of one occasion followed by the given events, each event's
+        delay counted from the occasion's tlast."""
+        run = setup() + occasion()
+        previous = 0
+        for offset, event in events:
+            event.delay = offset - previous - 1
+            previous = offset
+            run.append(event)
+        run.append(Event(block.OP_END))
+        records, model = block.expected_records(run)
+        read, report, cot = model.log["read"][0]
+        self.assertEqual(read, report.end_time + self.READ)
+        return records[2:]
+
+    def test_drs_after_the_read_gives_a_slot_report(self):
+        records = self.records_after((self.READ + 301, Event(block.OP_DRS, data=9)),
+                                     (60000, Event(block.OP_SLOT, slot=4)))
+        self.assertEqual([r.data >> 60 for r in records], [1, 1, 3, 2, 2])
+        self.assertEqual([(r.data >> 29) & 1 for r in records[3:]], [0, 1])
+        self.assertEqual(records[-1].last, 1)
+
+    def test_drs_without_effect_gives_none(self):
+        for data in (1, 10):
+            with self.subTest(data=data):
+                records = self.records_after((self.READ + 301, Event(block.OP_DRS, data=data)),
+                                             (60000, Event(block.OP_SLOT, slot=4)))
+                self.assertEqual([r.data >> 60 for r in records], [1, 1, 3])
+
+    def test_drs_just_outside_the_window(self):
+        records = self.records_after((self.READ - 65, Event(block.OP_DRS, data=9)))
+        self.assertEqual((records[1].data >> 29) & 1, 1)
+        for offset in (self.READ - 64, self.READ + 64):
+            with self.subTest(offset=offset):
+                with self.assertRaises(block.Hazard):
+                    self.records_after((offset, Event(block.OP_DRS, data=9)))
+
+    def test_slot_strobe_just_outside_the_window(self):
+        records = self.records_after((self.READ - 65, Event(block.OP_SLOT, slot=4)))
+        self.assertEqual([r.data >> 60 for r in records], [2, 2, 1, 1, 3])
+        self.assertEqual([(r.data >> 46) & 31 for r in records[:3]], [3, 3, 4])
+        with self.assertRaises(block.Hazard):
+            self.records_after((self.READ - 64, Event(block.OP_SLOT, slot=4)))
+
+    def test_slot_strobe_after_the_read(self):
+        # The report keeps the latched slot, and that slot then has no slot report
+        records = self.records_after((self.READ, Event(block.OP_SLOT, slot=4)))
+        self.assertEqual([r.data >> 60 for r in records], [1, 1, 3])
+        self.assertEqual((records[0].data >> 46) & 31, 3)
 
 
 if __name__ == "__main__":
