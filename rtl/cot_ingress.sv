@@ -7,6 +7,7 @@ module cot_ingress
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
 
   input  logic [63:0] s_axis_tdata,
   input  logic [7:0]  s_axis_tuser,
@@ -156,10 +157,10 @@ module cot_ingress
     end
   end
 
-  // Both ready outputs are gated with rst, which the synchronizer sets as soon as
+  // Both ready outputs are gated with port_rst, which its synchronizer sets as soon as
   // rst_core_n falls, so that no transfer is offered at an edge that the reset takes.
-  // This leaves a combinational path from rst_core_n to each of them.
-  assign s_axis_tready = west_ready & ~rst;
+  // This leaves a path from rst_core_n through the set pin to each of them.
+  assign s_axis_tready = west_ready & ~port_rst;
 
   // entries move up after a take
   always_ff @(posedge clk) begin
@@ -417,6 +418,6 @@ module cot_ingress
   end
 
   // gated as s_axis_tready
-  assign drs_tready = drs_ready & ~rst;
+  assign drs_tready = drs_ready & ~port_rst;
 
 endmodule

@@ -55,6 +55,17 @@ module siaya_cot #(
     .rst         (rst)
   );
 
+  // The ready outputs take the reset from a chain of their own, whose output drives
+  // only their gates, so that a fall of rst_core_n reaches the west pins within the
+  // setup that the interface specification gives, apart from the reset tree.
+  logic port_rst;
+
+  cot_reset_sync u_port_reset_sync (
+    .clk         (clk_core),
+    .rst_n_async (rst_core_n),
+    .rst         (port_rst)
+  );
+
   // The gates stay open during reset, because the synchronous reset needs clock edges.
   cot_clock_gate u_gate_dmrs (
     .clk         (clk_core),
@@ -116,6 +127,7 @@ module siaya_cot #(
   cot_ingress u_ingress (
     .clk            (clk_core),
     .rst            (rst),
+    .port_rst       (port_rst),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
