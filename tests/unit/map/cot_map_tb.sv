@@ -271,6 +271,10 @@ module cot_map_tb;
   int           ref_sym = 0;
   int           ref_cot = 0;
   bit           ref_reported = 0;
+  bit           ref_drs_late = 0;
+  bit           drs_waiting = 0;
+  int           drs_slot = 0;
+  logic [3:0]   drs_data = '0;
   logic [4:0]   ref_previous_present = '0;
   bit           ref_aborted = 0;
   int           ref_sequence = 0;
@@ -401,6 +405,7 @@ module cot_map_tb;
                           1, (occasions[i].subbands == 0) ? occasions[i].e0 : -1});
     ref_aborted  = 0;
     ref_reported = 1;
+    ref_drs_late = 0;
     occasions[i].reported = 1;
 
     if (deferred_owner == i) begin
@@ -419,8 +424,11 @@ module cot_map_tb;
       if (!occasions[i].reported && distance >= 0 && distance <= 66) owner = i;
     end
 
+    // A DRS write still waiting goes into the ending slot before its end.
+    if (drs_waiting) ref_drs_write();
+
     ref_cot = (ref_cot > 0) ? ref_cot - 1 : 0;
-    if (!ref_reported) begin
+    if (!ref_reported || ref_drs_late) begin
       for (int b = 0; b < int'(num_subbands); b++) begin
         records.push_back('{map_record(2, 0, b, ref_map[map_addr(ref_slot, b)]), b == int'(num_subbands) - 1, -1});
       end
@@ -446,6 +454,7 @@ module cot_map_tb;
     ref_num_current = number;
     ref_sym         = 0;
     ref_reported    = 0;
+    ref_drs_late    = 0;
 
     tim_slot_q = 1'b1;
     tim_sym_q  = 1'b1;
@@ -464,14 +473,26 @@ module cot_map_tb;
     tim_sym_q  = 1'b0;
   endtask
 
+  // The write goes to the slot current when the request rises. A write with
+  // an effect into a slot after its last occasion report read earns that slot
+  // a slot report at its end.
+  task automatic ref_drs_write();
+    if (drs_data[3] && drs_data[2:0] < num_subbands) begin
+      logic [7:0] addr = map_addr(drs_slot, int'(drs_data[2:0]));
+      ref_map[addr] = ref_map[addr] | DRS;
+      if (ref_reported) ref_drs_late = 1;
+    end
+    drs_waiting = 0;
+  endtask
+
   task automatic drs_report(logic [3:0] data);
     drs_req_valid = 1'b1;
     drs_req_data  = data;
+    drs_data      = data;
+    drs_slot      = ref_slot;
+    drs_waiting   = 1;
     do @(posedge clk); while (drs_req_ready !== 1'b1);
-    if (data[3] && data[2:0] < num_subbands) begin
-      logic [7:0] addr = map_addr(ref_slot, int'(data[2:0]));
-      ref_map[addr] = ref_map[addr] | DRS;
-    end
+    if (drs_waiting) ref_drs_write();
     @(negedge clk);
     drs_req_valid = 1'b0;
   endtask
@@ -595,8 +616,9 @@ module cot_map_tb;
   // =========================================================================
   // Record port monitor
   // =========================================================================
-  int report_left = 0;
-  int report_size = 0;
+  int          report_left = 0;
+  int          report_size = 0;
+  logic [63:0] record_log [$];
 
   always @(posedge clk) begin
     if (rst === 1'b0) begin
@@ -609,6 +631,7 @@ module cot_map_tb;
 
       if (rec_valid === 1'b1) begin
         record_t expected;
+        record_log.push_back(rec_data);
         if (expect_rec.size() == 0) begin
           check(0, $sformatf("unexpected record %h", rec_data));
         end else begin
@@ -719,6 +742,26 @@ module cot_map_tb;
     end
   endtask
 
+  // Records of one slot number and subband that carry the DRS flag, logged
+  // from entry first on (kind 0 counts every kind)
+  function automatic int drs_records(int first, int kind, logic [4:0] number, int subband);
+    int count = 0;
+    for (int k = first; k < record_log.size(); k++) begin
+      if ((kind == 0 || record_log[k][63:60] == 4'(kind)) && record_log[k][50:46] == number
+          && record_log[k][45:43] == 3'(subband) && record_log[k][29]) count++;
+    end
+    return count;
+  endfunction
+
+  // Records still awaited are counted once and dropped, so that one fault
+  // does not shift every record of the phases after it.
+  task automatic close_phase(string phase);
+    check(expect_rec.size() == 0, $sformatf("%0d records of %s never arrived", expect_rec.size(), phase));
+    expect_rec.delete();
+    deferred.delete();
+    deferred_owner = -1;
+  endtask
+
   task automatic reset_block(int cycles);
     longint release_edge;
 
@@ -739,6 +782,8 @@ module cot_map_tb;
     ref_previous_present = '0;
     ref_aborted          = 0;
     ref_sequence         = 0;
+    ref_drs_late         = 0;
+    drs_waiting          = 0;
     for (int a = 0; a < 256; a++) ref_map[a] = '0;
 
     while (clear_done !== 1'b1) begin
@@ -896,8 +941,14 @@ module cot_map_tb;
       wait_edge(occasion_report_edge(i) - 200);
       drs_report(4'b1001);
       wait_edge(occasion_report_edge(i) + 2);
+
+      // The request rises one edge after the strobe, so that its slot is
+      // that of the strobe and not a race between the two.
       fork
-        drs_report(4'b1010);
+        begin
+          step();
+          drs_report(4'b1010);
+        end
       join_none
       slot_strobe(5'd12);
       step(3000);
@@ -992,6 +1043,94 @@ module cot_map_tb;
       step(int'(REPORT_TIME) + 1000);
       check(rec_stream.size() == 0, "no record after the reset");
     end
+
+    // DRS behind a report guard, slot end while it waits
+    configure();
+    begin
+      int i;
+      int first;
+      slot_strobe(5'd3);
+      step(SLOT_GAP);
+      first = record_log.size();
+      i = new_occasion(0, ref_slot, 24'h00_0003, 5'b00011);
+      add_candidate(i, 2'd0, 800, '0, 30);
+      end_occasion(i);
+      wait_edge(occasion_report_edge(i) - 50);
+      fork
+        drs_report(4'b1001);
+      join_none
+      step(20);
+      slot_strobe(5'd4);
+      wait_edge(occasion_report_edge(i) + 300);
+      step(SLOT_GAP);
+      slot_strobe(5'd5);
+      step(SLOT_GAP);
+      check(drs_records(first, 2, 5'd3, 1) == 1, "DRS flag in the slot report of the slot that ended behind the guard");
+      check(drs_records(first, 0, 5'd4, 1) == 0, "DRS flag in no record of the slot after it");
+    end
+    close_phase("the DRS behind a report guard");
+
+    // DRS after the report read of its slot
+    begin
+      int i;
+      int first;
+      first = record_log.size();
+      i = new_occasion(1, ref_slot, 24'h00_0003, 5'b00011);
+      add_candidate(i, 2'd0, 800, '0, 30);
+      end_occasion(i);
+      wait_edge(occasions[i].e0 + REPORT_TIME + 300);
+      drs_report(4'b1010);
+      step(SLOT_GAP);
+      slot_strobe(5'd6);
+      step(SLOT_GAP);
+      check(drs_records(first, 2, 5'd5, 2) == 1, "DRS flag in the slot report of a slot read before the DRS");
+    end
+    close_phase("the DRS after a report read");
+
+    // Slot strobe across the COT update, one edge at a time. Both orders give
+    // 438: strobe first 452 - 14 * 1 - 0, update first 452 - 0 - 13 less the
+    // strobe's own decrement. An earlier occasion reads slot n, so that its
+    // order-dependent words are never reported.
+    for (int offset = -8; offset <= 8; offset++) begin
+      int a;
+      int b;
+      int first;
+      int seen;
+
+      reset_block(16);
+      configure();
+      sfi_width       = 3'd0;
+      cot_duration[4] = 11'd452;
+
+      a = new_occasion(0, ref_slot, 24'h00_0001, 5'b00001);
+      add_candidate(a, 2'd0, 600, '0, 20);
+      end_occasion(a);
+      step(5000);
+      b = new_occasion(1, ref_slot, 24'h00_0001, 5'b00001);
+      add_candidate(b, 2'd1, 700, dci_payload(0, 5'b00000, 4), 20);
+      end_occasion(b);
+      repeat (13) begin
+        step(3000);
+        symbol_strobe();
+      end
+
+      wait_edge(occasions[b].e0 + UPDATE_TIME + longint'(offset));
+      first = record_log.size();
+      slot_strobe(5'd1);
+      wait_edge(occasions[b].e0 + REPORT_TIME + 300);
+
+      seen = 0;
+      for (int k = first; k < record_log.size(); k++) begin
+        if (record_log[k][63:60] == 4'd1) begin
+          seen++;
+          check(record_log[k][42:32] == 11'd438,
+                $sformatf("COT count %0d with the slot strobe %0d edges from the update, expected 438",
+                          record_log[k][42:32], offset));
+        end
+      end
+      check(seen == 5, $sformatf("%0d map records in the report with the strobe at %0d", seen, offset));
+    end
+    close_phase("the strobe across the COT update");
 
     step(200);
     check(expect_rec.size() == 0, $sformatf("%0d expected records never arrived", expect_rec.size()));
