@@ -83,6 +83,14 @@ set_false_path -hold -to   [get_ports {scan_out[*]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
+# The ready outputs' own synchronizer, set at once by the fall of rst_core_n, gates
+# s_axis_tready and drs_tready, so that no transfer counts at an edge in reset. A fall at
+# least 800 ps before an edge must reach both outputs within their 430 ps budget at that
+# edge. The path runs through the synchronizer's set pin, whose arc to its output the
+# timer leaves out unless it is enabled.
+set sta_preset_clear_arcs_enabled 1
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_core_n] -to $west_outputs
+
 # -----------------------------------------------------------------------------
 # Path groups
 # -----------------------------------------------------------------------------
