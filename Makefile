@@ -307,15 +307,10 @@ DRC_UNJUDGED_RUN      = $(GDS_TOOL) scripts/drc_unjudged.py --gds $(DRC_UNJUDGED
                         --windows "$(DRC_UNJUDGED_WINDOWS)" --jobs $(DRC_JOBS)
 DRC_JOBS            ?= $(THREADS)
 
-# The GDS and the sign-off's markers must exist; this target rebuilds neither. The ECO
-# layout is checked the same way, against its own whole sign-off's windows.
-.PHONY: drc-unjudged eco-drc-unjudged
-eco-drc-unjudged:
-	$(MAKE) drc-unjudged DRC_UNJUDGED_GDS=$(ECO_GDS) DRC_UNJUDGED_JUDGED=$(SIGNOFF_OUT)/full_eco/drc \
-	    DRC_UNJUDGED_DIR=$(ECO_DIR)/drc_unjudged
-
+# The GDS and the sign-off's markers must exist; this target rebuilds neither.
+.PHONY: drc-unjudged
 drc-unjudged:
-	@test -s $(DRC_UNJUDGED_GDS) || { echo "drc-unjudged: no $(DRC_UNJUDGED_GDS), run make gds or eco first"; exit 1; }
+	@test -s $(DRC_UNJUDGED_GDS) || { echo "drc-unjudged: no $(DRC_UNJUDGED_GDS), run make gds first"; exit 1; }
 	@ls $(addsuffix /window0.gds,$(DRC_UNJUDGED_JUDGED)) > /dev/null || { echo "drc-unjudged: run make signoff first"; exit 1; }
 	$(DRC_UNJUDGED_RUN) --out $(DRC_UNJUDGED_DIR) | tee $(DRC_UNJUDGED_DIR).log
 	! $(DRC_UNJUDGED_RUN) --windows "$(firstword $(DRC_UNJUDGED_WINDOWS))" --out $(DRC_UNJUDGED_DIR)_spoiled --spoil \
@@ -323,11 +318,10 @@ drc-unjudged:
 	grep -q "^FAIL window .*M3.S.1" $(DRC_UNJUDGED_DIR)_spoiled.log
 	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
 
-# Each speed grade has a sign-off configuration of its own, the primary one first, and
-# so has the ECO of each grade. Siaya-COT L2 has one grade. Each run gets a folder of its
-# own.
+# Each speed grade has a sign-off configuration of its own, the primary one first.
+# Siaya-COT L2 has one grade. Each run gets a folder of its own.
 GRADES          := $(DESIGN_TOP) $(DESIGN_TOP)_1ghz
-CONFIGS         := $(GRADES) $(addsuffix _eco,$(GRADES)) $(DESIGN_TOP)_l2
+CONFIGS         := $(GRADES) $(DESIGN_TOP)_l2
 SIGNOFF_CONFIGS ?= $(CONFIGS)
 grade_suffix     = $(patsubst $(DESIGN_TOP)%,%,$(1))
 
@@ -344,17 +338,13 @@ signoff-timing: $(FINAL_GDS)
 	    --only slack,electrical --out $(SIGNOFF_OUT)/timing$(call grade_suffix,$(grade)) &&) true
 
 # The whole sign-off of each configuration, one after the other, writes its figures to
-# runs/signoff.csv, against which the next one's check 'record' compares. All three
-# layouts are rebuilt first, and release 1.4's must equal its release run's. The own
-# checks follow for each layout signed off.
-OWN_CHECKS_$(DESIGN_TOP)          := checks
-OWN_CHECKS_$(DESIGN_TOP)_1ghz     := checks
-OWN_CHECKS_$(DESIGN_TOP)_eco      := eco-checks
-OWN_CHECKS_$(DESIGN_TOP)_1ghz_eco := eco-checks
-OWN_CHECKS_$(DESIGN_TOP)_l2       := l2-checks
+# runs/signoff.csv, against which the next one's check 'record' compares. Both layouts
+# are rebuilt first. The own checks follow for each layout signed off.
+OWN_CHECKS_$(DESIGN_TOP)      := checks
+OWN_CHECKS_$(DESIGN_TOP)_1ghz := checks
+OWN_CHECKS_$(DESIGN_TOP)_l2   := l2-checks
 
-signoff: $(FINAL_GDS) $(SYNTH_NETLIST) eco l2
-	$(MAKE) rebuild-check
+signoff: $(FINAL_GDS) $(SYNTH_NETLIST) l2
 	status=0; $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_TOOL) run signoff/$(config).toml -j $(THREADS) \
 	    --record --out $(SIGNOFF_OUT)/full$(call grade_suffix,$(config)) || status=1;) exit $$status
 	$(MAKE) $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(OWN_CHECKS_$(config))))
@@ -412,9 +402,18 @@ clean:
 # the RTL, and the early sign-off of the placed layout.
 CI_THREADS ?= 12
 
-.PHONY: ci ci-model ci-function
+.PHONY: ci ci-model ci-function bench-cases bench-cases-l2
 
-ci: ci-model ci-function place check equivalence early
+ci: ci-model ci-function bench-cases bench-cases-l2 place check equivalence early
+
+# Every case on the RTL, those of the sign-off's bench and those beyond its twelve runs,
+# for the block and for Siaya-COT L2 on its own copy.
+bench-cases:
+	tests/bench/run.sh -o build/bench/logs -b build/bench/obj
+
+bench-cases-l2: l2-src
+	python3 -c 'import json; print("\n".join(json.load(open("design_l2.json"))["files"]))' > build/l2/files.f
+	tests/bench/run.sh -f build/l2/files.f -d $(L2_SRC)/tests/cases -o build/l2/bench/logs -b build/l2/bench/obj
 
 ci-model:
 	python3 tests/model/run.py
@@ -422,19 +421,14 @@ ci-model:
 	python3 scripts/grade_1ghz.py --check
 	rm -rf build/grade_spoiled && python3 scripts/grade_1ghz.py --spoil build/grade_spoiled
 	! python3 scripts/grade_1ghz.py --check --root build/grade_spoiled
-	python3 scripts/eco_configs.py --check
-	rm -rf build/eco_spoiled && python3 scripts/eco_configs.py --spoil build/eco_spoiled
-	! python3 scripts/eco_configs.py --check --root build/eco_spoiled
 
 # The 1 GHz grade runs the same RTL and testbench, with the period of its own design
-# description. The ECO of each grade runs its patched copy.
-ci-function: eco-src l2-src
+# description. Siaya-COT L2 runs its own copy.
+ci-function: l2-src
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP).toml -j $(CI_THREADS) \
 	    --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_1ghz.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff/ci_1ghz
-	$(foreach grade,$(GRADES),$(SIGNOFF_TOOL) run signoff/$(grade)_eco.toml -j $(CI_THREADS) \
-	    --only lock,design,bench --out build/signoff/ci$(call grade_suffix,$(grade))_eco &&) true
 	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_l2.toml -j $(CI_THREADS) \
 	    --only lock,design,bench --out build/signoff/ci_l2
 
@@ -444,31 +438,6 @@ ci-function: eco-src l2-src
 include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
-# Functional ECO
-# -----------------------------------------------------------------------------
-include eco/eco.mk
-
-# -----------------------------------------------------------------------------
 # Siaya-COT L2
 # -----------------------------------------------------------------------------
 include l2/l2.mk
-
-# -----------------------------------------------------------------------------
-# Release 1.4 rebuilt
-# -----------------------------------------------------------------------------
-# Both synthesized netlists, the base's DEF and the ECO's DEF and netlist must equal
-# those of release 1.4's release run byte for byte, and both GDS files once the dates in
-# their headers are cleared. The spoiled copy, with one byte changed in the base's GDS
-# and one in the ECO's DEF, must fail on both.
-REBUILD_DIGESTS := runs/release-1.4.sha256
-
-.PHONY: rebuild-check
-rebuild-check: $(FINAL_GDS) $(SYNTH_NETLIST) $(ECO_GDS) $(ECO_NETLIST)
-	python3 scripts/release_digests.py --build build --check $(REBUILD_DIGESTS)
-	rm -rf build/rebuild_spoiled
-	python3 scripts/release_digests.py --build build --spoil build/rebuild_spoiled
-	! python3 scripts/release_digests.py --build build/rebuild_spoiled --check $(REBUILD_DIGESTS) \
-	    > build/rebuild_spoiled.log
-	grep -q "^FAIL base GDS" build/rebuild_spoiled.log
-	grep -q "^FAIL ECO DEF" build/rebuild_spoiled.log
-	@echo "rebuild-check spoiled: failed as it must, on the base's GDS and the ECO's DEF"

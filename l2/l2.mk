@@ -2,16 +2,16 @@
 # l2.mk : Siaya-COT L2, the derivative at list size 2
 # =============================================================================
 # The derivative is a new tape-out of the block at LIST_SIZE = 2, with seven SRAMs and an
-# outline of its own. Its sources are the locked tree with the ECO's patches, which every
-# new tape-out carries in its logic, and the derivative's own patches: the list size at
-# the top and the case generator's list-size parameter. make builds them into a copy under
-# build/l2/src; no RTL file is copied by hand. The layout runs the flow of the base, with
+# outline of its own. Its sources are the tree's with the derivative's own patches: the
+# list size at the top and the case generator's list-size parameter. make builds them into
+# a copy under build/l2/src; no RTL file is copied by hand. The layout runs the flow of the base, with
 # the settings of flow/config_l2.mk, in a folder of its own.
 
 L2_DIR         := build/l2
 L2_SRC         := $(L2_DIR)/src
 L2_FLOW_DIR    := $(L2_DIR)/flow
-L2_PATCHES     := $(ECO_PATCHES) l2/list_size.patch l2/cases.patch
+L2_PATCHES     := l2/list_size.patch l2/cases.patch
+L2_TREE        := rtl tb tests model doc
 L2_RTL_FILES   := $(addprefix $(L2_SRC)/,$(RTL_FILES))
 L2_NETLIST     := $(L2_FLOW_DIR)/synth/$(DESIGN_TOP).v
 L2_MAKE         = $(MAKE) --no-print-directory FLOW_DIR=$(L2_FLOW_DIR) RTL_FILES="$(L2_RTL_FILES)" DERIVATIVE=l2
@@ -25,20 +25,19 @@ l2-place: $(L2_SRC)/applied
 l2:       $(L2_SRC)/applied
 	$(L2_MAKE) place reports image check equivalence gds images
 
-l2_src_INPUTS   = $(L2_PATCHES) scripts/l2_cases.py $(shell git ls-files $(ECO_TREE))
-l2_src_SETTINGS = ECO_TREE ECO_CASE
+l2_src_INPUTS   = $(L2_PATCHES) scripts/l2_cases.py $(shell git ls-files $(L2_TREE))
+l2_src_SETTINGS = L2_TREE
 l2_src_VERSION  = python3 --version
 
 # -----------------------------------------------------------------------------
 # Patched copy and its cases
 # -----------------------------------------------------------------------------
-# The close_occasions stimulus is the ECO's, so the ECO's copy is made first; the cases
-# script checks each stimulus against the one it came from.
-$(L2_SRC)/applied: $(FLOW_DIR)/l2_src.sig $(ECO_SRC)/applied
+# The cases script checks each stimulus against the one it came from.
+$(L2_SRC)/applied: $(FLOW_DIR)/l2_src.sig
 	@rm -rf $(L2_SRC) && mkdir -p $(L2_SRC)
-	@cp -r --parents $(shell git ls-files $(ECO_TREE)) $(L2_SRC)/ && echo "l2: copy of $(ECO_TREE) in $(L2_SRC)"
+	@cp -r --parents $(shell git ls-files $(L2_TREE)) $(L2_SRC)/ && echo "l2: copy of $(L2_TREE) in $(L2_SRC)"
 	for patch in $(L2_PATCHES); do patch -d $(L2_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
-	python3 scripts/l2_cases.py --tree $(L2_SRC) --locked tests/cases --eco $(ECO_SRC)/tests/cases
+	python3 scripts/l2_cases.py --tree $(L2_SRC) --base tests/cases
 	@touch $@
 
 # -----------------------------------------------------------------------------

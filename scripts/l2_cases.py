@@ -2,8 +2,8 @@
 # =============================================================================
 # l2_cases.py : testbench cases of the derivative at list size 2
 # =============================================================================
-# Eleven cases keep the stimulus of the case they come from and get their records
-# again from the tree's model. list_clones is drawn afresh by the tree's generator.
+# Every case but list_clones keeps the stimulus of the case it comes from and gets its
+# records again from the tree's model. list_clones is drawn afresh by the tree's generator.
 import argparse
 import filecmp
 import re
@@ -13,9 +13,9 @@ import sys
 from pathlib import Path
 
 LIST_SIZE = 2
-ECO_CASES = ["close_occasions"]
-KEPT      = ["workload", "basic", "close_occasions", "backpressure", "reset", "map_ring",
-             "config_order", "late_occasion", "dmrs_handover", "drs_burst", "edge_values"]
+KEPT      = ["workload", "basic", "close_occasions", "early_tlast", "backpressure", "reset",
+             "map_ring", "config_order", "late_occasion", "dmrs_handover", "drs_burst",
+             "drs_after_read", "report_windows", "slot_age", "edge_values"]
 DRAWN     = "list_clones"
 
 
@@ -32,8 +32,7 @@ class Cases:
 
     def __init__(self, options):
         self.tree = Path(options.tree) / "tests" / "cases"
-        self.locked = Path(options.locked)
-        self.eco = Path(options.eco)
+        self.base = Path(options.base)
         self.check = options.check
         self.failed = []
         sys.path.insert(0, str(Path(options.tree) / "model"))
@@ -58,7 +57,7 @@ class Cases:
               % (name, len(words), cycles, "differs from" if differs else "equals"))
 
     def kept(self, name):
-        source = (self.eco if name in ECO_CASES else self.locked) / name
+        source = self.base / name
         folder = self.tree / name
         for path in (source / "stim.hex", source / "expect.hex", folder):
             if not path.exists():
@@ -98,13 +97,12 @@ class Cases:
             return self.fail(name, "the model rejects the stimulus: %s: %s" % (type(error).__name__, error))
         if words != record_lines(folder / "expect.hex"):
             return self.fail(name, "%s differs from the model at L = %d" % (folder / "expect.hex", LIST_SIZE))
-        self.report(name, words, cycles, self.locked / name / "expect.hex")
+        self.report(name, words, cycles, self.base / name / "expect.hex")
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--tree", required=True, help="patched copy that receives the cases")
-parser.add_argument("--locked", required=True, help="locked case folders")
-parser.add_argument("--eco", required=True, help="case folders of the ECO's copy")
+parser.add_argument("--base", required=True, help="case folders of the block at list size 4")
 parser.add_argument("--check", action="store_true", help="compare the tree's cases instead of writing")
 options = parser.parse_args()
 

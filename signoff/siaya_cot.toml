@@ -88,6 +88,17 @@ names  = ["drs_tdata[4]",  "drs_tdata[5]",  "drs_tdata[6]",  "drs_tdata[7]",
 reason = "reserved bits of the DRS report, which the interface specification ignores"
 
 # -----------------------------------------------------------------------------
+# Cases beyond the bench's twelve runs
+# -----------------------------------------------------------------------------
+# The bench holds its twelve runs, the locked cases. The cases of the early tlast
+# transfers and of the report rules of the map engine run as a second bench of the same
+# top, which the coverage and mutants checks count; make bench-cases runs every case.
+[[extra_bench]]
+top      = "siaya_cot_tb"
+files    = ["tb/siaya_cot_tb.sv"]
+plusargs = ["+test=early_tlast", "+test=drs_after_read", "+test=report_windows", "+test=slot_age"]
+
+# -----------------------------------------------------------------------------
 # Release 1.3 targets of the primary grade
 # -----------------------------------------------------------------------------
 # Power at the workload at most 15.67 mW: the 10.50 mW of power.macro_mw figures, which
@@ -105,3 +116,43 @@ max    = 484277
 [[goal]]
 figure = "cell_area_um2"
 max    = 10500
+
+# -----------------------------------------------------------------------------
+# Faults of the map engine and the ready outputs
+# -----------------------------------------------------------------------------
+# Each patch plants back one fault that the RTL was mended of, and one of the project's
+# tests must fail on it: the bench's drs_burst run, a case beyond the bench's twelve
+# runs, the map unit bench or the reset bench of the ready outputs.
+[[fault]]
+patch = "tests/faults/drs_after_read.patch"
+fails = "bench:run/test=drs_burst"
+
+[[fault]]
+name    = "held_drs_slot"
+patch   = "tests/faults/held_drs_slot.patch"
+command = "make -C tests/unit/map two-state"
+says    = "DRS flag in the slot report of the slot that ended behind the guard"
+
+[[fault]]
+name    = "guard_early"
+patch   = "tests/faults/guard_early.patch"
+command = "tests/bench/run.sh -o build/fault_cases/logs -b build/fault_cases/obj report_windows"
+says    = "BENCH FAIL"
+
+[[fault]]
+name    = "cot_tear"
+patch   = "tests/faults/cot_tear.patch"
+command = "make -C tests/unit/map two-state"
+says    = "COT count 452"
+
+[[fault]]
+name    = "slot_age_wrap"
+patch   = "tests/faults/slot_age_wrap.patch"
+command = "tests/bench/run.sh -o build/fault_cases/logs -b build/fault_cases/obj slot_age"
+says    = "BENCH FAIL"
+
+[[fault]]
+name    = "ready_in_reset"
+patch   = "tests/faults/ready_in_reset.patch"
+command = "make -C tests/reset_ports two-state"
+says    = "at an edge in reset"

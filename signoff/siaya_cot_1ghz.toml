@@ -89,6 +89,17 @@ names  = ["drs_tdata[4]",  "drs_tdata[5]",  "drs_tdata[6]",  "drs_tdata[7]",
 reason = "reserved bits of the DRS report, which the interface specification ignores"
 
 # -----------------------------------------------------------------------------
+# Cases beyond the bench's twelve runs
+# -----------------------------------------------------------------------------
+# The bench holds its twelve runs, the locked cases. The cases of the early tlast
+# transfers and of the report rules of the map engine run as a second bench of the same
+# top, which the coverage and mutants checks count; make bench-cases runs every case.
+[[extra_bench]]
+top      = "siaya_cot_tb"
+files    = ["tb/siaya_cot_tb.sv"]
+plusargs = ["+test=early_tlast", "+test=drs_after_read", "+test=report_windows", "+test=slot_age"]
+
+# -----------------------------------------------------------------------------
 # Release 1.3 targets of the 1 GHz grade
 # -----------------------------------------------------------------------------
 # Power at the workload at most 17.26 mW: the 11.67 mW of power.macro_mw figures at 1 GHz,

@@ -88,6 +88,18 @@ names  = ["drs_tdata[4]",  "drs_tdata[5]",  "drs_tdata[6]",  "drs_tdata[7]",
 reason = "reserved bits of the DRS report, which the interface specification ignores"
 
 # -----------------------------------------------------------------------------
+# Cases beyond the bench's twelve runs
+# -----------------------------------------------------------------------------
+# As for the block at list size 4, with the derivative's records.
+[[extra_bench]]
+top      = "siaya_cot_tb"
+files    = ["tb/siaya_cot_tb.sv"]
+plusargs = ["+test=early_tlast +case_dir=build/l2/src/tests/cases/early_tlast",
+            "+test=drs_after_read +case_dir=build/l2/src/tests/cases/drs_after_read",
+            "+test=report_windows +case_dir=build/l2/src/tests/cases/report_windows",
+            "+test=slot_age +case_dir=build/l2/src/tests/cases/slot_age"]
+
+# -----------------------------------------------------------------------------
 # Outline of the derivative
 # -----------------------------------------------------------------------------
 # Frozen with the derivative's RTL: die 160.272 x 115.56 um (1.4:1 at 53% starting
