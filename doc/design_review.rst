@@ -297,7 +297,7 @@ covers it. Bench cases are runs of the top-level testbench
      - The first form of the fix left one trigger that release 1.3 allowed: a later DMRS symbol of one or two beats just before the tlast (occasion P, 48,211 cycles on the base), and forbade it by a new source rule, which narrowed the interface.
      - minor
      - The rule compares the symbol on the pins with that of the last beat taken and holds the edge after a captured DMRS beat, so no source rule is needed; 20 gates instead of 10.
-     - Occasion P of the ECO's ``close_occasions`` at 48,000; the random west-slice benches of the fix, 0 late takes in 3,600 occasions
+     - Occasion P of bench case ``early_tlast`` at 48,000; the random west-slice benches of the fix, 0 late takes in 3,600 occasions
    * - T2
      - The acceptance text said that no beat transfers while both buffers are owned; the beat at edge 1 after a tlast still does and waits in the slice.
      - minor
@@ -312,7 +312,7 @@ covers it. Bench cases are runs of the top-level testbench
      - A reserved beat whose ``tuser[5:2]`` equals the next symbol's index, taken just before a later symbol's first beat, hides that symbol from the rule; a tlast within two beats then waits for the seeding (48,112 cycles).
      - minor
      - ``dmrs_symbol`` is loaded on DMRS takes alone, so the compare sees the last DMRS symbol; 9 more spare gates (a hold multiplexer per bit and its select) in front of the register, which keeps its clock gate.
-     - Occasion S of the ECO's ``close_occasions``: 48,000 cycles at RTL and on both netlists (run eco-2), 48,211 on the base at RTL and on both netlists (run eco-2, defect section); the second reviewer's benches, 0 late takes in 218,813 tlast handshakes
+     - Occasion S of bench case ``early_tlast``: 48,000 cycles at RTL and on both netlists (run eco-2), 48,211 on release 1.3's logic at RTL and on both netlists (run eco-2, defect section); the second reviewer's benches, 0 late takes in 218,813 tlast handshakes
    * - T5
      - A configuration packet of one beat (a header with tlast and no data beat) waiting in the slice lets the DMRS beat behind it be taken from the slice a cycle later, unseen by every term of the rule, and a tlast beat then transfers during the seeding (48,112 cycles; up to 402 cycles late with aborts).
      - minor
@@ -321,12 +321,12 @@ covers it. Bench cases are runs of the top-level testbench
    * - T6
      - Every register takes the reset synchronously, so ``s_axis_tready``, ``drs_tready`` and ``m_axis_tvalid`` keep their values up to the first edge after ``rst_core_n`` falls, while the interface specification said they were low in reset. Release 1.3 behaves the same.
      - minor
-     - Interface specification, section 9, says so, and that a west beat or DRS report transferring at that edge is dropped.
-     - Reading; the first reviewer's top-level bench flags the edge
+     - Superseded by row M5: the ready outputs are now gated with the reset.
+     - Reading; the first reviewer's top-level bench flags the edge; the reset bench of row M5
    * - D1
      - The case generator fixed the list size at 4 and wrote stimulus and expected records together, so the derivative's expected records had no tool. At L = 2 the ``list_clones`` script stops: its slip seeds name path slots 2 and 3, and its codewords were chosen to need four paths, so at L = 2 all eight list-only codewords fail as with one path and the run no longer tests the list.
      - serious
-     - A script writes the expected records of eleven cases again from their stimulus, checked byte for byte, with the ECO's patched model at L = 2. The generator takes the list size as a parameter, and ``list_clones`` is drawn at L = 2: codewords that fail with one path and pass with two, ties, slips in slots 0 and 1 (block specification, section 17.1).
+     - A script writes the expected records of every other case again from its stimulus, checked byte for byte, with the model at L = 2. The generator takes the list size as a parameter, and ``list_clones`` is drawn at L = 2: codewords that fail with one path and pass with two, ties, slips in slots 0 and 1 (block specification, section 17.1).
      - The derivative's bench and gate simulation (runs l2-1 and clean-7); ``make l2-list-spoiled``, on which a survivor selection that keeps only the best child fails ``list_clones``
    * - D2
      - The west band keeps all its logic and both soft-bit buffers while the core height drops from 128 to about 112 um: at the base's band edge (57.4 um) its density rises from 49.6% to about 60%, and at the base's share of the width (0.321) to about 75%, past the floorplan check's 60% per band.
@@ -338,6 +338,31 @@ covers it. Bench cases are runs of the top-level testbench
      - minor
      - The hand-off views name the cell siaya_cot_l2; sign-off keeps the top module siaya_cot.
      - The derivative's hand-off check, which reads the views under the new name and fails on a view that carries another (``make l2-handoff-check``, runs l2-1 and clean-7)
+   * - M1
+     - A DRS detection that transfers after an occasion report has read its slot is written into the slot and cleared at its end, with no slot report, so no record carries it; one held behind a report read is written into the next slot, already read, after its own slot's report was sent; one that transfers 65 or 66 cycles before a read misses the report, because the guard counted on the report timer lasts 66 cycles at the port.
+     - serious
+     - A DRS write with an effect into a read slot gives it its slot report at the end; a pending DRS write goes before a pending slot end and goes to the slot of its transfer; the guard starts 61 cycles before the read at the sequencer (interface specification, sections 4, 7.3 and 8).
+     - Bench cases ``drs_burst`` (its records regenerated), ``drs_after_read`` and ``report_windows``; the map unit bench's held-DRS phases; faults ``drs_after_read``, ``held_drs_slot`` and ``guard_early`` of the sign-off configuration
+   * - M2
+     - A slot strobe 65 to 67 cycles before a report read waited for the report, for the same cause as the late DRS reports of row M1.
+     - minor
+     - The same guard: a slot strobe sampled 65 or more cycles before the read ends its slot, with its slot report, first (interface specification, sections 7.3 and 8).
+     - Bench case ``report_windows``; fault ``guard_early``
+   * - M3
+     - With a slot strobe at the map update's edge, the sequencer latched C - n before the strobe and read the symbol index after it, so the COT count came one slot too long (452 for 438).
+     - serious
+     - The slot age and the symbol index are latched together at the start of the update, and every later symbol strobe decrements the count (interface specification, section 7.2).
+     - The map unit bench's sweep of the strobe over 17 edges around the update; fault ``cot_tear``
+   * - M4
+     - The occasion's slot was an 8-bit count, so C - n was taken modulo 256, and an update 256 or 257 slots after slot n set the burst flag, wrote the DCI into the live slot and set the COT count.
+     - minor
+     - Ingress and the occasion table carry the occasion's age in slots, saturating at 255 (interface specification, section 7.2).
+     - Bench case ``slot_age``; fault ``slot_age_wrap``
+   * - M5
+     - The ready outputs took the reset synchronously, so at the first edge after ``rst_core_n`` fell a source saw a transfer that the block dropped; a lost configuration header lets its data beats be decoded as a header, which can write any table, the SFC table among them.
+     - serious
+     - ``s_axis_tready`` and ``drs_tready`` are gated by a reset synchronizer of their own, set at once by ``rst_core_n``; the path is bounded to 800 ps with the output budget counted in (interface specification, section 9).
+     - The reset bench of the ready outputs (``tests/reset_ports``); fault ``ready_in_reset``
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
@@ -396,6 +421,12 @@ project's bench.
 The plan of Siaya-COT L2, the derivative at list size 2, was reviewed by
 reading and arithmetic, with no tool run (rows D1 to D3). Each row is
 covered by a run of the derivative.
+
+The faults of rows M1 to M5 were shown in simulation at the ports of the
+logic that release 1.4 and Siaya-COT L2 share. Each mend has a test that
+fails on the logic before it and passes after it, and the sign-off's
+faults check plants each fault back and requires its test to fail. The
+mends need flip-flops, so both products were laid out again.
 
 The limits of release 1.3 carry the fixes of a review of the speed-grade
 plan made by reading and arithmetic, with no tool run (rows L1 to L7). The

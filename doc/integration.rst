@@ -11,27 +11,23 @@ with one clock (``clk_core``), one asynchronous reset and eight scan
 chains. The modem places two instances, one per unlicensed carrier. The
 block is sold in two speed grades from one layout: the same GDS,
 abstract, netlist and parasitics serve ``clk_core`` at 900 MHz (the
-primary grade) and at 1 GHz. Every figure below names the run that gave
-it: clean-4 is the release run of Siaya-COT 1.3, base-1 the base layout of
-release 1.4, eco-2 its ECO, the layout that ships, and clean-6 the
-release run of 1.4 (eco-1 and clean-5 are the ECO's first form and its
-release run). Release 1.1 placed
-every signal pin at a fixed position; the abstract changed once, from
-release 1.0, and the abstracts of releases 1.3 and 1.4 (base and ECO) are
-byte for byte the same and equal to 1.1's pin by pin, which ``make
-handoff-check`` checks. The ports, their budgets and their
-function are as in release 1.1, but for the west handshakes that the ECO
-of release 1.4 changes (section West stream); the pin delays below moved
-by about 7 ps with the block's mean clock arrival. Release 1.4's release
-run (clean-6) rebuilt the base layout and its ECO byte for byte as runs
-base-1 and eco-2 made them, and every sign-off figure that this datasheet
-gives from base-1 or eco-2 came out the same in clean-6; the hand-off
-views of release 1.4 are clean-6's, built from the ECO layout. Each
-figure below names its run; those of run clean-4 are release 1.3's.
-Release 1.5 adds a second product, Siaya-COT L2, the block at list size
-2 on a die of its own, described in section Siaya-COT L2; every other
-section gives Siaya-COT of release 1.4, which release 1.5 leaves
-unchanged.
+primary grade) and at 1 GHz. The layout is built from the RTL of the
+block specification, which holds the early-tlast rule of release 1.4 in
+its logic.
+
+Every figure below names the run that gave it. Runs base-1 and clean-6
+were taken on the layouts of release 1.4 (base-1 the layout of release
+1.3's RTL, and clean-6 the release run of 1.4), and run clean-4 is the
+release run of release 1.3. Release 1.1 placed every signal pin at a fixed
+position, and the floorplan keeps those positions, so the abstract's
+outline and pins do not follow the RTL. ``make handoff-check`` holds the
+pin order of release 1.1. The ports, their budgets and their function are
+as in release 1.1, except the west handshakes (section West stream) and
+the ready outputs in reset (section Reset).
+
+A second product, Siaya-COT L2, the block at list size 2 on a die of its
+own, is described in section Siaya-COT L2. Every other section gives
+Siaya-COT.
 
 .. table:: Speed grades
 
@@ -154,8 +150,9 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 ``m_axis_tready`` at 61.596 um.
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
-given against the clock edge at ``clk_core`` in the views of the ECO
-layout (run clean-6), for mode func at SS, and in parentheses at FF. They are the same in both grades.
+given against the clock edge at ``clk_core`` in the views of run clean-6,
+for mode func at SS, and in parentheses at FF. They are the same in both
+grades.
 The budgets behind them are 430 ps for the west stream and the DRS report
 and 555 ps for the strobes and the east stream, counted from the mean
 clock arrival at the registers.
@@ -230,26 +227,38 @@ clears every register of the block: the configuration, the candidate
 list and frozen masks, pending occasions and reports, the record FIFO,
 the COT counts and the slot count. The SRAM contents survive, the SFC
 table among them. Release is synchronized inside the block by two
-stages. After release the block clears its 256 map words, and
-``s_axis_tready`` and ``drs_tready`` stay low until that is done, 256 to
-274 cycles after release. ``m_axis_tvalid`` is low during reset and the
-clear. The first configuration packet can be sent once
-``s_axis_tready`` is high.
+stages, and the registers take the reset synchronously.
+
+``s_axis_tready`` and ``drs_tready`` are low at every edge of
+``clk_core`` at which ``rst_core_n`` is low, provided that it fell at
+least 800 ps before that edge. A fall closer to an edge is seen at the
+next edge. Both outputs are gated by a reset synchronizer of their own,
+which is set as soon as ``rst_core_n`` falls, so no west beat or DRS
+report transfers at an edge in reset. A source that offers a beat or
+report when the reset comes holds it until the block is ready again. The
+path from ``rst_core_n`` to both outputs is bounded to 800 ps, their
+430 ps output budget counted in, in both grades.
+
+After release the block clears its 256 map words, and ``s_axis_tready``
+and ``drs_tready`` stay low until that is done, 256 to 274 cycles after
+release. ``m_axis_tvalid`` is low during reset and the clear. The first
+configuration packet can be sent once ``s_axis_tready`` is high.
 
 West stream
 ===========
 
-The layout that ships carries the metal-only ECO of release 1.4 (block
-specification, section 16). It holds an occasion's tlast beat at the
-port until the block can take it at once, so that the report leaves
-exactly 48,000 cycles after the tlast handshake. Two kinds of port
-cycle differ from release 1.3; everything else at the ports, streaming at
-one beat a cycle included, is unchanged.
+The block holds an occasion's tlast beat at the port until it can take
+the beat at once, so that the report leaves exactly 48,000 cycles after
+the tlast handshake (interface specification, sections 3.8 and 3.9).
+Release 1.4 made this change in metal, and the RTL now holds it (block
+specification, section 16). Two kinds of port cycle differ from release
+1.3, as the table below gives. Everything else at the ports, streaming
+at one beat a cycle included, is unchanged.
 
 .. table:: West handshakes that differ from release 1.3
 
    ==============================  ==============================================  ==============================================
-   Situation                       Release 1.3                                     Release 1.4 (ECO)
+   Situation                       Release 1.3                                     Release 1.4 and later
    ==============================  ==============================================  ==============================================
    Both soft-bit buffers owned by  Up to two beats of any kind transfer and wait   ``s_axis_tready`` is low; the first beat of
    pending occasions, between      in the block, and a two-beat occasion's tlast   the next occasion transfers at edge 47,998 of
@@ -260,14 +269,14 @@ one beat a cycle included, is unchanged.
    index)                          seeded                                          ends, 2 cycles later than in release 1.3
    ==============================  ==============================================  ==============================================
 
-``s_axis_tvalid`` and ``s_axis_tuser[7:2]`` now also reach the
-``s_axis_tready`` flip-flop through the ECO's gates, within the same
-430 ps input budget. A source that obeys the interface specification
-needs no change. A new symbol index is judged against the last DMRS beat
-taken, so reserved beats between the symbols of an occasion neither hide
-a symbol nor start one. A configuration packet of one beat, which the
-interface specification forbids (section 3.3), can still delay a report
-when a DMRS beat follows it (section 3.8).
+``s_axis_tvalid`` and ``s_axis_tuser[7:2]`` also reach the
+``s_axis_tready`` flip-flop through the gates of the ready rule, within
+the same 430 ps input budget. A source that obeys the interface
+specification needs no change. A new symbol index is judged against the
+last DMRS beat taken, so reserved beats between the symbols of an occasion
+neither hide a symbol nor start one. A configuration packet of one beat,
+which the interface specification forbids (section 3.3), can still delay a
+report when a DMRS beat follows it (section 3.8).
 
 Scan
 ====
@@ -347,22 +356,22 @@ block's straps. Its signals should stay off M8 and M9 over the block.
 Spare cells
 ===========
 
-The base layout carries 115 clusters of spare gates for later changes in
-metal alone. Each cluster holds two inverters (``INVx1``), two buffers
+The layout carries clusters of spare gates for later changes in metal
+alone. Each cluster holds two inverters (``INVx1``), two buffers
 (``BUFx2``), two NAND2 and two NOR2 gates (``x1``), one AOI21 and one
 OAI21 (``x1``), one XOR2 (``XOR2x2``), all LVT, and one ``TIELOx1`` that
-holds every input low; their outputs are open. Every standard cell has a
-full cluster within 13.1 um (Manhattan, to its farthest member), and the
-spares take 117.4 um2, 1.15% of the cell area (run base-1). Cells are
-named ``spare_<row>_<site>_<function>_<n>`` and each cluster's tie net
-``spare_<row>_<site>_tie``; the ECO of release 1.4 used 29 gates of 9
-clusters near the west slice (run eco-2, whose record lists them).
+holds every input low. Their outputs are open. In run base-1 there were
+115 clusters, every standard cell had a full cluster within 13.1 um
+(Manhattan, to its farthest member), and the spares took 117.4 um2,
+1.15% of the cell area. Cells are named
+``spare_<row>_<site>_<function>_<n>`` and each cluster's tie net
+``spare_<row>_<site>_tie``. No spare is used.
 
-A change reads the base's final database, lifts the dont-touch mark of
-the gates that it uses and of their tie net, moves their inputs from the
-tie net to the design's nets, connects their outputs, and routes only the
-nets whose pins changed with every other net held (block specification,
-section 16). The spares are in no scan chain and hold no state.
+A change lifts the dont-touch mark of the gates that it uses and of
+their tie net, moves their inputs from the tie net to the design's nets
+and connects their outputs (block specification, section 15.2). Only the
+nets whose pins changed need to be routed again. The spares are in no
+scan chain and hold no state.
 
 Siaya-COT L2
 ============
@@ -370,16 +379,16 @@ Siaya-COT L2
 Siaya-COT L2 is a second product: the block at list size 2, with seven
 SRAMs, on a die of its own, in one grade (900 MHz). Its ports, their
 function, budgets and order, the clock, reset, scan and the report time
-are those of Siaya-COT, with the west handshakes of the ECO of release
-1.4 in its logic (section West stream). Only the cell name, the outline
-with the pin positions that follow from it, and the block error rate
-differ: a list of two paths decodes fewer codewords of low SNR than one
-of four. Its views name the cell ``siaya_cot_l2`` everywhere (netlist
+are those of Siaya-COT, the west handshakes (section West stream) and the
+ready outputs in reset (section Reset) included. Only the cell name, the
+outline with the pin positions that follow from it, and the block error
+rate differ: a list of two paths decodes fewer codewords of low SNR than
+one of four. Its views name the cell ``siaya_cot_l2`` everywhere (netlist
 module, LEF macro, GDS top cell, SPEF design and Liberty cell), so that
 both products can sit in one library. They are built by ``make
 l2-handoff`` into ``build/l2/handoff/`` and checked by ``make
-l2-handoff-check``, which fails on a view that carries another name.
-Every figure of this section is from run clean-7.
+l2-handoff-check``, which fails on a view that carries another name. Every
+figure of this section is from run clean-7.
 
 .. table:: Views of Siaya-COT L2
 
@@ -440,10 +449,10 @@ at these positions (pin centres from the origin in R0):
    Load of clk_core                2.37 fF     2.83 fF
    ==============================  ==========  ==========
 
-Its supply straps follow the base's rule on its outline: 16 M9 straps of
-each supply, 1.2 um wide and 10 um apart, VDD at x = 2.98 + 10 k um and
-VSS at x = 7.98 + 10 k um (left edges, k = 0 to 15), from y = 1.071 to
-114.489 um, with the same M8 straps between them.
+Its supply straps follow the rule of Siaya-COT on its outline: 16 M9
+straps of each supply, 1.2 um wide and 10 um apart, VDD at x = 2.98 + 10 k
+um and VSS at x = 7.98 + 10 k um (left edges, k = 0 to 15), from y = 1.071
+to 114.489 um, with the same M8 straps between them.
 
 .. table:: Power and drop of Siaya-COT L2 (run clean-7, sign-off)
 
@@ -494,8 +503,7 @@ pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
 of every pin from the hand-off views. The six views agreed with the
 final layout's own port timing within 0.69 ps in run clean-4 and 0.75 ps
-in run clean-6, against the 2 ps that ``make handoff-check`` allows. ``make
-eco-handoff``, ``make eco-handoff-check`` and ``make eco-handoff-figures``
-do the same for the ECO layout, and ``make l2-handoff``, ``make
-l2-handoff-check`` and ``make l2-handoff-figures`` for Siaya-COT L2, whose
-four views agreed with its layout within 0.94 ps (run clean-7).
+in run clean-6, against the 2 ps that ``make handoff-check`` allows.
+``make l2-handoff``, ``make l2-handoff-check`` and ``make
+l2-handoff-figures`` do the same for Siaya-COT L2, whose four views
+agreed with its layout within 0.94 ps (run clean-7).

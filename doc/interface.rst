@@ -27,7 +27,14 @@ of that occasion's report.
 
 The ports are listed below by interface. Every input except
 ``m_axis_tready`` is captured by a flip-flop with no logic in front of it,
-and every output is driven by a flip-flop.
+and every output but ``s_axis_tready`` and ``drs_tready`` is driven by a
+flip-flop. Those two are each driven by a flip-flop gated with the
+reset, so that both fall as soon as ``rst_core_n`` falls (section 9).
+``s_axis_tvalid`` and ``s_axis_tuser[7:2]`` also reach the
+``s_axis_tready`` flip-flop through gates, so that a DMRS beat that
+starts a symbol can lower ``s_axis_tready`` in the cycle before its own
+transfer (section 3.9). Their capture flip-flops keep no logic in front
+of them.
 
 .. table:: Port list
 
@@ -114,13 +121,10 @@ occasion with no DMRS beat takes the slot that is current at its first
 beat.
 
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
-owns its soft-bit buffer until its report is sent. In the cases of
-section 3.8 the tlast beat can transfer before the block takes it. Cycle
-0 is then the edge at which the block takes the tlast beat, so the report
-comes more than 48,000 cycles after the handshake. The requirements hold
-the report to exactly 48,000 cycles after the handshake, so these cases
-are a defect of the base logic. The metal-only ECO of the block
-specification, section 16, removes them.
+owns its soft-bit buffer until its report is sent. The block lowers
+``s_axis_tready`` ahead of every stall that could keep a tlast beat in the
+west slice (sections 3.8 and 3.9), so the tlast beat is taken at the edge
+after its handshake and the report comes exactly 48,000 cycles after it.
 
 An occasion has at least two beats. After the tlast handshake of an
 occasion, ``s_axis_tready`` is sampled low at edges 2 to 63, so the next
@@ -236,6 +240,16 @@ are taken; ``s_axis_tready`` is then low.
   cycles while the Gold sequence is seeded and advanced.
 - Every beat waits while the stream is held after an occasion's tlast
   (section 3.2).
+- Between occasions, ``s_axis_tready`` is low while both soft-bit buffers
+  are owned by pending occasions, so no beat of any kind transfers then,
+  except the beat at edge 1 after a tlast (section 3.2), which waits in the
+  slice. The first beat of the next occasion transfers at edge 47,998 of
+  the older occasion at the earliest, two edges before its first record.
+- After the handshake of a DMRS beat that may start a symbol (the first of
+  its occasion, or one whose symbol field differs from ``tuser[5:2]`` of
+  the last DMRS beat taken), ``s_axis_tready`` is sampled low at the next two
+  edges and stays low while the Gold sequence is seeded. The next beat
+  transfers at the second edge after the seeding ends.
 
 3.8 Early tlast transfers
 -------------------------
@@ -246,52 +260,95 @@ At that time the beat of edge n + 1 is seen only on the port pins, and
 the beat of edge n + 2 not at all. A tlast beat is taken at the edge after
 its handshake only if the slice is then empty, the outlet is free and,
 for the first beat of an occasion, a soft-bit buffer is free. The table
-lists every way in which the base logic lets a tlast beat transfer while
-one of these fails, with the tlast handshake at edge T and the delay of
-its take as measured at 900 MHz with a seeding of 118 cycles.
+lists every sequence in which a tlast beat could transfer while one of
+these fails, with the tlast handshake at edge T, and what the ready rule
+of section 3.9 does with it.
 
-.. table:: Early tlast transfers of the base logic
+.. table:: Early tlast transfers
 
-   ===================  ======================================================  =============  ============  ==============
-   Trigger              Sequence                                                Take delay     Legal source  With the ECO
-   ===================  ======================================================  =============  ============  ==============
-   Buffer wait          Two pending occasions own both buffers. A two-beat      Up to about    Yes           Held at the
-                        occasion transfers its first beat at edge T - 1, which  48,000 cycles                port
+   ===================  ======================================================  ============  ==================
+   Trigger              Sequence                                                Legal source  Outcome
+   ===================  ======================================================  ============  ==================
+   Buffer wait          Two pending occasions own both buffers. A two-beat      Yes           Held at the port
+                        occasion transfers its first beat at edge T - 1, which
                         waits for a buffer, and its tlast beat at T
-   Seeding, first       Both buffers free. A DMRS beat transfers at T - 1 (or   118, up to     Yes           Held at the
-   symbol               T - 2) and is taken, which starts the seeding of the    1,024                        port
+   Seeding, first       Both buffers free. A DMRS beat transfers at T - 1 (or   Yes           Held at the port
+   symbol               T - 2) and is taken, which starts the seeding of the
                         Gold sequence. The tlast beat waits in the slice
-   Seeding after the    A tlast at T0, a DMRS beat at T0 + 1, and the tlast     56, up to      Yes           Held at the
-   hold                 beat of its occasion at T = T0 + 64 while that DMRS     1,024                        port
+   Seeding after the    A tlast at T0, a DMRS beat at T0 + 1, and the tlast     Yes           Held at the port
+   hold                 beat of its occasion at T = T0 + 64 while that DMRS
                         beat's seeding runs
-   Second slice entry   The last beat of a configuration packet waits alone,    As the wait    Yes           Held at the
-                        and ready rises every other cycle. The first DMRS beat  behind it                    port
+   Second slice entry   The last beat of a configuration packet waits alone,    Yes           Held at the port
+                        and ready rises every other cycle. The first DMRS beat
                         of the next occasion enters behind it, and its seeding
                         holds the tlast beat
-   Seeding, later       A later DMRS symbol of one or two beats: its first      118, up to     Yes           Held at the
-   symbol               beat at T - 1 or T - 2 starts a seeding while the       1,024                        port
+   Seeding, later       A later DMRS symbol of one or two beats: its first      Yes           Held at the port
+   symbol               beat at T - 1 or T - 2 starts a seeding while the
                         tlast beat is already on its way
-   Configuration and    A configuration beat waits for the map update with the  None of its    Yes           No change
-   abort                slice full, so the occasion behind it transfers only    own
+   Configuration and    A configuration beat waits for the map update with the  Yes           No delay of its own
+   abort                slice full, so the occasion behind it transfers only
                         when the slice drains (see second slice entry). An
                         abort needs a configuration beat inside an occasion
-   One-beat             A configuration header with tlast and no data beat,     112, up to     No            Not held
-   configuration        which section 3.3 forbids, waits in the slice for an    1,024
-   packet               older occasion's map update. The DMRS beat behind it
+   One-beat             A configuration header with tlast and no data beat,     No            Not held: the take
+   configuration        which section 3.3 forbids, waits in the slice for an                  comes 112 and up to
+   packet               older occasion's map update. The DMRS beat behind it                  1,024 cycles late
                         is taken from the slice a cycle after the header,
                         which no term of the ready rule sees, and the tlast
                         beat transfers during its seeding
-   Reserved beats       Taken whenever the outlet is free, so they delay a      As seeding     Yes           As seeding
+   Reserved beats       Taken whenever the outlet is free, so they delay a      Yes           As seeding
                         tlast beat only through a seeding
-   Reserved beat        A reserved beat whose ``tuser[5:2]`` equals the index   112, up to     Yes           Held at the
-   before a later       of the next DMRS symbol is the last beat taken before   1,024                        port
-   symbol               that symbol's first beat, which is followed within two
-                        beats by the tlast beat
-   Beat at edge 1       The beat after a tlast still transfers. As a tlast it   As the buffer  No            No change
-                        would end an occasion of one beat                       wait
-   Reset and map clear  ``s_axis_tready`` is low in reset and until the clear   None           Yes           No change
+   Reserved beat        A reserved beat whose ``tuser[5:2]`` equals the index   Yes           Held at the port
+   before a later       of the next DMRS symbol comes between a symbol's
+   symbol               beats and the next symbol's first beat, which is
+                        followed within two beats by the tlast beat
+   Beat at edge 1       The beat after a tlast still transfers. As a tlast it   No            No delay of its own
+                        would end an occasion of one beat
+   Reset and map clear  ``s_axis_tready`` is low in reset and until the clear   Yes           No delay
                         is done, and reset empties the slice
-   ===================  ======================================================  =============  ============  ==============
+   ===================  ======================================================  ============  ==================
+
+3.9 Ready rule
+--------------
+
+``s_axis_tready`` is high at edge n + 2 only if the slice has room for
+the beats that can still arrive, the stream is not held after a tlast
+(section 3.2), the map clear is done, and none of the three terms below
+is true in cycle n.
+
+.. table:: Stall terms of the ready rule
+
+   ==================  ======================================================  ==================================
+   Term                Condition in cycle n                                    Covers
+   ==================  ======================================================  ==================================
+   outlet_held         ``dmrs_valid & ~dmrs_ready``                            Seeding of any symbol
+   buffers_owned       ``~occ_open & buf_busy[0] & buf_busy[1]``               Buffer wait
+   seed_ahead          ``(port_dmrs & port_new_symbol) | captured_dmrs``       A DMRS beat that may start a
+                                                                               symbol, transferring at edge
+                                                                               n + 1 or captured in cycle n
+   ==================  ======================================================  ==================================
+
+The terms of ``seed_ahead`` are given below. ``dmrs_symbol`` holds
+``tuser[5:2]`` of the last DMRS beat taken. Only DMRS beats load it, so
+a reserved beat with the next symbol's index never hides that symbol
+from the compare.
+
+.. table:: Terms of seed_ahead
+
+   =================  ==============================================================
+   Term               Condition
+   =================  ==============================================================
+   port_dmrs          ``s_axis_tvalid & s_axis_tready & (s_axis_tuser[7:6] == 01)``
+   port_new_symbol    ``~occ_dmrs_seen | (s_axis_tuser[5:2] != dmrs_symbol)``
+   captured_dmrs      ``west_beat & ~s_axis_tready & (west_user_q[7:6] == 01)``
+   =================  ==============================================================
+
+The terms only lower ``s_axis_tready``, so the slice never holds more than
+two beats and no beat is lost. Each term ends without the west stream: a
+seeding ends by itself, a pending occasion frees its buffer at its report
+read, and ``port_dmrs`` needs ``s_axis_tready`` high. The stream therefore
+cannot stall for good. The stream runs at one beat a cycle outside a
+buffer wait and the start of a symbol, and each DMRS symbol of an
+occasion costs 2 cycles beside its seeding.
 
 4 DRS report
 ============
@@ -300,9 +357,13 @@ its take as measured at 900 MHz with a seeding of 118 cycles.
 discovery reference signal was detected in it during the current slot.
 Other bits are reserved. A report with bit 3 set and a subband below
 ``num_subbands`` sets the DRS flag of the current slot's map word of that
-subband; any other report changes nothing. ``drs_tready`` is registered,
-is never high at two edges running, and stays low while an accepted
-report has not yet been written.
+subband; any other report changes nothing. The flag goes to the slot in
+which the report transferred, also when the write waits behind a report
+read or a slot end (section 8). A report that sets a flag after an
+occasion report has read its slot reaches the east stream in that slot's
+slot report (section 7.3). ``drs_tready`` comes from a flip-flop (gated
+with the reset, section 9), is never high at two edges running, and stays
+low while an accepted report has not yet been written.
 
 5 Timing strobes
 ================
@@ -362,8 +423,9 @@ Each word of the occupancy map holds one slot of one subband.
 -----------------------------
 
 At cycle 46,000 of an occasion the map engine applies its results in one
-sequence, with the current slot count C latched at its start and n the
-occasion's slot.
+sequence, with the current slot count C and symbol index latched at its
+start and n the occasion's slot. C - n counts every slot strobe since
+slot n began, however long the occasion lasted.
 
 1. Burst edges. A subband is present if any CCE that ``cce_subband`` maps
    to it passed the energy test. For each subband below ``num_subbands``
@@ -384,9 +446,10 @@ occasion's slot.
      ``available`` set to payload bit ``a(rb_pos + b)``.
    - With cot_width above 0, the COT remaining count of every subband is
      set to ``max(0, dur - 14 * (C - n) - sym)``, dur being the COT
-     duration entry that the field selects and sym the current symbol
-     index. Each later ``tim_sym_stb`` decrements the counts, stopping at
-     zero.
+     duration entry that the field selects and sym the symbol index
+     latched with C. Each ``tim_sym_stb`` after that instant decrements
+     the counts, stopping at zero, so a strobe that falls on the update
+     gives the count of one order or the other (section 8).
 
 Writes to slots before C are discarded. Slots more than 31 beyond C are
 never written.
@@ -403,11 +466,15 @@ record, which carries tlast. A slot strobe during the reads does not
 change the slot of the report. The report read has absolute priority on
 the map port. Reporting frees the occasion's soft-bit buffer.
 
-When a slot ends, its words are cleared. If no occasion report read that
-slot, a slot report of one record per subband below ``num_subbands`` is
-sent from the words first, with tlast on its last record. A slot end that
-falls within 64 cycles before an occasion's report read waits until that
-report's records are written.
+When a slot ends, its words are cleared. A slot report of one record per
+subband below ``num_subbands`` is sent from the words first, with tlast
+on its last record, if no occasion report read that slot, or if a DRS
+report set a flag in it after the last occasion report that read it. A
+slot end that falls within 64 cycles before an occasion's report read
+waits until that report's records are written. With the tlast handshake
+at edge T and the read at T + 47,995, these are the slot strobes sampled
+at T + 47,931 to T + 47,994; a strobe sampled at T + 47,930 or earlier
+ends its slot, with its slot report, before the read.
 
 7.4 Map record
 --------------
@@ -476,18 +543,23 @@ Requests that meet on one resource are resolved as follows.
    Meeting                              Outcome
    ===================================  ======================================================
    Map port: report read and any other  The report read goes first; others wait
-   Map port: map update sequence and    The update sequence runs to its end, then slot ends,
-   slot end, DRS                        then DRS, each as one read-modify-write
+   Map port: map update sequence,       A started update sequence runs to its end, then DRS
+   DRS and slot end                     writes, then slot ends, then a new update sequence.
+                                        A DRS write and a slot end are one operation each
    DRS and a report read                A DRS report that transfers more than 64 cycles before
-                                        the report read is in it, one more than 64 after is not;
-                                        in between the order is free
+                                        the report read (at T + 47,930 or earlier) is in it,
+                                        one more than 64 after is not; in between the order is
+                                        free. A report that goes after the read reaches the
+                                        slot report of its slot
    Slot strobe and a map update         A strobe more than 64 cycles before cycle 46,000 ends
                                         the slot before the update; one more than 64 cycles
-                                        after does not; in between the order is free
-   Slot strobe and a report read        More than 64 cycles before the read: the report reads
-                                        the new slot. From the read to 8 cycles after the
-                                        first record: the report keeps the latched slot. Other
-                                        cycles: the order is free
+                                        after does not; in between the order is free, and the
+                                        COT count is that of the order taken
+   Slot strobe and a report read        More than 64 cycles before the read (sampled at
+                                        T + 47,930 or earlier): the slot ends first, with its
+                                        slot report, and the report reads the new slot. From
+                                        the read to 8 cycles after the first record: the report
+                                        keeps the latched slot. Other cycles: the order is free
    Soft-bit buffers                     A buffer is written by one occasion and read by
                                         decoding of that occasion only; freed at its report
    Configuration and occasions          Configuration waits until no occasion is partly
@@ -495,18 +567,34 @@ Requests that meet on one resource are resolved as follows.
    Two DCI passes in one occasion       The first in list order is applied
    ===================================  ======================================================
 
+The windows around a report read are measured at the ports for a DRS
+report or slot strobe that finds the map port free. One that waits behind
+another operation (a slot end or DRS write of at most 11 cycles, or an
+update sequence) is placed as if it had arrived when that wait ends.
+
 9 Reset
 =======
 
 ``rst_core_n`` is asserted asynchronously and released synchronously
-through a two-stage synchronizer. Its minimum asserted length is 16
-cycles of ``clk_core``. Reset clears every register: the configuration,
-the candidate list and frozen masks, pending occasions and reports, the
+through a two-stage synchronizer, whose output is set as soon as
+``rst_core_n`` falls. Its minimum asserted length is 16 cycles of
+``clk_core``. Reset clears every register: the configuration, the
+candidate list and frozen masks, pending occasions and reports, the
 record FIFO, the COT counts and the slot count. The SRAM contents survive,
-including the SFC table. After reset the map engine clears all 256 map
-words, which takes 256 cycles, and ``s_axis_tready`` and ``drs_tready``
-stay low until the clear is done. ``m_axis_tvalid`` is low throughout
-reset and the clear. The registers take the reset synchronously, at the
-first edge of ``clk_core`` after ``rst_core_n`` falls, so the ports keep
-their values up to that edge, and a west beat or DRS report that
-transfers at it is dropped.
+including the SFC table. The registers take the reset synchronously, at
+the first or second edge after ``rst_core_n`` falls.
+
+A second synchronizer of the same kind gates ``s_axis_tready`` and
+``drs_tready``, so both are sampled low at every edge at which
+``rst_core_n`` is low, provided that ``rst_core_n`` falls at least
+800 ps before that edge of ``clk_core`` at the block's registers. That
+setup holds at both speed
+grades and includes the 430 ps output budget of both ports. A later fall
+is seen at the next edge. No west beat or DRS report therefore transfers
+in reset, and the source keeps its beat or report until the block is
+ready again.
+
+After reset the map engine clears all 256 map words, which takes 256
+cycles, and ``s_axis_tready`` and ``drs_tready`` stay low until the clear
+is done. ``m_axis_tvalid`` falls at the first edge in reset and stays low
+until the clear is done.

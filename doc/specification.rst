@@ -46,6 +46,55 @@ engine applies the first DCI format 2_0 that passed, together with the
 burst edges, and at cycle 48,000 - D it reads the current slot's words
 for the report. Egress presents the first record at cycle 48,000.
 
+2.1 Map engine
+--------------
+
+The occasion table of the map engine holds up to two pending occasions,
+one for each soft-bit buffer, with their report timers. The sequencer
+owns the single port of the occupancy map and runs one operation on it at
+a time. When several operations wait, they are taken in the order of the
+table below.
+
+.. table:: Map port order
+
+   ========  ============================================================
+   Order     Operation
+   ========  ============================================================
+   1         Report read
+   2         Update sequence already started, which runs to its end
+   3         DRS write
+   4         Slot end, with its slot report
+   5         New update sequence
+   ========  ============================================================
+
+The report read must find the port free at cycle 48,000 - D. The occasion
+table therefore holds every other operation off the port from 61 cycles
+before the read, as seen at the sequencer, and every other operation
+takes at most 11 cycles. A DRS request reaches the sequencer two edges
+after its transfer at the port, and a slot strobe three edges after its
+edge. At the ports, a DRS report that transfers more than 64 cycles
+before the read is then in the report, and a slot end more than 64 cycles
+before the read does not wait for it (interface specification, sections
+7.3 and 8).
+
+A DRS write is addressed to the slot that was current when the report
+transferred, which the sequencer latches as the request reaches it. A
+slot that an occasion report has read normally gets no slot report at
+its end. If a DRS report with an effect is written into it after that
+read, the sequencer clears the slot's reported flag, so the slot is
+reported at its end and the detection reaches the east stream.
+
+The COT remaining count takes C - n and the symbol index at one instant,
+the start of the update, and every later symbol strobe decrements it. A
+slot strobe on the update edge then gives the count of one order or the
+other.
+
+Each occasion carries its age in slots, counted from its slot n while it
+is received and then in the occasion table, and the count saturates. The
+difference C - n is therefore never taken modulo the width of a slot
+stamp, however long the occasion takes. The low five bits of n address
+the ring.
+
 3 Memories
 ==========
 
@@ -290,7 +339,8 @@ other gate to open.
 =======
 
 ``rst_core_n`` is asserted asynchronously at the pin and released through
-the two-stage synchronizer, whose stages are the only flip-flops with an
+a two-stage synchronizer. A second synchronizer of the same kind serves
+the ready outputs alone. The four stages are the only flip-flops with an
 asynchronous reset and the only ones outside the scan chains. All other
 flip-flops take the synchronized reset synchronously. The minimum
 asserted length is 16 cycles, which covers the stages below with margin.
@@ -306,6 +356,16 @@ asserted length is 16 cycles, which covers the stages below with margin.
    Synchronous clear of all state                        1
    Release through the two stages                        2
    ====================================================  ======
+
+``s_axis_tready`` and ``drs_tready`` are gated by the output of a second
+two-stage synchronizer, which drives only those two gates and is set
+asynchronously when ``rst_core_n`` falls. Both are low at every edge at
+which ``rst_core_n`` is low, provided that it fell at least 800 ps before
+that edge. A fall closer to the edge is seen at
+the next edge. No west beat or DRS report can therefore transfer at an
+edge at which the logic behind it takes the reset, and the source holds
+it until the clear is done. The registers still take the reset
+synchronously.
 
 After release the map engine clears all 256 map words in 256 cycles, and
 ``s_axis_tready`` and ``drs_tready`` stay low until it is done.
@@ -333,12 +393,22 @@ all timed at 100 MHz. The functional ports carry no data in that mode.
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps, with 5% OCV on cells
 and nets and 35% on the macros. Every input except ``m_axis_tready`` is
-captured by a flip-flop with no logic in front of it, and every output is
-driven by a flip-flop. The west stream and the DRS report therefore leave
-1,111 - 430 - 33 = 648 ps for wire and setup, and ``m_axis_tready``
-leaves 1,111 - 555 - 33 = 523 ps to reach the east slice's load enables
-(537 and 412 ps in the 1 GHz grade, section 14.1).
-No combinational path crosses the block.
+captured by a flip-flop with no logic in front of it. The west stream and
+the DRS report therefore leave 1,111 - 430 - 33 = 648 ps for wire and
+setup, and ``m_axis_tready`` leaves 1,111 - 555 - 33 = 523 ps to reach
+the east slice's load enables (537 and 412 ps in the 1 GHz grade,
+section 14.1). ``s_axis_tvalid`` and ``s_axis_tuser[7:2]`` also reach the
+``s_axis_tready`` flip-flop through the gates of the ready rule
+(interface specification, section 3.9), within the same budget.
+
+Every output is driven by a flip-flop. ``s_axis_tready`` and
+``drs_tready`` are also gated by their own reset synchronizer (section
+6), whose asynchronous set makes a path from ``rst_core_n`` to both. That
+path is bounded to 800 ps with the clock latency ignored, their 430 ps
+output budget counted in, and the bound is the same in both grades. The
+timer times it through the set pin only with preset and clear arcs
+enabled, which the constraints do. No
+other combinational path crosses the block.
 
 The leaf loop is single-cycle with no exception and is reported as the
 path group ``leaf_loop`` at the slow and the fast corner.
@@ -365,6 +435,9 @@ table below, each with the fault that it covers.
    basic             Repetition, puncturing and shortening, N = 64 to 512
    close_occasions   Occasions closer than the decode budget, abandoned candidates,
                      tiny CORESETs offered right after a tlast
+   early_tlast       The occasions of close_occasions, then tlast beats that would
+                     reach the west slice before the block could take them
+                     (section 16)
    backpressure      Random east ready, a dropped report and the overflow flag
    reset             Random start, resets of 16 cycles in mid-occasion and
                      mid-report, first access after each reset
@@ -620,7 +693,7 @@ only.
 13 Scan
 =======
 
-Every flip-flop but the two reset synchronizer stages is swapped for its
+Every flip-flop but the four reset synchronizer stages is swapped for its
 scan twin after the floorplan, and the scan flip-flops are stitched into
 eight chains of equal length (within one flip-flop) after the first
 global placement, by location: each chain takes a strip of the core from
@@ -889,8 +962,7 @@ farthest member), the 2 um sampling of the rows beside the macros, and
 the legalization of later stages, which moved spare cells by up to
 2.6 um.
 
-The figures of the base layout of run base-1 are given in the following
-table.
+The figures of run base-1 are given in the following table.
 
 .. table:: Spare cells in the layout
 
@@ -957,99 +1029,36 @@ The structure check counts the instances named ``hold*`` as hold cells,
 so spares never raise that count. They are counted in the standard-cell
 area, the utilization and the SLVT share like any other cell.
 
-16 Metal-only functional ECO
-============================
+16 Early tlast transfers
+========================
 
-Release 1.4 ships the base layout of section 15 with one functional change
-made in the metal layers alone, as after a tape-out. The change holds an
-occasion's tlast beat at the port until the block can take it at once,
-so that its report leaves exactly 48,000 cycles after the tlast handshake
-in every case of the interface specification, section 3.8. The RTL of
-the block is frozen as release 1.3's. The change is kept as patches that
-the build applies to a copy of the tree: the RTL of the west slice, the
-reference model's cycle-0 rule, seven new occasions of the case
-``close_occasions`` and the interface specification's ready rule
-(section 3.9 of the patched copy).
-
-16.1 Fix
---------
+The block lowers ``s_axis_tready`` ahead of every stall that could keep
+an occasion's tlast beat in the west slice, so that the beat is taken at
+the edge after its handshake and the report leaves exactly 48,000 cycles
+after it. The stalls are those of the interface specification, section
+3.8, and the ready rule is given in its section 3.9.
 
 ``s_axis_tready`` is registered, and every west input passes a capture
 flip-flop, so the ready value sampled at edge n + 2 is decided in cycle n,
 while the beat of edge n + 1 is seen only on the port pins. A change of
-the take rules would act a cycle late. The fix is a rule on the next
-state of ``s_axis_tready`` instead: three terms lower it while the outlet
-is held for seeding, while both soft-bit buffers are owned between
+the take rules would act a cycle late, so the fix is a rule on the next
+state of ``s_axis_tready``. Its three terms lower it while the outlet is
+held for seeding, while both soft-bit buffers are owned between
 occasions, and for the two edges after a DMRS beat that may start a
 symbol. The last term compares ``s_axis_tuser[5:2]`` on the pins with
-``dmrs_symbol``, the outlet register that holds the symbol of the last
-DMRS beat taken, so it needs no flip-flop. In the base logic every beat
-taken loaded that register, and a reserved beat carrying the next
-symbol's index then hid the symbol from the compare. The fix therefore
-loads it on DMRS takes alone. DMRS search reads it only while a DMRS beat
-waits in the outlet, when both forms hold the same value. The fix costs 2
-cycles of the west stream at the start of each DMRS symbol and none
-elsewhere. Its gate form is 20 two-input gates for the ready rule and 9
-for the symbol register: a hold multiplexer of a NAND2 and an OAI21 in
-front of each bit, whose register keeps its clock gate, and a NAND2 that
-selects the new value on ``dmrs_take`` or reset.
+``dmrs_symbol``, so it needs no flip-flop of its own.
 
-16.2 Mapping and routing
-------------------------
+``dmrs_symbol`` is loaded on DMRS takes alone. Loaded on every beat, it
+let a reserved beat that carries the next symbol's index hide that symbol
+from the compare. DMRS search reads the register only while a DMRS beat
+waits in the outlet, when both forms hold the same value. The rule costs
+2 cycles of the west stream at the start of each DMRS symbol and none
+elsewhere. The case ``early_tlast`` holds seven occasions (K to S) whose
+tlast beats meet these stalls.
 
-The ECO script reads the base's final database and finds every net that
-the fix reads by query from register pins and ports: the old next state
-at the ``s_axis_tready`` register's D pin, the west pins behind their
-input buffers, and the outputs of ``buf_busy``, ``occ_open``,
-``occ_dmrs_seen``, ``dmrs_symbol``, ``west_user_q``, ``west_valid_q`` and
-``west_ready_q``, and, for the symbol register, its old next state at
-each bit's D pin and the inverses of ``dmrs_take`` and reset at the
-inputs of ``dmrs_valid``'s next-state gate. Where the netlist holds only
-the inverse of a signal
-(the flip-flops have ``QN`` alone), the gate table uses that polarity. The
-fix's gates are mapped onto the spare gates whose distance to their input
-nets and their load is least, with a branch on a flip-flop's net counted
-four times, so that no flip-flop output gains a long branch. The ready
-rule is mapped first and the symbol register's gates on the spares left.
-Each used spare's inputs leave its tie net, and each register's D pin
-moves to the fix's output. No cell is added, removed, moved or resized.
-
-Only the nets whose pins changed are routed again: the new nets, the nets
-that gained or lost a pin and the tie nets of the used clusters. A session
-started from the DEF turns every other net into fixed special wiring,
-shape by shape, routes the changed nets alone on M2 to M7, and their
-wiring is then spliced into the base DEF. Every other net, every cell and
-the fill stay byte for byte as in the base, which the sign-off's frozen
-check holds (base layers, clock tree, ports, pins, pin order, outline and
-M1 with the changed nets excepted). The timing of the ECO is compared
-with the base's endpoint by endpoint, on the same extraction.
-
-16.3 Sign-off
--------------
-
-The ECO of each grade has a configuration of its own, with the grade's
-limits unchanged, the patched RTL and its synthesized netlist for the
-equivalence checks, the frozen table on the base and the base's goals on
-power, wire and cell area, and goals of its own: no cell added, removed,
-moved or resized, and no net rerouted beyond the ECO's. The new occasions
-fail on the base's RTL and netlists (``make eco-defect``) and pass on the
-ECO.
-
-16.4 Result
------------
-
-The ECO of run eco-2 uses 29 spare gates of 9 clusters, and 67 nets were
-routed again with 65,651 held. Its netlist is equal to the patched RTL,
-and the frozen check finds no cell added, removed, moved or resized and
-no change to the base outside the ECO's nets. On the flow's timing at
-1 GHz the ready rule's own paths keep +199.4 ps of setup at SS and +16.3
-ps of hold at FF, from the west pins, the symbol register's +114.5 ps of
-setup and +37.1 ps of hold, and the block's worst slacks move by at most
-0.1 ps. The seven new occasions report at exactly 48,000 cycles at RTL
-and at gate level, where the base reports six of them 118 to 211 cycles
-late (runs defect-1 and eco-2). The first form of the ECO (run eco-1)
-loaded ``dmrs_symbol`` from every beat and left the reserved-beat case
-open.
+Release 1.4 made the same change in the metal layers of release 1.3's
+layout, with spare gates of section 15 (run records eco-1, eco-2 and
+clean-6). It is now part of the RTL.
 
 17 Siaya-COT L2
 ===============
@@ -1059,28 +1068,24 @@ Its ports, clock, modes, port budgets, workload and report time of exactly
 48,000 cycles are those of the base, and its decoded bits and maps match
 the reference model at L = 2. A list of two paths decodes some codewords
 of low SNR that one path fails, but fewer than four paths do, so only the
-block error rate differs at the ports. It is a new tape-out, so its logic
-carries the fix that release 1.4 makes in metal (section 16). It has one
-grade, 900 MHz. Release 1.4's layouts are built by the same flow and stay
-byte for byte as in their release run.
+block error rate differs at the ports. Its RTL is the base's at the
+other list size (section 17.1). It has one grade, 900 MHz.
 
 17.1 Sources
 ------------
 
-The RTL and the testbench stay release 1.3's. The build makes a copy of
-the tree, applies the ECO's patches of the RTL, the model, the cases and
-this document, sets ``LIST_SIZE`` to 2 at the top by a patch of its own,
-and gives the case generator a list-size parameter. Eleven of the twelve
-bench cases keep the stimulus of the case that they come from (the ECO's
-``close_occasions``, with occasions K to S, and the locked stimulus of the
-others). A script copies each stimulus, checks it byte for byte against
-its source and writes the expected records again with the patched model
-at L = 2. ``list_clones`` is drawn afresh at L = 2, since the locked draw
-was chosen for four paths: codewords that fail with one path and pass
-with two, two codewords whose outcome rests on the order of children of
-equal metric, and decoder slips in path slots 0 and 1. A copy whose
-survivor selection keeps only the best child must fail ``list_clones``
-(``make l2-list-spoiled``).
+The derivative's sources are the tree's RTL, testbench, cases, model and
+documents with two patches of its own. One sets ``LIST_SIZE`` to 2 at the
+top, and the other gives the case generator a list-size parameter. The
+build copies the tree and applies both patches to the copy. A script
+copies the stimulus of eleven of the tree's cases, checks each copy byte
+for byte against its source and writes the expected records again with
+the copy's model at L = 2. ``list_clones`` is drawn afresh at L = 2,
+since the tree's draw was chosen for four paths: codewords that fail with
+one path and pass with two, two codewords whose outcome rests on the
+order of children of equal metric, and decoder slips in path slots 0 and
+1. A copy whose survivor selection keeps only the best child must fail
+``list_clones`` (``make l2-list-spoiled``).
 
 17.2 Memories and size
 ----------------------
@@ -1195,14 +1200,13 @@ every path that the repairs reach.
 17.6 Interface and datasheet
 ----------------------------
 
-The interface specification holds for Siaya-COT L2 as for release 1.4's
-ECO, the patched copy with the ready rule of its section 3.9: the same
-ports, packets, records, budgets and ordering rules. A list of two paths
-changes only which candidates pass CRC at low SNR, which the interface
-leaves to the reference model. The integration datasheet gives the
-derivative a section of its own, since the cell name, the outline and
-the pin positions that follow from it, the clock insertion and the power
-differ; the placement rules, layers, reset and scan are the same.
+The interface specification holds for Siaya-COT L2 as for the base: the
+same ports, packets, records, budgets and ordering rules. A list of two
+paths changes only which candidates pass CRC at low SNR, which the
+interface leaves to the reference model. The integration datasheet gives
+the derivative a section of its own, since the cell name, the outline
+and the pin positions that follow from it, the clock insertion and the
+power differ. The placement rules, layers, reset and scan are the same.
 
 17.7 Result
 -----------

@@ -19,7 +19,7 @@ synchronized reset ``rst`` (active high, synchronous).
    ======================  ========  ===================================================
    Module                  Clock     Function
    ======================  ========  ===================================================
-   cot_reset_sync          clk_core  Two-stage reset synchronizer, asynchronous assert
+   cot_reset_sync          clk_core  Two-stage reset synchronizer, asynchronous assert (two instances)
    cot_clock_gate          clk_core  Clock gate wrapper, test enable from scan_en
    cot_ingress             clk_core  West slice, beat classification, buffer writes, DRS and strobe capture
    cot_timebase            clk_core  Symbol index, slot count and slot number history
@@ -74,7 +74,7 @@ i in bits ``[W*i+W-1:W*i]``.
    sb_wr_data          out    60      Twelve soft bits
    occ_end             out    1       Pulse: tlast handshake of an occasion
    occ_buf             out    1       Buffer of that occasion
-   occ_slot_count      out    8       Slot count of the occasion's slot
+   occ_slot_count      out    8       Slot count of the occasion's slot, slot_count less its age
    occ_abort           out    1       Pulse: partial occasion discarded
    buf_release         in     1       Pulse: report sent, buffer freed  
    buf_release_id      in     1       Buffer freed
@@ -86,6 +86,19 @@ i in bits ``[W*i+W-1:W*i]``.
    slot_count          in     8       From timebase
    slot_num_hist       in     20      From timebase
    ==================  =====  ======  ================================================
+
+Ingress counts each occasion's age in slots from its slot n, at the edges
+at which ``slot_count`` moves, and the count saturates. ``occ_slot_count``
+is taken back from that age, so the map engine can rebuild the age at
+``occ_end`` without a modulo-256 wrap.
+
+The ready registers of the west slice and the DRS capture are ANDed with
+the inverse of ``port_rst`` before they reach ``s_axis_tready`` and
+``drs_tready``. ``port_rst`` comes from a second reset synchronizer at
+the top, which drives only these two gates and is set as soon as
+``rst_core_n`` falls, so both ports are low at every edge in reset (block
+specification, section 6). The registers themselves take ``rst``
+synchronously.
 
 2.2 Timebase
 ------------
@@ -170,6 +183,34 @@ the pulse ``rep_start`` with ``rep_count[3:0]`` one cycle ahead of a
 report's first ``rec_valid``, then ``rec_valid``, ``rec_data[63:0]`` and
 ``rec_last``, one record a cycle.
 
+The occasion table ``cot_map_occasions`` holds one entry for each
+soft-bit buffer: the report timer, the ring slot (the low five bits of
+the occasion's slot n), the age in slots, and the decoding and update
+state. The age is loaded at ``occ_end`` and counts every slot strobe
+after it, saturating, so C - n is never taken modulo 256. The table
+raises the report request at the read and the report guard 61 cycles
+before it, both on the report timer (section 3).
+
+The sequencer ``cot_map_sequencer`` owns the map port and starts one
+operation at a time, in this order:
+
+1. A report read.
+2. The rest of an update sequence already started, which runs to its end.
+3. A DRS write.
+4. A slot end, with its slot report.
+5. A new update sequence.
+
+While the guard is raised it starts nothing but the report read. A DRS
+write is addressed to the slot that was current when the report
+transferred, which the sequencer latches as the request arrives, so a
+slot strobe before the write does not move it. A DRS write with an
+effect into a slot that an occasion report has read clears that slot's
+reported flag, and the slot is then reported at its end. At the update
+take the sequencer latches the occasion's age and the symbol index
+together, and the COT count is formed from both. Every symbol strobe
+after the take decrements the count, so a slot strobe on the update edge
+gives the count of one order or the other.
+
 2.9 Egress
 ----------
 
@@ -209,6 +250,13 @@ The depth D from the start of the report to the first edge that samples
 summary record in the place of the first map record, with the same depth.
 
 Because the report read must find the map port free, no other map
-operation starts while a report of a pending occasion is due within 64
-cycles. Every other operation takes at most 11 cycles, and the update
-sequence pauses between its read-modify-writes.
+operation starts at the sequencer from 61 cycles before the read of a
+pending occasion's report. Every other operation takes at most 11
+cycles, and the update sequence pauses between its read-modify-writes.
+The guard is timed at the sequencer, while the interface specification
+states its windows at the ports (sections 7.3 and 8). A DRS report
+reaches the sequencer two edges after its transfer and a slot strobe
+three edges after its edge, so the 61 cycles hold both windows at the
+pins. A DRS report that transfers more than 64 cycles before the read is
+in the report, and a slot end more than 64 cycles before the read does
+not wait for it.
