@@ -81,6 +81,10 @@ macros against the core of 22,882 um2.
    l2-1      fee45a1, Siaya-COT L2    whole sign-off   +147.6   0      +7.3     5         0    7,437 um2, 57.7%
    clean-7   2e8e1d2, clean clone,    whole sign-off   +147.6   0      +7.3     5         0    7,437 um2, 57.7%
              Siaya-COT L2
+   mends-1   90cb9dc against 30201e4  RTL tests        n/a      n/a    n/a      n/a       n/a  n/a
+   base-2    1276441, mended RTL      whole sign-off   +82.8    0      +7.3     2         0    10,214 um2, 59.5%
+                                      (900 MHz)
+   l2-2      1276441, mended RTL      whole sign-off   +105.6   0      +8.0     0         0    7,423 um2, 57.6%
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -148,6 +152,13 @@ that core.
 clean-7 is the release run of release 1.5 (clean-7.rst): a fresh clone
 of 2e8e1d2 rebuilt all three layouts, release 1.4's byte for byte as
 clean-6's and Siaya-COT L2's as l2-1's, and signed off Siaya-COT L2.
+
+mends-1 (mends-1.rst) gives the tests of the map engine and reset mends
+on the RTL before and after them. base-2 (base-2.rst) and l2-2
+(l2-2.rst) are the new layouts of both products from the mended RTL,
+signed off in the work tree by one ``make signoff``; base-2's slack is
+the 900 MHz grade's, on the reset path to ``drs_tready`` (the register
+paths keep +141.9 ps), and its figures at 1 GHz are in its record.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
