@@ -15,15 +15,15 @@ primary grade) and at 1 GHz. The layout is built from the RTL of the
 block specification, which holds the early-tlast rule of release 1.4 in
 its logic.
 
-Every figure below names the run that gave it. Runs base-1 and clean-6
-were taken on the layouts of release 1.4 (base-1 the layout of release
-1.3's RTL, and clean-6 the release run of 1.4), and run clean-4 is the
-release run of release 1.3. Release 1.1 placed every signal pin at a fixed
-position, and the floorplan keeps those positions, so the abstract's
-outline and pins do not follow the RTL. ``make handoff-check`` holds the
-pin order of release 1.1. The ports, their budgets and their function are
-as in release 1.1, except the west handshakes (section West stream) and
-the ready outputs in reset (section Reset).
+Every figure below names the run that gave it. Run base-2 is the current
+layout, built from commit 1276441 (the RTL with the map-engine and reset
+mends), and run clean-4 is the release run of release 1.3. Release 1.1
+placed every signal pin at a fixed position, and the floorplan keeps
+those positions, so the abstract's outline and pins do not follow the
+RTL. ``make handoff-check`` holds the pin order of release 1.1. The
+ports, their budgets and their function are as in release 1.1, except
+the west handshakes (section West stream) and the ready outputs in reset
+(section Reset).
 
 A second product, Siaya-COT L2, the block at list size 2 on a die of its
 own, is described in section Siaya-COT L2. Every other section gives
@@ -150,32 +150,32 @@ Pin k of a group (k from 0, in the order above) lies at the first y plus
 ``m_axis_tready`` at 61.596 um.
 
 Every signal pin is a 0.024 um wide shape on the block's edge. Delays are
-given against the clock edge at ``clk_core`` in the views of run clean-6,
+given against the clock edge at ``clk_core`` in the views of run base-2,
 for mode func at SS, and in parentheses at FF. They are the same in both
 grades.
 The budgets behind them are 430 ps for the west stream and the DRS report
 and 555 ps for the strobes and the east stream, counted from the mean
 clock arrival at the registers.
 
-.. table:: Pins (run clean-6)
+.. table:: Pins (run base-2)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 89.964             Clock
    rst_core_n           north  M5     x 90.972             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 753.72 (616.17), min 271.31 (158.87)
+   s_axis_tdata[63:0]   west   M4     y 27.276 to 39.372   Input max 756.14 (619.28), min 273.40 (161.00)
    s_axis_tlast         west   M4     y 39.564             As s_axis_tdata
-   s_axis_tready        west   M4     y 39.756             Output max 158.69 (271.13), min -323.72 (-186.17)
+   s_axis_tready        west   M4     y 39.756             Output max 156.60 (269.00), min -326.14 (-189.28)
    s_axis_tuser[7:0]    west   M4     y 39.948 to 41.292   As s_axis_tdata
    s_axis_tvalid        west   M4     y 41.484             As s_axis_tdata
-   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 878.72 (741.17), min as s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 41.676 to 42.444   Input max 881.14 (744.28), min as s_axis_tdata
    tim_slot_stb         west   M4     y 42.636             As tim_slot_num
    tim_sym_stb          west   M4     y 42.828             As tim_slot_num
    drs_tdata[31:0]      west   M4     y 43.932 to 49.884   As s_axis_tdata
    drs_tready           west   M4     y 50.076             As s_axis_tready
    drs_tvalid           west   M4     y 50.268             As s_axis_tdata
-   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 283.69 (396.13), min as s_axis_tready
+   m_axis_tdata[63:0]   east   M4     y 49.116 to 61.212   Output max 281.60 (394.00), min as s_axis_tready
    m_axis_tlast         east   M4     y 61.404             As m_axis_tdata
    m_axis_tready        east   M4     y 61.596             As tim_slot_num
    m_axis_tvalid        east   M4     y 61.788             As m_axis_tdata
@@ -190,25 +190,25 @@ are not connected inside the block.
 Clock
 =====
 
-.. table:: Clock at the port registers (run clean-6, mode func, both grades)
+.. table:: Clock at the port registers (run base-2, mode func, both grades)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          225.7 to    137.2 to
-                                   284.9 ps    170.5 ps
-   Insertion delay, late           266.0 to    159.6 to
-                                   334.4 ps    197.9 ps
-   Skew at the port registers      68.4 ps     38.3 ps
-   Load of clk_core                2.46 fF     2.91 fF
-   Mean arrival, all registers     297.5 ps    172.4 ps
+   Insertion delay, early          229.0 to    139.4 to
+                                   278.8 ps    169.0 ps
+   Insertion delay, late           270.8 to    162.6 to
+                                   329.3 ps    196.6 ps
+   Skew at the port registers      58.5 ps     34.0 ps
+   Load of clk_core                2.51 fF     2.97 fF
+   Mean arrival, all registers     299.8 ps    175.1 ps
    ==============================  ==========  ==========
 
 The port registers are the 175 registers that an input reaches or an
 output comes from, scan and reset aside. Their skew is the spread of the
 late arrivals, OCV included. The mean arrival over all registers is the
-sign-off figure of run base-1, whose skew over all registers was
-21.9 ps. The load of ``clk_core`` is the pin capacitance of the func
+sign-off figure of run base-2, whose skew over all registers was
+27.4 ps. The load of ``clk_core`` is the pin capacitance of the func
 view. The top must balance its own registers that talk to the block
 against these insertion delays, which the Liberty views already hold.
 
@@ -282,8 +282,8 @@ Scan
 ====
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 4 hold 1,427 flip-flops and chains 5 to 7 hold 1,426
-(runs base-1 and clean-6).
+Chain 0 holds 1,430 flip-flops and chains 1 to 7 hold 1,429 each (run
+base-2).
 The flip-flops of each chain follow the block's clock tree depth first,
 so a chain serves a region of the core along the tree, with both ends at
 its scan ports.
@@ -317,16 +317,16 @@ with them.
    M8 straps           0.12 um wide, VDD and VSS alternating every 1.35 um
    ==================  =====================================================
 
-.. table:: Power and drop by grade (run clean-6, sign-off)
+.. table:: Power and drop by grade (run base-2, sign-off)
 
    ====================================  ===================  ===================
    Figure                                900 MHz              1 GHz
    ====================================  ===================  ===================
-   Power at the workload                 15.42 mW             16.99 mW
+   Power at the workload                 15.26 mW             16.81 mW
    Macro figures added by the sign-off   10.50 mW             11.67 mW
-   Power above those figures             4.92 mW              5.32 mW
-   Clock network                         2.37 mW              2.63 mW
-   Static drop of the block              0.68% (4.8 mV)       0.76% (5.3 mV)
+   Power above those figures             4.76 mW              5.14 mW
+   Clock network                         2.22 mW              2.47 mW
+   Static drop of the block              0.81% (5.7 mV)       0.90% (6.3 mV)
    ====================================  ===================  ===================
 
 The sign-off adds 1.5 mW for each 256-word macro and 1.0 mW for each
@@ -339,10 +339,9 @@ every shift cycle.
 
 The drop budget of block and top together is 2% of 0.7 V (14 mV). The
 block's drop was computed with every M9 strap held at the supply along
-its whole length, and the larger of the two grades' drops is 5.3 mV at
-1 GHz (runs base-1 and clean-6), so the top's grid must reach each strap
-with at most 8.7 mV of drop of its own in either grade, since the two
-drops add.
+its whole length, and the larger of the two grades' drops is 6.33 mV at
+1 GHz (run base-2), so the top's grid must reach each strap with at most
+7.6 mV of drop of its own in either grade, since the two drops add.
 
 Layers over the block
 =====================
@@ -360,9 +359,9 @@ The layout carries clusters of spare gates for later changes in metal
 alone. Each cluster holds two inverters (``INVx1``), two buffers
 (``BUFx2``), two NAND2 and two NOR2 gates (``x1``), one AOI21 and one
 OAI21 (``x1``), one XOR2 (``XOR2x2``), all LVT, and one ``TIELOx1`` that
-holds every input low. Their outputs are open. In run base-1 there were
-115 clusters, every standard cell had a full cluster within 13.1 um
-(Manhattan, to its farthest member), and the spares took 117.4 um2,
+holds every input low. Their outputs are open. In run base-2 there are
+115 clusters, every standard cell has a full cluster within 13.07 um
+(Manhattan, to its farthest member), and the spares take 117.4 um2,
 1.15% of the cell area. Cells are named
 ``spare_<row>_<site>_<function>_<n>`` and each cluster's tie net
 ``spare_<row>_<site>_tie``. No spare is used.
@@ -388,7 +387,7 @@ module, LEF macro, GDS top cell, SPEF design and Liberty cell), so that
 both products can sit in one library. They are built by ``make
 l2-handoff`` into ``build/l2/handoff/`` and checked by ``make
 l2-handoff-check``, which fails on a view that carries another name. Every
-figure of this section is from run clean-7.
+figure of this section is from run l2-2.
 
 .. table:: Views of Siaya-COT L2
 
@@ -409,25 +408,25 @@ The placement rules are those of Siaya-COT, with an outline of 160.272 x
 115.56 um. The signal pin groups keep their edge, layer, pitch and order,
 at these positions (pin centres from the origin in R0):
 
-.. table:: Pins of Siaya-COT L2 (run clean-7)
+.. table:: Pins of Siaya-COT L2 (run l2-2)
 
    ===================  =====  =====  ===================  ================================================
    Pins                 Side   Layer  Position (um)        Delay in the SDC (ps), SS (FF)
    ===================  =====  =====  ===================  ================================================
    clk_core             north  M5     x 79.644             Clock
    rst_core_n           north  M5     x 80.652             Asynchronous, see Reset
-   s_axis_tdata[63:0]   west   M4     y 24.156 to 36.252   Input max 730.54 (603.30), min 252.62 (147.63)
+   s_axis_tdata[63:0]   west   M4     y 24.156 to 36.252   Input max 739.80 (610.33), min 256.21 (152.20)
    s_axis_tlast         west   M4     y 36.444             As s_axis_tdata
-   s_axis_tready        west   M4     y 36.636             Output max 177.38 (282.37), min -300.54 (-173.30)
+   s_axis_tready        west   M4     y 36.636             Output max 173.79 (277.80), min -309.80 (-180.33)
    s_axis_tuser[7:0]    west   M4     y 36.828 to 38.172   As s_axis_tdata
    s_axis_tvalid        west   M4     y 38.364             As s_axis_tdata
-   tim_slot_num[4:0]    west   M4     y 38.556 to 39.324   Input max 855.54 (728.30), min as s_axis_tdata
+   tim_slot_num[4:0]    west   M4     y 38.556 to 39.324   Input max 864.80 (735.33), min as s_axis_tdata
    tim_slot_stb         west   M4     y 39.516             As tim_slot_num
    tim_sym_stb          west   M4     y 39.708             As tim_slot_num
    drs_tdata[31:0]      west   M4     y 40.812 to 46.764   As s_axis_tdata
    drs_tready           west   M4     y 46.956             As s_axis_tready
    drs_tvalid           west   M4     y 47.148             As s_axis_tdata
-   m_axis_tdata[63:0]   east   M4     y 43.500 to 55.596   Output max 302.38 (407.37), min as s_axis_tready
+   m_axis_tdata[63:0]   east   M4     y 43.500 to 55.596   Output max 298.79 (402.80), min as s_axis_tready
    m_axis_tlast         east   M4     y 55.788             As m_axis_tdata
    m_axis_tready        east   M4     y 55.980             As tim_slot_num
    m_axis_tvalid        east   M4     y 56.172             As m_axis_tdata
@@ -436,17 +435,17 @@ at these positions (pin centres from the origin in R0):
    scan_out[7:0]        south  M5     x 11.964 to 150.300  Mode shift only
    ===================  =====  =====  ===================  ================================================
 
-.. table:: Clock of Siaya-COT L2 at the port registers (run clean-7, mode func)
+.. table:: Clock of Siaya-COT L2 at the port registers (run l2-2, mode func)
 
    ==============================  ==========  ==========
    Figure                          SS          FF
    ==============================  ==========  ==========
-   Insertion delay, early          204.4 to    122.4 to
-                                   257.4 ps    154.6 ps
-   Insertion delay, late           241.5 to    142.6 to
-                                   305.9 ps    181.4 ps
-   Skew at the port registers      64.4 ps     38.7 ps
-   Load of clk_core                2.37 fF     2.83 fF
+   Insertion delay, early          209.5 to    127.0 to
+                                   267.0 ps    163.3 ps
+   Insertion delay, late           247.3 to    148.1 to
+                                   312.9 ps    188.8 ps
+   Skew at the port registers      65.7 ps     40.7 ps
+   Load of clk_core                2.36 fF     2.82 fF
    ==============================  ==========  ==========
 
 Its supply straps follow the rule of Siaya-COT on its outline: 16 M9
@@ -454,23 +453,25 @@ straps of each supply, 1.2 um wide and 10 um apart, VDD at x = 2.98 + 10 k
 um and VSS at x = 7.98 + 10 k um (left edges, k = 0 to 15), from y = 1.071
 to 114.489 um, with the same M8 straps between them.
 
-.. table:: Power and drop of Siaya-COT L2 (run clean-7, sign-off)
+.. table:: Power and drop of Siaya-COT L2 (run l2-2, sign-off)
 
    ====================================  ===================
    Figure                                900 MHz
    ====================================  ===================
-   Power at the workload                 12.29 mW
+   Power at the workload                 12.35 mW
    Macro figures added by the sign-off   8.50 mW
-   Power above those figures             3.79 mW
-   Clock network                         2.06 mW
-   Static drop of the block              0.81% (5.7 mV)
+   Power above those figures             3.85 mW
+   Clock network                         2.12 mW
+   Static drop of the block              0.89% (6.3 mV)
    ====================================  ===================
 
-The top's grid must then reach each strap with at most 8.3 mV of drop of
-its own. The layers over the block, the reset, the scan ports and the
-estimates are as for Siaya-COT. The derivative carries 85 spare clusters
-of the same make-up, every standard cell within 13.88 um of a full one
-(86.8 um2, 1.17% of the cell area); none is used.
+The block's drop is 6.26 mV, so the top's grid must reach each strap
+with at most 7.7 mV of drop of its own. The layers over the block, the
+reset, the scan ports and the estimates are as for Siaya-COT. Scan chains
+0 to 4 hold 1,176 flip-flops and chains 5 to 7 hold 1,175. The
+derivative carries 85 spare clusters of the same make-up, every standard
+cell within 13.69 um of a full one (86.8 um2, 1.17% of the cell area).
+No spare is used.
 
 Estimates
 =========
@@ -502,8 +503,8 @@ The delays of the pin table are the lines of each SDC, and the reference
 pin and its arrival are given in its comments. ``make handoff-figures``
 prints the clock figures at both corners and the side, layer and centre
 of every pin from the hand-off views. The six views agreed with the
-final layout's own port timing within 0.69 ps in run clean-4 and 0.75 ps
-in run clean-6, against the 2 ps that ``make handoff-check`` allows.
+final layout's own port timing within 0.69 ps in run clean-4 and 0.70 ps
+in run base-2, against the 2 ps that ``make handoff-check`` allows.
 ``make l2-handoff``, ``make l2-handoff-check`` and ``make
 l2-handoff-figures`` do the same for Siaya-COT L2, whose four views
-agreed with its layout within 0.94 ps (run clean-7).
+agreed with its layout within 0.61 ps (run l2-2).

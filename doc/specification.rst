@@ -744,8 +744,9 @@ against 1,678.
 
 The exit from shift is timed in mode shift since release 1.4: ``scan_en``
 is an input with the scan ports' budget there, and its buffer tree reaches
-11,413 scan enables and 1,319 clock gate test pins. Release 1.3 held it at
-1 by case analysis in mode shift, so that no path of it was timed.
+11,433 scan enables and the test pins of 1,337 clock gates (run base-2).
+Release 1.3 held it at 1 by case analysis in mode shift, so that no path
+of it was timed.
 
 14 Speed grades
 ===============
@@ -962,7 +963,9 @@ farthest member), the 2 um sampling of the rows beside the macros, and
 the legalization of later stages, which moved spare cells by up to
 2.6 um.
 
-The figures of run base-1 are given in the following table.
+The figures of run base-2 are given in the following table. The spare
+check of that run read only the final database, so no distance at
+placement is given.
 
 .. table:: Spare cells in the layout
 
@@ -974,8 +977,7 @@ The figures of run base-1 are given in the following table.
    Spare cells                       1,380
    Spare area                        117.4 um2
    Share of the standard-cell area   1.15% (final)
-   Largest distance, placement       13.04 um
-   Largest distance, final layout    13.10 um
+   Largest distance, final layout    13.07 um
    ================================  ==============
 
 15.2 Names
@@ -1105,9 +1107,9 @@ the list size.
    SFC table               fakeram7_128x64    1      1.0
    ======================  =================  =====  ==================
 
-Synthesis of the derivative's RTL gives 40,473 cells, as planned (about
+Synthesis of the derivative's RTL gives 40,421 cells, as planned (about
 40,000, with 8,500 cells a path), against a ceiling of 80,000. The decoder
-takes 21,641 of them, against 38,432 at L = 4. The cell area is 8,751 um2
+takes 21,475 of them, against 38,843 at L = 4. The cell area is 8,751 um2
 with the macros at synthesis.
 
 17.3 Outline and bands
@@ -1147,17 +1149,18 @@ within their bands.
    West      0 to 64.8        49.6%       Ingress, DMRS search, timebase, configuration,
                                           soft-bit buffers A and B at x = 24.8 um with
                                           pins east, rate recovery
-   Decoder   64.8 to 124.3    53.0%       Path bank 0, channel bank and path bank 1 in one
+   Decoder   64.8 to 124.3    52.4%       Path bank 0, channel bank and path bank 1 in one
                                           column at x = 68.1 um with pins east, decoder
-   East      124.3 to 158.1   46.2%       Map engine, occupancy map and SFC table against
+   East      124.3 to 158.1   47.1%       Map engine, occupancy map and SFC table against
                                           the east edge with pins west, egress
    ========  ===============  ==========  ==================================================
 
-The densities are those of the placement (cells, taps and spare cells
-over the band's area outside the macros and halos). The pin groups keep
-their edges, order, layer and pitch. Each group's first pin was moved to
-the base's position scaled by the height ratio (0.886) and rounded down to
-the M4 track grid, and the west groups then abut as in the base.
+The densities are those of the placement of run l2-2 (cells, taps and
+spare cells over the band's area outside the macros and halos). The pin
+groups keep their edges, order, layer and pitch. Each group's first pin
+was moved to the base's position scaled by the height ratio (0.886) and
+rounded down to the M4 track grid, and the west groups then abut as in
+the base.
 
 .. table:: Signal pin groups of Siaya-COT L2
 
@@ -1171,7 +1174,7 @@ the M4 track grid, and the west groups then abut as in the base.
    ==========  =====  =====  ==================  ==================
 
 The registers' medians come from ``scripts/pin_spans.tcl`` on the
-derivative's placement with the planned pins. As in the base, the strobe
+placement of run l2-1 with the planned pins. As in the base, the strobe
 and DRS flip-flops sit beside the timebase and map engine, well east of
 their pins.
 
@@ -1211,17 +1214,20 @@ power differ. The placement rules, layers, reset and scan are the same.
 17.7 Result
 -----------
 
-The first layout (run l2-1) and the release run (clean-7) meet every
-target at 900 MHz: setup +147.6 ps at SS, hold +7.3 ps at FF, 12.29 mW at
-the workload (3.79 mW above the macro figures, against 4.92 mW at L = 4),
-0.81% of drop, 3.9% SLVT, 608 hold cells and 268,274 um of wire. The
+The layout of run l2-2, built from commit 1276441, meets every target at
+900 MHz: setup +105.6 ps at SS, hold +8.0 ps at FF, 12.35 mW at the
+workload (3.85 mW above the macro figures, against 4.76 mW at L = 4 in
+run base-2), 0.89% of drop, 3.6% SLVT, 757 hold cells and 271,209 um of
+wire. The worst setup path is the bounded reset path from ``rst_core_n``
+to ``s_axis_tready``, and the worst register path has +156.6 ps. The
 decoder's cycles do not change with the list size, so the workload's
 longest decode stays 2,123 cycles. The mutants bar is open at 25 of 30
-against 26: its five survivors are the base's listed ones.
+against the base's 24 in run base-2. The five survivors make the same
+changes as five of the base's six.
 
 The control set (17 of 20) has one survivor that the base never had,
-mutant 92. It makes ``state_first[0]`` of the path state load
-``sel_bit[0]`` instead of 0 at each reset edge. No sequence that the
+mutant 93 of the derivative's draw. It makes ``state_first[0]`` of the
+path state load ``sel_bit[0]`` instead of 0 at each reset edge. No sequence that the
 interface specification allows shows it. From the second reset edge on,
 ``sel_bit`` is 0, because every selected child needs an active path and
 ``state_active`` is cleared at the first edge, and a reset lasts at least
@@ -1229,7 +1235,7 @@ interface specification allows shows it. From the second reset edge on,
 only at the execute step of a pair's second bit, which the schedule
 issues only after a step (``exec_pair`` or a first-bit ``exec_select``)
 that writes every path's ``state_first``, and a reset clears every stage
-of that pipeline. The bench passed on two hand-made copies of the
-change (the load in reset, and the reset skipped), and on a directed
-case with resets at the cycles around a first-bit select; the proof of
-the mutation check found no answer within its time limit.
+of that pipeline. In run l2-1 the bench passed on two hand-made copies
+of the change (the load in reset, and the reset skipped), and on a
+directed case with resets at the cycles around a first-bit select; the
+proof of the mutation check found no answer within its time limit.
