@@ -1080,7 +1080,7 @@ The derivative's sources are the tree's RTL, testbench, cases, model and
 documents with two patches of its own. One sets ``LIST_SIZE`` to 2 at the
 top, and the other gives the case generator a list-size parameter. The
 build copies the tree and applies both patches to the copy. A script
-copies the stimulus of eleven of the tree's cases, checks each copy byte
+copies the stimulus of every other case of the tree, checks each copy byte
 for byte against its source and writes the expected records again with
 the copy's model at L = 2. ``list_clones`` is drawn afresh at L = 2,
 since the tree's draw was chosen for four paths: codewords that fail with
