@@ -301,7 +301,7 @@ covers it. Bench cases are runs of the top-level testbench
    * - T2
      - The acceptance text said that no beat transfers while both buffers are owned; the beat at edge 1 after a tlast still does and waits in the slice.
      - minor
-     - Interface specification, section 3.7 of the ECO's copy, names the exception.
+     - Interface specification, section 3.7, names the exception.
      - Reading; a reset in the middle of each new stall, simulated at 40 points, reported at 48,000
    * - T3
      - The gate form of the first fix read a net for ``dmrs_take`` that does not exist alone in the netlist, and the nearest net differs from it for a tlast on a DMRS beat, so the equivalence check could fail.
