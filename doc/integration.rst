@@ -88,11 +88,9 @@ The SDC files stand alone: they source no file, and each port budget of
 the mode is written as a delay against the clock edge at ``clk_core``.
 The budgets count from the mean clock arrival at the registers, which
 differs between the corners, so there is one SDC for each mode and
-corner. The SDC of mode shift holds ``scan_en`` at 1 by case analysis.
-OpenSTA then passes no clock edge through the clock gates, whose test
-enable is ``scan_en``, so the block's netlist cannot be timed in mode
-shift by OpenSTA alone. The shift Liberty views were written by a timer
-that does time them.
+corner. The SDC of mode shift leaves ``scan_en`` free, with the 2,000 ps
+budget of the scan ports, so that the shift, the fall of ``scan_en`` and
+the capture after it are timed.
 
 Placement
 =========
@@ -241,7 +239,10 @@ path from ``rst_core_n`` to both outputs is bounded to 800 ps, their
 
 After release the block clears its 256 map words, and ``s_axis_tready``
 and ``drs_tready`` stay low until that is done, 256 to 274 cycles after
-release. ``m_axis_tvalid`` is low during reset and the clear. The first
+release. ``m_axis_tvalid`` is low during reset and the clear. A reset
+withdraws a record presented on the east stream before it transfers, and
+a report that the reset cuts ends without its tlast record: this is the
+one exception to the AXI4-Stream rule at the east port. The first
 configuration packet can be sent once ``s_axis_tready`` is high.
 
 West stream

@@ -65,8 +65,9 @@ of them.
 
 The east stream obeys AXI4-Stream: once ``m_axis_tvalid`` is high, neither
 it nor ``m_axis_tdata`` or ``m_axis_tlast`` changes until the record
-transfers. The block never takes a west beat or a DRS report while it is in
-reset or clearing the occupancy map (section 9).
+transfers, except in reset (section 9). The block never takes a west beat
+or a DRS report while it is in reset or clearing the occupancy map
+(section 9).
 
 3 West stream
 =============
@@ -118,7 +119,12 @@ is the most recent of the last four slots whose ``tim_slot_num[1:0]``
 equals the tag. This assumes 20 slots per frame (30 kHz subcarriers), so
 that four consecutive slot numbers differ in their low two bits. An
 occasion with no DMRS beat takes the slot that is current at its first
-beat.
+beat. The tag is resolved when the block takes the beat. A beat that
+waits in the slice while both buffers are owned (section 3.7) can wait
+about 48,000 cycles, so its tag names its slot only with slots of at
+least 12,000 cycles. The first DMRS beat of an occasion transfers after
+the edge that samples its slot's ``tim_slot_stb``; a beat at that very
+edge is matched against the slot four back.
 
 The tlast handshake is cycle 0 of the occasion. From then on the occasion
 owns its soft-bit buffer until its report is sent. The block lowers
@@ -141,7 +147,10 @@ A configuration packet is a header beat followed by one or more data
 beats, all of kind 10, with tlast on the last data beat. The header holds
 the table in ``tdata[7:0]`` and the first word address in ``tdata[15:8]``.
 Each data beat writes one 64-bit word and the address then increments.
-Writes beyond a table's last word are discarded.
+Writes beyond a table's last word are discarded. The address does not
+wrap. Data beats past word 255, and those of tables 4 to 255, are
+discarded. A reserved beat inside a packet is discarded, and the packet
+goes on.
 
 .. table:: Configuration tables
 
@@ -356,8 +365,9 @@ occasion costs 2 cycles beside its seeding.
 ``drs_tdata[2:0]`` is the subband and ``drs_tdata[3]`` is set when a
 discovery reference signal was detected in it during the current slot.
 Other bits are reserved. A report with bit 3 set and a subband below
-``num_subbands`` sets the DRS flag of the current slot's map word of that
-subband; any other report changes nothing. The flag goes to the slot in
+``num_subbands`` (the value in force when the DRS report is written) sets
+the DRS flag of the current slot's map word of that subband; any other
+report changes nothing. The flag goes to the slot in
 which the report transferred, also when the write waits behind a report
 read or a slot end (section 8). A report that sets a flag after an
 occasion report has read its slot reaches the east stream in that slot's
@@ -427,11 +437,14 @@ sequence, with the current slot count C and symbol index latched at its
 start and n the occasion's slot. C - n counts every slot strobe since
 slot n began, however long the occasion lasted.
 
-1. Burst edges. A subband is present if any CCE that ``cce_subband`` maps
-   to it passed the energy test. For each subband below ``num_subbands``
-   that is present now and was not present in the previous occasion, the
-   burst flag of word (n, subband) is set, if slot n has not ended. The
-   presence of every subband is then stored for the next occasion.
+1. Burst edges. A subband is present if any CCE below ``num_cce`` that
+   ``cce_subband`` maps to it passed the energy test. With an energy
+   threshold of 0, every CCE below ``num_cce`` passes, one whose DMRS the
+   occasion does not carry included. For each subband below
+   ``num_subbands`` that is present now and was not present in the
+   previous occasion, the burst flag of word (n, subband) is set, if slot
+   n has not ended. The presence of every subband is then stored for the
+   next occasion.
 2. DCI format 2_0. If a candidate passed CRC, the first such candidate in
    list order is applied and later ones are only counted. Its payload
    bits a(0) to a(A-1) give the fields, each read most significant bit
@@ -464,14 +477,16 @@ high at a latency of exactly 48,000 cycles, provided that the record FIFO
 is empty and no earlier record is stalled. The report ends with a summary
 record, which carries tlast. A slot strobe during the reads does not
 change the slot of the report. The report read has absolute priority on
-the map port. Reporting frees the occasion's soft-bit buffer.
+the map port. Reporting frees the occasion's soft-bit buffer. An occasion
+report with no subband counts as reading its slot.
 
 When a slot ends, its words are cleared. A slot report of one record per
-subband below ``num_subbands`` is sent from the words first, with tlast
-on its last record, if no occasion report read that slot, or if a DRS
-report set a flag in it after the last occasion report that read it. A
-slot end that falls within 64 cycles before an occasion's report read
-waits until that report's records are written. With the tlast handshake
+subband below ``num_subbands`` (the value in force when the slot's words
+are read) is sent from the words first, with tlast on its last record,
+if no occasion report read that slot, or if a DRS report set a flag in
+it after the last occasion report that read it. A slot end that falls
+within 64 cycles before an occasion's report read waits until that
+report's records are written. With the tlast handshake
 at edge T and the read at T + 47,995, these are the slot strobes sampled
 at T + 47,931 to T + 47,994; a strobe sampled at T + 47,930 or earlier
 ends its slot, with its slot report, before the read.
@@ -488,11 +503,15 @@ have this layout.
    Bits     Field          Meaning
    =======  =============  ===================================================
    [31:0]   map word       As in section 7.1
-   [42:32]  cot_remaining  COT remaining count of the subband, in symbols
+   [42:32]  cot_remaining  COT remaining count of the subband, in symbols;
+                           in a slot report, the count when the slot's
+                           words are read
    [45:43]  subband        Subband of the record
-   [50:46]  slot_num       ``tim_slot_num`` captured at the start of the slot
+   [50:46]  slot_num       ``tim_slot_num`` captured at the start of the slot;
+                           0 until the first slot strobe after reset
    [51]     overflow       Records were dropped before this one
-   [55:52]  sequence       Occasion count modulo 16 (kind 1); 0 (kind 2)
+   [55:52]  sequence       Kind 1: as in the summary record (section 7.5);
+                           kind 2: 0
    [59:56]  reserved
    [63:60]  kind           1 occasion report, 2 slot report
    =======  =============  ===================================================
@@ -511,11 +530,15 @@ have this layout.
    [19:15]  abandoned      Candidates abandoned at the decoder deadline
    [20]     applied        A DCI format 2_0 was applied to the map
    [21]     incomplete     At least one candidate was abandoned
-   [22]     aborted        A partial occasion was discarded before this one
-   [34:23]  decode_cycles  Longest candidate, rate recovery to CRC verdict
+   [22]     aborted        A partial occasion was discarded after the previous
+                           summary record
+   [34:23]  decode_cycles  Longest candidate, rate recovery to CRC verdict;
+                           0 when no candidate was decoded
    [50:35]  reserved
    [51]     overflow       Records were dropped before this one
-   [55:52]  sequence       Occasion count modulo 16
+   [55:52]  sequence       Number of occasions before this one since reset,
+                           modulo 16 (0 for the first); aborted occasions
+                           are not counted
    [59:56]  reserved
    [63:60]  kind           3
    =======  =============  ===================================================
@@ -582,19 +605,22 @@ through a two-stage synchronizer, whose output is set as soon as
 candidate list and frozen masks, pending occasions and reports, the
 record FIFO, the COT counts and the slot count. The SRAM contents survive,
 including the SFC table. The registers take the reset synchronously, at
-the first or second edge after ``rst_core_n`` falls.
+the first or second edge after ``rst_core_n`` falls. Strobes sampled
+from the second rising edge at which ``rst_core_n`` is high are counted,
+during the map clear too.
 
 A second synchronizer of the same kind gates ``s_axis_tready`` and
 ``drs_tready``, so both are sampled low at every edge at which
 ``rst_core_n`` is low, provided that ``rst_core_n`` falls at least
 800 ps before that edge of ``clk_core`` at the block's registers. That
-setup holds at both speed
-grades and includes the 430 ps output budget of both ports. A later fall
-is seen at the next edge. No west beat or DRS report therefore transfers
-in reset, and the source keeps its beat or report until the block is
-ready again.
+setup holds at both speed grades and includes the 430 ps output budget
+of both ports. A later fall is seen at the next edge. No west beat or DRS
+report therefore transfers in reset, and the source keeps its beat or
+report until the block is ready again.
 
 After reset the map engine clears all 256 map words, which takes 256
 cycles, and ``s_axis_tready`` and ``drs_tready`` stay low until the clear
 is done. ``m_axis_tvalid`` falls at the first edge in reset and stays low
-until the clear is done.
+until the clear is done. This is the one exception to the stream rule of
+section 2: a reset withdraws a presented record before it transfers, and
+a report that the reset cuts ends without its tlast record.

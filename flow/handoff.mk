@@ -191,9 +191,8 @@ $(HANDOFF_CHECK)/names.pass: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
 	@grep -h "^names" $(@D)/names.log
 	@touch $@
 
-# The layout's own port timing comes from the router, which times the registers behind
-# clock gates in mode shift; the timer passes no edge through a gate whose test enable is
-# held at 1.
+# The layout's own port timing comes from the router on the final database, which the
+# timer does not read.
 .SECONDARY: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_CHECK)/$(view)/layout.slack)
 
 $(HANDOFF_CHECK)/%/layout.slack: $(HANDOFF_DIR)/MANIFEST scripts/check_views.tcl
