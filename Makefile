@@ -318,6 +318,15 @@ drc-unjudged:
 	grep -q "^FAIL window .*M3.S.1" $(DRC_UNJUDGED_DIR)_spoiled.log
 	@echo "drc-unjudged spoiled: failed as it must, on M3.S.1"
 
+# A new layout has had only its own whole sign-off's draw, so this target runs the stand-in
+# on every other window of the die, against the windows of that draw.
+.PHONY: drc-layout
+drc-layout:
+	windows="$$($(GDS_TOOL) scripts/drc_windows.py full=$(SIGNOFF_OUT)/full/drc | sed -n 's/^not judged: //p')"; \
+	    test -n "$$windows" || { echo "drc-layout: no windows from $(SIGNOFF_OUT)/full/drc"; exit 1; }; \
+	    $(MAKE) --no-print-directory drc-unjudged DRC_UNJUDGED_DIR=$(FLOW_DIR)/drc_layout \
+	        DRC_UNJUDGED_WINDOWS="$$windows"
+
 # Each speed grade has a sign-off configuration of its own, the primary one first.
 # Siaya-COT L2 has one grade. Each run gets a folder of its own.
 GRADES          := $(DESIGN_TOP) $(DESIGN_TOP)_1ghz

@@ -71,18 +71,19 @@ l2-checks: l2
 # DRC of the windows that the sign-off did not judge
 # -----------------------------------------------------------------------------
 # The derivative's die has not had the seeds that mapped the base's windows, so the
-# stand-in runs on every window that its whole sign-off and a second draw of the DRC
-# check left, against the windows that they judged. Seed 3 draws window 8,4, whose
-# GATE.S.1 markers at the abutment of two AO332x1 cells no window of the first draw
-# holds (runs record drc).
-L2_DRC_SEED     := 3
-L2_DRC_SECOND   := $(SIGNOFF_OUT)/drc_l2_seed$(L2_DRC_SEED)
-L2_DRC_JUDGED   ?= $(SIGNOFF_OUT)/full_l2/drc $(L2_DRC_SECOND)/drc
+# stand-in runs on every window that its whole sign-off and further draws of the DRC check
+# left, against the windows that they judged. Seed 3 draws window 8,4, whose GATE.S.1
+# markers at the abutment of two AO332x1 cells no window of the first draw holds, and
+# seed 4 window 8,7, whose reset synchronizer flip-flops (DFFASRHQNx1) carry V1.S.4 and
+# LIG.SDT.S.8 markers that no window of the other draws holds (runs record drc).
+L2_DRC_SEEDS    := 3 4
+L2_DRC_DRAWS    := $(foreach seed,$(L2_DRC_SEEDS),$(SIGNOFF_OUT)/drc_l2_seed$(seed))
+L2_DRC_JUDGED   ?= $(SIGNOFF_OUT)/full_l2/drc $(addsuffix /drc,$(L2_DRC_DRAWS))
 
 .PHONY: l2-drc-seed l2-drc-unjudged
 l2-drc-seed:
-	$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_l2.toml -j $(THREADS) --only drc --seed $(L2_DRC_SEED) \
-	    --out $(L2_DRC_SECOND)
+	$(foreach seed,$(L2_DRC_SEEDS),$(SIGNOFF_TOOL) run signoff/$(DESIGN_TOP)_l2.toml -j $(THREADS) \
+	    --only drc --seed $(seed) --out $(SIGNOFF_OUT)/drc_l2_seed$(seed) &&) true
 
 l2-drc-unjudged:
 	windows="$$($(GDS_TOOL) scripts/drc_windows.py $(foreach d,$(L2_DRC_JUDGED),$(notdir $(patsubst %/drc,%,$(d)))=$(d)) \

@@ -186,3 +186,66 @@ The layout is byte for byte that of the release run clean-7, so these
 results hold for it. The spoiled run now covers the first unjudged
 window alone, where its fault lies, with the judged windows as the
 reference; on the base it was not run again after that change.
+
+Base, run base-2
+================
+
+Run base-2 is a new layout, so the draws of the seeds above, made on
+release 1.1's layout, judged nothing of it; only base-2's own whole
+sign-off judged 54 of its windows, and ``make drc-unjudged`` took its
+stand-in over the 24 windows that no draw reaches. ``make THREADS=8
+DRC_JOBS=6 drc-layout`` ran the stand-in on all 212 windows that base-2's
+sign-off left, against its 54, and passed; its spoiled copy failed. It
+took 88 minutes with its spoiled copy, on six jobs, partly beside run
+clean-8::
+
+   markers by rule in the unjudged windows: ACTIVE.LUP.1 140, GATE.ACTIVE.S.4 5, GATE.S.1 11,
+       LIG.LISD.S.7 840, LIG.S.4-5 8658, LIG.SDT.S.8 2, M1.S.2 8882, M4.S.3 21, M4.S.4 9,
+       M4.S.5 3451, M4.W.3 3114, M5.S.5 696, M8.S.6 2058, M8.S.8 4114, M8.W.2 10569, V0.S.1 1273,
+       V1.S.4 4, V2.M3.AUX.2 10563, V4.M5.AUX.2 3114, V5.M6.AUX.2 19034, V6.M7.AUX.2 4797,
+       V7.M8.AUX.2 14381
+   DRC_UNJUDGED PASS: 212 unjudged windows, 0 failing, 54 judged windows as the reference
+   drc-unjudged spoiled: failed as it must, on M3.S.1
+
+Every window of base-2's die has therefore been judged, 54 by the
+sign-off and 212 by the stand-in alone, which is weaker than the sign-off.
+
+Siaya-COT L2, run l2-2
+======================
+
+On the layout of run l2-2 (commit 1276441), the second draw (seed 3,
+``make THREADS=8 l2-drc-seed``) passed in 364 s, with 19,408 markers in
+17 stock rules. The stand-in on the 134 windows that it and l2-2's whole
+sign-off left failed on one window, on four jobs in 74 minutes (its
+spoiled copy was not reached)::
+
+   FAIL window 8,7: 480 markers, in rules not marked in the judged windows: LIG.SDT.S.8 4, V1.S.4 8
+   DRC_UNJUDGED FAIL: 134 unjudged windows, 1 failing, 70 judged windows as the reference
+
+The 12 markers lie at x = 79.9 to 81.1 um, y = 71.7 to 72.8 um, on the
+four DFFASRHQNx1 flip-flops of the two reset synchronizers, placed in four
+rows one above the other; the second synchronizer is new in l2-2. Base-2's
+sign-off judged the window with the base's synchronizers and passed it,
+counting 2 LIG.SDT.S.8 and 4 V1.S.4 markers there as stock; no window of
+l2-2's two draws held these flip-flops. The draw of seed 4, read as in
+section Seeds (its run stopped once its windows were cut), holds window
+8,7. Its whole DRC check then passed, with the 12 markers among those of
+the stock rules::
+
+   signoff run signoff/siaya_cot_l2.toml -j 4 --only drc --seed 4 --out build/signoff/drc_l2_seed4
+   PASS  drc          3 of 3 items passed, 812 s
+           note: the deck ran on 41 of the die's 204 windows; --seed draws others
+           note: 18804 markers lie in 20 rules that stock blocks break too, and are not judged
+
+``make l2-drc-seed`` now runs seeds 3 and 4, and the three draws together
+judged 91 windows. ``make THREADS=8 DRC_JOBS=4 l2-drc-unjudged`` then
+passed on the 113 windows left, and its spoiled copy failed, on four jobs
+in 117 minutes beside the release-style run clean-8::
+
+   DRC_UNJUDGED PASS: 113 unjudged windows, 0 failing, 91 judged windows as the reference
+   drc-unjudged spoiled: failed as it must, on M3.S.1
+
+The stand-in names some of the deck's categories with their description
+appended (``LIG.SDT.S.8LIG.SDT.S.8 : Min. spacing ...``); the names above
+are shortened to the rule. Both its runs and its reference read the
+deck's names alike.
