@@ -85,6 +85,8 @@ macros against the core of 22,882 um2.
    base-2    1276441, mended RTL      whole sign-off   +82.8    0      +7.3     2         0    10,214 um2, 59.5%
                                       (900 MHz)
    l2-2      1276441, mended RTL      whole sign-off   +105.6   0      +8.0     0         0    7,423 um2, 57.6%
+   clean-8   a95ead8, clean clone,    whole sign-off   +82.8    0      +7.3     2         0    10,214 um2, 59.5%
+             base-2 and l2-2          (900 MHz)
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -159,6 +161,11 @@ on the RTL before and after them. base-2 (base-2.rst) and l2-2
 signed off in the work tree by one ``make signoff``; base-2's slack is
 the 900 MHz grade's, on the reset path to ``drs_tready`` (the register
 paths keep +141.9 ps), and its figures at 1 GHz are in its record.
+
+clean-8 (clean-8.rst) rebuilt base-2's and l2-2's layouts byte for byte
+in a fresh clone of a95ead8 and signed off all three configurations;
+every figure equals base-2's or l2-2's. Its row gives the base at
+900 MHz.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
