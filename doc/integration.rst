@@ -296,8 +296,8 @@ test pin. The SRAMs are in no
 chain, but they take whatever accesses the shifting enables make, so
 their contents, the SFC table among them, are not kept across a shift. Shift runs at up to 100 MHz (10 ns), with
 2,000 ps budgets on ``scan_in`` and ``scan_out`` against the mean clock
-arrival. The two reset synchronizer stages are the only flip-flops
-outside the chains.
+arrival. The four stages of the two reset synchronizers are the only
+flip-flops outside the chains.
 
 Power
 =====

@@ -531,7 +531,7 @@ have this layout.
    [20]     applied        A DCI format 2_0 was applied to the map
    [21]     incomplete     At least one candidate was abandoned
    [22]     aborted        A partial occasion was discarded after the previous
-                           summary record
+                           summary record, counting one dropped for overflow
    [34:23]  decode_cycles  Longest candidate, rate recovery to CRC verdict;
                            0 when no candidate was decoded
    [50:35]  reserved
