@@ -363,6 +363,11 @@ covers it. Bench cases are runs of the top-level testbench
      - serious
      - ``s_axis_tready`` and ``drs_tready`` are gated by a reset synchronizer of their own, set at once by ``rst_core_n``; the path is bounded to 800 ps with the output budget counted in (interface specification, section 9).
      - The reset bench of the ready outputs (``tests/reset_ports``); fault ``ready_in_reset``
+   * - M6
+     - The mend of row M1 counted DRS writes alone. A burst flag or DCI field that a map update writes into a slot after an occasion report has read it is cleared unseen when that slot ends before the next report reads it, which happens in about one slot end in 25 at the workload's spacing.
+     - serious
+     - Every write into a read slot, each read-modify-write of an update sequence as well as a DRS write with an effect, clears its reported flag, so the slot gets its slot report at its end; the model keeps the same rule (interface specification, section 7.3).
+     - Bench case ``update_after_read``; fault ``update_after_read``
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
@@ -422,7 +427,7 @@ The plan of Siaya-COT L2, the derivative at list size 2, was reviewed by
 reading and arithmetic, with no tool run (rows D1 to D3). Each row is
 covered by a run of the derivative.
 
-The faults of rows M1 to M5 were shown in simulation at the ports of the
+The faults of rows M1 to M6 were shown in simulation at the ports of the
 logic that release 1.4 and Siaya-COT L2 share. Each mend has a test that
 fails on the logic before it and passes after it, and the sign-off's
 faults check plants each fault back and requires its test to fail. The

@@ -483,8 +483,9 @@ report with no subband counts as reading its slot.
 When a slot ends, its words are cleared. A slot report of one record per
 subband below ``num_subbands`` (the value in force when the slot's words
 are read) is sent from the words first, with tlast on its last record,
-if no occasion report read that slot, or if a DRS report set a flag in
-it after the last occasion report that read it. A slot end that falls
+if no occasion report read that slot, or if any of its words was written
+after the last occasion report that read it, by a DRS report that sets a
+flag (section 4) or by a map update (section 7.2). A slot end that falls
 within 64 cycles before an occasion's report read waits until that
 report's records are written. With the tlast handshake
 at edge T and the read at T + 47,995, these are the slot strobes sampled

@@ -80,9 +80,10 @@ before the read does not wait for it (interface specification, sections
 A DRS write is addressed to the slot that was current when the report
 transferred, which the sequencer latches as the request reaches it. A
 slot that an occasion report has read normally gets no slot report at
-its end. If a DRS report with an effect is written into it after that
-read, the sequencer clears the slot's reported flag, so the slot is
-reported at its end and the detection reaches the east stream.
+its end. Any write into it after that read, a DRS write with an effect
+or a read-modify-write of an update sequence, clears the slot's reported
+flag as the sequencer starts the write, so the slot is reported at its
+end and what was written reaches the east stream.
 
 The COT remaining count takes C - n and the symbol index at one instant,
 the start of the update, and every later symbol strobe decrements it. A

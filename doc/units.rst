@@ -204,8 +204,9 @@ While the guard is raised it starts nothing but the report read. A DRS
 write is addressed to the slot that was current when the report
 transferred, which the sequencer latches as the request arrives, so a
 slot strobe before the write does not move it. A DRS write with an
-effect into a slot that an occasion report has read clears that slot's
-reported flag, and the slot is then reported at its end. At the update
+effect or a write of an update sequence into a slot that an occasion
+report has read clears that slot's reported flag, and the slot is then
+reported at its end. At the update
 take the sequencer latches the occasion's age and the symbol index
 together, and the COT count is formed from both. Every symbol strobe
 after the take decrements the count, so a slot strobe on the update edge

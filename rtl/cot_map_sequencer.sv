@@ -101,6 +101,9 @@ module cot_map_sequencer (
   logic        slot_take;
   logic        drs_take;
   logic        drs_mark;
+  logic        update_mark;
+  logic        write_mark;
+  logic [4:0]  write_slot;
   logic        mark_current;
   logic        mark_ended;
 
@@ -261,12 +264,17 @@ module cot_map_sequencer (
     end
   end
 
-  // A DRS flag written into a slot that an occasion report has read gives that slot
-  // its slot report after all. With slot_stb high, slot_count has already moved on,
-  // and current_reported still belongs to the slot before it.
+  // Any write into a slot that an occasion report has read, a DRS flag or a
+  // read-modify-write of the map update, gives that slot its slot report after all.
+  // Each write is marked where it is chosen; no report read can come between that
+  // cycle and the write. With slot_stb high, slot_count has already moved on, and
+  // current_reported still belongs to the slot before it.
   assign drs_mark     = drs_take && drs_effective;
-  assign mark_current = drs_mark && drs_slot == (slot_stb ? slot_count - 5'd1 : slot_count);
-  assign mark_ended   = drs_mark && end_pending && drs_slot == end_ring;
+  assign update_mark  = state == UPDATE_SCAN && !report_guard && !scan_done && scan_need;
+  assign write_mark   = drs_mark || update_mark;
+  assign write_slot   = drs_mark ? drs_slot : update_slot_q + {2'd0, slot_step[2:0]};
+  assign mark_current = write_mark && write_slot == (slot_stb ? slot_count - 5'd1 : slot_count);
+  assign mark_ended   = write_mark && end_pending && write_slot == end_ring;
 
   // =========================================================================
   // Report latch

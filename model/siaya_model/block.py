@@ -390,7 +390,7 @@ class Block:
         self.cot = 0
         self.map = {}
         self.read_slots = set()
-        self.drs_after_read = set()
+        self.written_after_read = set()
         self.previous_present = [False] * SUBBAND_CODES
         self.occasion_count = 0
         self.aborted_pending = False
@@ -416,7 +416,10 @@ class Block:
         return self.map.get((slot % RING_SLOTS, subband), 0)
 
     def set_word(self, slot, subband, value):
+        # A slot written after an occasion report has read it gets its slot report.
         self.map[(slot % RING_SLOTS, subband)] = value
+        if slot in self.read_slots:
+            self.written_after_read.add(slot)
 
     # -------------------------------------------------------------------------
     # Internal actions in time order
@@ -557,7 +560,7 @@ class Block:
         config = occasion.config
         current = self.slot_count
         self.read_slots.add(current)
-        self.drs_after_read.discard(current)
+        self.written_after_read.discard(current)
 
         report = []
         for b in range(config.num_subbands):
@@ -599,7 +602,7 @@ class Block:
         # slot end
         ending = self.slot_count
         count = self.config.num_subbands
-        reported = ending in self.read_slots and ending not in self.drs_after_read
+        reported = ending in self.read_slots and ending not in self.written_after_read
         if not reported and count:
             report = []
             for b in range(count):
@@ -611,7 +614,7 @@ class Block:
         for b in range(SUBBAND_CODES):
             self.map.pop((ending % RING_SLOTS, b), None)
         self.read_slots.discard(ending)
-        self.drs_after_read.discard(ending)
+        self.written_after_read.discard(ending)
 
         # next slot
         self.slot_count += 1
@@ -624,8 +627,6 @@ class Block:
         subband = data & 7
         if data & 8 and subband < self.config.num_subbands:
             self.set_word(self.slot_count, subband, self.word(self.slot_count, subband) | WORD_DRS)
-            if self.slot_count in self.read_slots:
-                self.drs_after_read.add(self.slot_count)
 
     # -------------------------------------------------------------------------
     # West beats
