@@ -15,7 +15,7 @@ from pathlib import Path
 LIST_SIZE = 2
 KEPT      = ["workload", "basic", "close_occasions", "early_tlast", "backpressure", "reset",
              "map_ring", "config_order", "late_occasion", "dmrs_handover", "drs_burst",
-             "drs_after_read", "report_windows", "slot_age", "edge_values"]
+             "drs_after_read", "report_windows", "slot_age", "edge_values", "update_after_read"]
 DRAWN     = "list_clones"
 
 

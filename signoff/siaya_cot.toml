@@ -96,7 +96,8 @@ reason = "reserved bits of the DRS report, which the interface specification ign
 [[extra_bench]]
 top      = "siaya_cot_tb"
 files    = ["tb/siaya_cot_tb.sv"]
-plusargs = ["+test=early_tlast", "+test=drs_after_read", "+test=report_windows", "+test=slot_age"]
+plusargs = ["+test=early_tlast", "+test=drs_after_read", "+test=report_windows", "+test=slot_age",
+            "+test=update_after_read"]
 
 # -----------------------------------------------------------------------------
 # Release 1.3 targets of the primary grade
@@ -156,3 +157,9 @@ name    = "ready_in_reset"
 patch   = "tests/faults/ready_in_reset.patch"
 command = "make -C tests/reset_ports two-state"
 says    = "at an edge in reset"
+
+[[fault]]
+name    = "update_after_read"
+patch   = "tests/faults/update_after_read.patch"
+command = "tests/bench/run.sh -o build/fault_cases/logs -b build/fault_cases/obj update_after_read"
+says    = "BENCH FAIL"

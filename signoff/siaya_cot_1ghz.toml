@@ -97,7 +97,8 @@ reason = "reserved bits of the DRS report, which the interface specification ign
 [[extra_bench]]
 top      = "siaya_cot_tb"
 files    = ["tb/siaya_cot_tb.sv"]
-plusargs = ["+test=early_tlast", "+test=drs_after_read", "+test=report_windows", "+test=slot_age"]
+plusargs = ["+test=early_tlast", "+test=drs_after_read", "+test=report_windows", "+test=slot_age",
+            "+test=update_after_read"]
 
 # -----------------------------------------------------------------------------
 # Release 1.3 targets of the 1 GHz grade

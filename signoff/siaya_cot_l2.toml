@@ -97,7 +97,8 @@ files    = ["tb/siaya_cot_tb.sv"]
 plusargs = ["+test=early_tlast +case_dir=build/l2/src/tests/cases/early_tlast",
             "+test=drs_after_read +case_dir=build/l2/src/tests/cases/drs_after_read",
             "+test=report_windows +case_dir=build/l2/src/tests/cases/report_windows",
-            "+test=slot_age +case_dir=build/l2/src/tests/cases/slot_age"]
+            "+test=slot_age +case_dir=build/l2/src/tests/cases/slot_age",
+            "+test=update_after_read +case_dir=build/l2/src/tests/cases/update_after_read"]
 
 # -----------------------------------------------------------------------------
 # Outline of the derivative

@@ -11,7 +11,7 @@ import sys
 CASES = [
     "workload", "basic", "close_occasions", "early_tlast", "backpressure", "reset", "map_ring",
     "config_order", "list_clones", "late_occasion", "dmrs_handover", "drs_burst", "edge_values",
-    "drs_after_read", "report_windows", "slot_age",
+    "drs_after_read", "report_windows", "slot_age", "update_after_read",
 ]
 
 parser = argparse.ArgumentParser()
