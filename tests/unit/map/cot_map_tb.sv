@@ -271,7 +271,7 @@ module cot_map_tb;
   int           ref_sym = 0;
   int           ref_cot = 0;
   bit           ref_reported = 0;
-  bit           ref_drs_late = 0;
+  bit           ref_written_late = 0;
   bit           drs_waiting = 0;
   int           drs_slot = 0;
   logic [3:0]   drs_data = '0;
@@ -336,6 +336,7 @@ module cot_map_tb;
       if (occasions[i].present[b] && !ref_previous_present[b] && lag == 0) begin
         logic [7:0] addr = map_addr(occasions[i].slot, b);
         ref_map[addr] = ref_map[addr] | BURST;
+        if (ref_reported) ref_written_late = 1;
       end
     end
     ref_previous_present = occasions[i].present;
@@ -368,6 +369,7 @@ module cot_map_tb;
           word |= WRITTEN;
           if (rb_present) word[28] = payload[int'(rb_pos) + b];
           ref_map[map_addr(occasions[i].slot + j, b)] = word;
+          if (j == lag && ref_reported) ref_written_late = 1;
         end
       end
 
@@ -405,7 +407,7 @@ module cot_map_tb;
                           1, (occasions[i].subbands == 0) ? occasions[i].e0 : -1});
     ref_aborted  = 0;
     ref_reported = 1;
-    ref_drs_late = 0;
+    ref_written_late = 0;
     occasions[i].reported = 1;
 
     if (deferred_owner == i) begin
@@ -428,7 +430,7 @@ module cot_map_tb;
     if (drs_waiting) ref_drs_write();
 
     ref_cot = (ref_cot > 0) ? ref_cot - 1 : 0;
-    if (!ref_reported || ref_drs_late) begin
+    if (!ref_reported || ref_written_late) begin
       for (int b = 0; b < int'(num_subbands); b++) begin
         records.push_back('{map_record(2, 0, b, ref_map[map_addr(ref_slot, b)]), b == int'(num_subbands) - 1, -1});
       end
@@ -454,7 +456,7 @@ module cot_map_tb;
     ref_num_current = number;
     ref_sym         = 0;
     ref_reported    = 0;
-    ref_drs_late    = 0;
+    ref_written_late    = 0;
 
     tim_slot_q = 1'b1;
     tim_sym_q  = 1'b1;
@@ -480,7 +482,7 @@ module cot_map_tb;
     if (drs_data[3] && drs_data[2:0] < num_subbands) begin
       logic [7:0] addr = map_addr(drs_slot, int'(drs_data[2:0]));
       ref_map[addr] = ref_map[addr] | DRS;
-      if (ref_reported) ref_drs_late = 1;
+      if (ref_reported) ref_written_late = 1;
     end
     drs_waiting = 0;
   endtask
@@ -782,7 +784,7 @@ module cot_map_tb;
     ref_previous_present = '0;
     ref_aborted          = 0;
     ref_sequence         = 0;
-    ref_drs_late         = 0;
+    ref_written_late         = 0;
     drs_waiting          = 0;
     for (int a = 0; a < 256; a++) ref_map[a] = '0;
 
