@@ -72,11 +72,11 @@ l2-checks: l2
 # -----------------------------------------------------------------------------
 # The derivative's die has not had the seeds that mapped the base's windows, so the
 # stand-in runs on every window that its whole sign-off and further draws of the DRC check
-# left, against the windows that they judged. Seed 3 draws window 8,4, whose GATE.S.1
-# markers at the abutment of two AO332x1 cells no window of the first draw holds, and
-# seed 4 window 8,7, whose reset synchronizer flip-flops (DFFASRHQNx1) carry V1.S.4 and
-# LIG.SDT.S.8 markers that no window of the other draws holds (runs record drc).
-L2_DRC_SEEDS    := 3 4
+# left, against the windows that they judged. Seeds 3 and 4 widen the draw, and seed 4
+# takes window 8,7, where reset synchronizer flip-flops (DFFASRHQNx1) carry V1.S.4 and
+# LIG.SDT.S.8 markers. Seed 18 takes window 3,4, whose GATE.S.1 markers, where an AO332x1
+# cell abuts a filler, no window of the other draws has (runs record drc).
+L2_DRC_SEEDS    := 3 4 18
 L2_DRC_DRAWS    := $(foreach seed,$(L2_DRC_SEEDS),$(SIGNOFF_OUT)/drc_l2_seed$(seed))
 L2_DRC_JUDGED   ?= $(SIGNOFF_OUT)/full_l2/drc $(addsuffix /drc,$(L2_DRC_DRAWS))
 
