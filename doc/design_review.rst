@@ -367,7 +367,7 @@ covers it. Bench cases are runs of the top-level testbench
      - The mend of row M1 counted DRS writes alone. A burst flag or DCI field that a map update writes into a slot after an occasion report has read it is cleared unseen when that slot ends before the next report reads it, which happens in about one slot end in 25 at the workload's spacing.
      - serious
      - Every write into a read slot, each read-modify-write of an update sequence as well as a DRS write with an effect, clears its reported flag, so the slot gets its slot report at its end; the model keeps the same rule (interface specification, section 7.3).
-     - Bench case ``update_after_read``; fault ``update_after_read``
+     - Bench case ``update_after_read``; the map unit bench, whose reference keeps the same rule; fault ``update_after_read`` of the sign-off configuration
 
 Recomputation found no fault in the memory depths (216, 63 and 256
 words), the cycle budget of 2,264 cycles per candidate and 36,224 per
