@@ -87,6 +87,11 @@ macros against the core of 22,882 um2.
    l2-2      1276441, mended RTL      whole sign-off   +105.6   0      +8.0     0         0    7,423 um2, 57.6%
    clean-8   a95ead8, clean clone,    whole sign-off   +82.8    0      +7.3     2         0    10,214 um2, 59.5%
              base-2 and l2-2          (900 MHz)
+   mends-2   fe63cc3 against 4390b23  RTL tests        n/a      n/a    n/a      n/a       n/a  n/a
+   base-3    93da13c, update writes   whole sign-off   +123.7   0      +8.4     3         0    10,222 um2, 59.5%
+             marked                   (900 MHz)
+   l2-3      93da13c, update writes   whole sign-off   +102.2   0      +8.2     0         0    7,406 um2, 57.5%
+             marked
    ========  =======================  ===============  =======  =====  =======  ========  ===  ==================
 
 place-1 is timed with ideal clocks at the slow corner alone. cts-1 was
@@ -166,6 +171,13 @@ clean-8 (clean-8.rst) rebuilt base-2's and l2-2's layouts byte for byte
 in a fresh clone of a95ead8 and signed off all three configurations;
 every figure equals base-2's or l2-2's. Its row gives the base at
 900 MHz.
+
+mends-2 (mends-2.rst) gives the tests of the mend of review row M6 on the
+RTL before and after it. base-3 (base-3.rst) and l2-3 (l2-3.rst) are the
+layouts of both products from that RTL, signed off in the work tree by
+one ``make signoff``; base-3's slack is the 900 MHz grade's, on the reset
+path to ``s_axis_tready`` (the register paths keep +145.7 ps), and its
+figures at 1 GHz are in its record.
 
 pins-0 and pins-1 compare the pin placer with the planned signal pins at
 placement and global route, on the netlist of release 1.1; they are
