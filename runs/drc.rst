@@ -249,3 +249,60 @@ The stand-in names some of the deck's categories with their description
 appended (``LIG.SDT.S.8LIG.SDT.S.8 : Min. spacing ...``); the names above
 are shortened to the rule. Both its runs and its reference read the
 deck's names alike.
+
+Base, run base-3
+================
+
+Run base-3 is a new layout again. Its whole 900 MHz sign-off judged 54
+of the die's 266 windows and passed. ``make THREADS=8 DRC_JOBS=3
+drc-layout`` ran the stand-in on the other 212, against those 54, in 2
+hours 12 minutes beside the sign-off, and passed::
+
+   markers by rule in the unjudged windows: ACTIVE.LUP.1 142, GATE.ACTIVE.S.4 6, GATE.S.1 33,
+       LIG.LISD.S.7 876, LIG.S.4-5 8676, ...
+   DRC_UNJUDGED PASS: 212 unjudged windows, 0 failing, 54 judged windows as the reference
+
+Its spoiled copy failed on the first window, as it must::
+
+   FAIL window 0,0: 252 markers, in rules not marked in the judged windows: M3.S.1 1
+   drc-unjudged spoiled: failed as it must, on M3.S.1
+
+The target took 2 hours 48 minutes with its spoiled copy, on three jobs.
+
+Siaya-COT L2, run l2-3
+======================
+
+On the layout of run l2-3 the draw of the check alone with the default
+seed judged the same 41 windows as the whole sign-off, with the same
+19,255 stock markers, and passed; it was run first so that the stand-in
+could start before the sign-off of Siaya-COT L2. The draws of seeds 3
+and 4 passed (820 and 863 s). The stand-in on the 116 windows that these
+three draws left failed on one window, on four jobs in 76 minutes::
+
+   FAIL window 3,4: 443 markers, in rules not marked in the judged windows: GATE.S.1 11
+   DRC_UNJUDGED FAIL: 116 unjudged windows, 1 failing, 88 judged windows as the reference
+
+The 11 markers lie at x = 29.09 to 29.18 um, y = 45.35 to 45.65 um,
+where the AO332x1 cell ``u_ingress._1113_`` abuts a FILLERxp5 cell. The
+sign-off counts GATE.S.1 among the rules that stock blocks break (base-3's
+draw holds 44 such markers), and in l2-2 seed 3's window 8,4 held some;
+in l2-3 no judged window did. The draws of seeds 5 to 20 were read as in
+section Seeds, and only seed 18's holds window 3,4. Its whole DRC check
+then passed::
+
+   signoff run signoff/siaya_cot_l2.toml -j 4 --only drc --seed 18 --out build/signoff/drc_l2_seed18
+   PASS  drc          3 of 3 items passed, 877 s
+
+``make l2-drc-seed`` now runs seeds 3, 4 and 18, and with the whole
+sign-off they judged 108 of the 204 windows.
+
+``make THREADS=8 DRC_JOBS=5 l2-drc-unjudged`` then passed on the 96
+windows left, on five jobs in 69 minutes, partly beside CI::
+
+   markers by rule in the unjudged windows: ACTIVE.LUP.1 48, LIG.LISD.S.7 256, LIG.S.4-5 3435,
+       M1.S.2 3428, M4.S.3 8, M4.S.5 501, M4.W.3 2458, M5.S.5 51, M8.S.6 804, M8.S.8 1615, ...
+   DRC_UNJUDGED PASS: 96 unjudged windows, 0 failing, 108 judged windows as the reference
+
+Its spoiled copy, which judges the first unjudged window against the 108
+references, was still running when this record was written, so its
+verdict on l2-3 is not recorded here.
