@@ -578,7 +578,12 @@ Requests that meet on one resource are resolved as follows.
    Slot strobe and a map update         A strobe more than 64 cycles before cycle 46,000 ends
                                         the slot before the update; one more than 64 cycles
                                         after does not; in between the order is free, and the
-                                        COT count is that of the order taken
+                                        COT count is that of the order taken. An update due 62
+                                        or fewer cycles before another occasion's report read
+                                        starts after that report's reads and after any DRS
+                                        write or slot end then waiting, so a strobe sampled up
+                                        to 8 cycles after the read can still end the slot
+                                        first
    Slot strobe and a report read        More than 64 cycles before the read (sampled at
                                         T + 47,930 or earlier): the slot ends first, with its
                                         slot report, and the report reads the new slot. From
@@ -594,7 +599,8 @@ Requests that meet on one resource are resolved as follows.
 The windows around a report read are measured at the ports for a DRS
 report or slot strobe that finds the map port free. One that waits behind
 another operation (a slot end or DRS write of at most 11 cycles, or an
-update sequence) is placed as if it had arrived when that wait ends.
+update sequence) is placed as if it had arrived when that wait ends. A
+map update that waits behind a DRS write is placed the same way.
 
 9 Reset
 =======
